@@ -1,0 +1,275 @@
+FRE interface
+=============
+
+FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, and returns the exact sum rounded once to FP32 with round-to-nearest-even. The core writes a vector into a bank over the write port, then sends one row command per row. Each vector returns exactly one result on the result port, in the order the vectors were opened, under the tag of its first row.
+
+This page is the reference for everything that can be seen at the ports and registers. The arithmetic is in the specification (section "Number format"), and a testbench must be able to predict every output from what is written here.
+
+Ports
+-----
+
+Every port of the ``clk`` group is sampled at the rising edge of ``clk``. A signal is "in cycle n" when it is sampled at edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 
+     - Main clock, 850 MHz (1,176 ps)
+   * - ``rst_n``
+     - in
+     - async
+     - Reset of the ``clk`` domain, active low
+   * - ``wr_valid``
+     - in
+     - ``clk``
+     - A row is offered on ``wr_data``
+   * - ``wr_last``
+     - in
+     - ``clk``
+     - The row is the last row of the written vector
+   * - ``wr_data[1023:0]``
+     - in
+     - ``clk``
+     - One row of 32 elements, element i at bits [32i+31:32i]
+   * - ``wr_ready``
+     - out
+     - ``clk``
+     - The row is taken in a cycle in which ``wr_valid`` and ``wr_ready`` are both high
+   * - ``cmd_valid``
+     - in
+     - ``clk``
+     - A row command. The port has no ready
+   * - ``cmd_first``
+     - in
+     - ``clk``
+     - The row is the first row of a vector
+   * - ``cmd_last``
+     - in
+     - ``clk``
+     - The row is the last row of a vector (a one-row vector has both)
+   * - ``cmd_mask[31:0]``
+     - in
+     - ``clk``
+     - Bit i high makes element i of the row a term
+   * - ``cmd_tag[7:0]``
+     - in
+     - ``clk``
+     - Tag of the vector, taken with the first row
+   * - ``cmd_seed[31:0]``
+     - in
+     - ``clk``
+     - FP32 seed of the vector, taken with the first row. The seed is always a term
+   * - ``hold``
+     - in
+     - ``clk``
+     - Freezes the row path on the cycle after it is sampled
+   * - ``res_valid``
+     - out
+     - ``clk``
+     - A result is offered
+   * - ``res_data[31:0]``
+     - out
+     - ``clk``
+     - FP32 result
+   * - ``res_tag[7:0]``
+     - out
+     - ``clk``
+     - Tag of the vector
+   * - ``res_flags[2:0]``
+     - out
+     - ``clk``
+     - [0] invalid, [1] overflow, [2] inexact
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - The result is taken in a cycle in which ``res_valid`` and ``res_ready`` are both high
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - Reset of the ``pclk`` domain, active low
+   * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``
+     - in
+     - ``pclk``
+     - APB4 requester signals
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - APB4 completer signals
+   * - ``scan_en``
+     - in
+     - 
+     - Scan shift enable. Must be low in functional operation
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 
+     - Scan chains. Chains 0 to 15 are on ``clk``, chain 16 on ``pclk``
+
+``res_data``, ``res_tag`` and ``res_flags`` are stable while ``res_valid`` is high and ``res_ready`` is low, and ``res_valid`` never falls without a handshake.
+
+Writing a vector
+----------------
+
+The engine has two banks, A and B, of 256 rows each. Written vectors are numbered in the order their rows arrive, W0, W1 and so on, and W k is written into bank A when k is even and bank B when k is odd. A written vector starts at row 0 of its bank and ends with the row that has ``wr_last`` high. The 256th row ends a written vector even when ``wr_last`` is low.
+
+``wr_ready`` is high when the bank of the next row is free or is being filled, the write register is not waiting, and the ``clk`` domain is out of reset. A bank becomes free once the vector that reads it has been closed and the written vector in it has ended, whichever comes last. When the vector was closed by its last row command in cycle n, the refill of its bank can be taken from cycle n+1 on, so both ports can run without a gap.
+
+A write to a bank passes through a write register, and reaches the SRAM one cycle after it is taken. A re-read of the same bank after a hold (see below) has priority on the SRAM. A write that meets a re-read waits in the write register with ``wr_ready`` low, and no row is lost. The write and the re-read therefore never meet in one cycle, and their order is fixed: the re-read always goes first.
+
+Row commands
+------------
+
+A vector is opened by a row command with ``cmd_first`` and closed by one with ``cmd_last``. Only one vector is open at a time. The n-th first row is paired with the written vector W n, whatever becomes of either, and the rows of the vector are the rows of W n in order, one per row command. The tag and the seed are taken from the first row. A masked element is not a term. A row with every element masked is still a row, and a first row with every element masked still clears the vector's accumulators.
+
+The core must follow four issue rules:
+
+1. A vector's first row command comes at least one cycle after the wr_last of its written vector was taken, so a first row in cycle n needs the end of W n in cycle n-1 or earlier. A vector reads no more rows than its written vector has.
+2. A vector's last row command comes at least five non-held cycles after the last row command of the previous vector that was sent to the drain: with the earlier one in cycle p and the later one in cycle n, at least five of the cycles p to n-1 must have ``hold`` low. A first row comes only when a context is free (see below).
+3. At most eight reductions are outstanding, counted from the first row command to the result handshake.
+4. No command is presented while ``hold`` is high.
+
+Contexts
+  The engine has ``CONTEXTS`` accumulator contexts per lane (2 in this build). Vectors that do not fail at their first row take the contexts in turn, 0, 1, 0, 1 and so on. A context is free for a first row in cycle n when the vector that last took it is closed and, if that vector was sent to the drain with its last row in cycle p, at least five of the cycles p to n-1 had ``hold`` low. With two contexts, rule 2 always holds for back-to-back vectors of five rows or more.
+
+Sent to the drain
+  A vector is sent to the drain at its last row when it has not failed. A failed vector is never sent to the drain and never counts as the previous vector in rule 2.
+
+Broken rules
+~~~~~~~~~~~~
+
+A broken rule never hangs the engine and never changes the result of another vector. A vector that fails returns the canonical NaN ``0x7FC00000`` with ``res_flags`` = invalid (``3'b001``) under its own tag, in its place in the order. Each broken rule also sets its bit in the ERROR register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - ERROR bit
+   * - First row in cycle n while W n has not ended by cycle n-1
+     - The vector fails. Its bank is released once the vector is closed and W n has ended, and the rows written in between are never read
+     - 0 ``early``
+   * - Row beyond the rows of W n
+     - The vector fails
+     - 0 ``early``
+   * - Last row fewer than five non-held cycles after the previous drained vector's last row
+     - The vector fails
+     - 1 ``drain``
+   * - First row while its context is not free
+     - The vector fails and takes no context
+     - 1 ``drain``
+   * - First row while eight results are outstanding
+     - The vector is dropped and returns no result. It still pairs with W n and releases its bank when closed. The DROPPED counter counts it, and its other rows are not checked
+     - 2 ``queue``
+   * - Command while ``hold`` is high
+     - The row is dropped and its vector fails. Its first and last still open and close the vector
+     - 3 ``hold``
+   * - First row while a vector is open
+     - The open vector fails and is closed, and its bank is released as if by a last row. The new vector opens normally
+     - 4 ``open``
+   * - Row without ``cmd_first`` while no vector is open
+     - The command is ignored
+     - 5 ``orphan``
+
+Every other condition of a command is checked independently, so one command can set several bits. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
+
+Hold
+----
+
+``hold`` is registered once at the port. ``hold`` high in cycle n freezes the row path at edge n+1: the tiles' command stages, the tile input registers, the aligners and every accumulator keep their values. The SRAM read issued at that edge is repeated while the row path is frozen, so no row is lost or taken twice and a hold costs no extra cycle beyond its own length. The write port, the drain, the top merge and the result port keep running. The HOLD_CYCLES counter counts the cycles with ``hold`` high.
+
+Results and timing
+------------------
+
+A vector that does not fail returns its exact sum rounded once. NaN, or both infinities, give ``0x7FC00000``. Invalid is raised for a signaling NaN term or for +Inf with -Inf. A single infinity gives that infinity with no flag. Overflow gives the signed infinity with overflow and inexact. A zero sum is -0 only when every term, the seed included, is -0.
+
+The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge n+1. With no hold and ``res_ready`` high, ``res_valid`` of that vector is high in cycle n+16, which is 15 cycles after the read. The limit is 21. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
+
+The result queue holds eight results. While ``res_ready`` is low, results wait there, and the row path keeps running.
+
+Clocks and resets
+-----------------
+
+``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized by two flops in its own domain and then acts as a synchronous reset.
+
+``clk`` domain
+  The domain is in reset from the second ``clk`` edge after ``rst_n`` falls. It leaves reset so that the first cycle in which it takes a transfer is the cycle that ends at the third edge at which ``rst_n`` is sampled high. In reset, ``wr_ready`` and ``res_valid`` are low, commands and ``hold`` are ignored, every vector in flight is lost without a result, both banks are free, the result queue is empty, and the counters and ERROR and FLAGS bits are zero. ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 8 ``pclk`` cycles.
+
+``pclk`` domain
+  The domain is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge at which ``presetn`` is sampled high. In reset, ``pready`` is low and no transfer is taken, and CONTROL and every snapshot register read as zero afterwards until the first snapshot. ``presetn`` must stay low for at least 8 ``pclk`` cycles.
+
+A reset of one domain alone leaves the other running. A ``presetn`` reset alone does not touch the engine, its counters or its ERROR and FLAGS bits, and a clear that it interrupts either has acted or not acted. A ``rst_n`` reset alone leaves the APB registers readable. While the ``clk`` domain is in reset, STATUS.clk_reset reads 1 and the other registers keep their last snapshot. A clear that was pending is cancelled, and CONTROL.clear reads 0 again. Neither reset lets a clear act after it ends, and the outcome of a reset never depends on clears before it. An APB read is never held waiting for the ``clk`` domain.
+
+Registers
+---------
+
+The registers are on APB4 in the ``pclk`` domain. Every transfer completes with no wait state (``pready`` high) outside reset. The low two bits of ``paddr`` are ignored, and ``pprot`` is ignored. A read of an address not listed returns 0 with ``pslverr`` high. A write to an address that is not writable sets ``pslverr`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - ``0x46524501``
+   * - 0x004
+     - CONFIG
+     - RO
+     - [1:0] contexts per lane, [7:4] result queue depth less one (7)
+   * - 0x008
+     - CONTROL
+     - RW
+     - [0] clear: write 1 (with ``pstrb[0]``) to clear the counters and the ERROR and FLAGS bits. Reads 1 until the clear has acted. A write while a clear is pending has no further effect
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] clk_reset (live), [1] a vector is open, [3:2] bank A, [5:4] bank B (0 free, 1 filling, 2 full, 3 read), [9:6] outstanding results
+   * - 0x010
+     - ERROR
+     - RO
+     - Sticky bits of the broken-rule table: [0] early, [1] drain, [2] queue, [3] hold, [4] open, [5] orphan
+   * - 0x014
+     - FLAGS
+     - RO
+     - Sticky OR of the flags of every result handed over: [0] invalid, [1] overflow, [2] inexact
+   * - 0x018
+     - REDUCTIONS
+     - RO
+     - Results handed over
+   * - 0x01C
+     - ROWS
+     - RO
+     - Row commands sent to the tiles
+   * - 0x020
+     - HOLD_CYCLES
+     - RO
+     - Cycles with ``hold`` high
+   * - 0x024
+     - DROPPED
+     - RO
+     - Vectors dropped under rule 3
+
+Counters are 32 bits and wrap. Every register except ID, CONFIG, CONTROL and STATUS.clk_reset is a snapshot of the ``clk`` domain. The ``pclk`` side takes snapshots continuously by a request and acknowledge handshake, so a read shows the ``clk`` state of at most 16 ``pclk`` cycles earlier. An event in the cycle in which a clear acts counts after the clear. A snapshot taken in that cycle may show the state before or after the clear.
+
+Clear and snapshot handshakes
+  Both use a level request from ``pclk`` and a level acknowledge from ``clk``. The ``pclk`` side raises a request only while it sees the acknowledge low. While the ``clk`` domain is in reset its acknowledges are low and the ``pclk`` side, which sees that reset through a synchronizer, drops both requests. After its reset, the ``clk`` side acts on a request only once it has seen it low. A clear acts once, in one ``clk`` cycle, and CONTROL.clear reads 0 within 8 ``pclk`` cycles after that.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit per clock edge of its domain. Chains 0 to 15 run through the tiles, two through each tile, with the top's own ``clk`` flops spread over them. Chain 16 holds the ``pclk`` flops. Scan is inserted after synthesis, and in functional operation ``scan_en`` must be low.
