@@ -181,19 +181,19 @@ A broken rule never hangs the engine and never changes the result of another vec
      - The command is ignored
      - 5 ``orphan``
 
-Every other condition of a command is checked independently, so one command can set several bits. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
+A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Every other condition of a command is checked independently, so one command can set several bits. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
 
 Hold
 ----
 
-``hold`` is registered once at the port. ``hold`` high in cycle n freezes the row path at edge n+1: the tiles' command stages, the tile input registers, the aligners and every accumulator keep their values. The SRAM read issued at that edge is repeated while the row path is frozen, so no row is lost or taken twice and a hold costs no extra cycle beyond its own length. The write port, the drain, the top merge and the result port keep running. The HOLD_CYCLES counter counts the cycles with ``hold`` high.
+``hold`` is registered once at the port. ``hold`` high in cycle n freezes the row path at edge n+1: the tiles' command stages, the tile input registers, the aligners and every accumulator keep their values. The row read at edge n would be lost at the frozen input register, so the feeder reads that row again at edge n+1 and at every further frozen edge. No row is lost or taken twice, and a hold costs no extra cycle beyond its own length. The write port, the drain, the top merge and the result port keep running. The HOLD_CYCLES counter counts the cycles with ``hold`` high.
 
 Results and timing
 ------------------
 
 A vector that does not fail returns its exact sum rounded once. NaN, or both infinities, give ``0x7FC00000``. Invalid is raised for a signaling NaN term or for +Inf with -Inf. A single infinity gives that infinity with no flag. Overflow gives the signed infinity with overflow and inexact. A zero sum is -0 only when every term, the seed included, is -0.
 
-The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge n+1. With no hold and ``res_ready`` high, ``res_valid`` of that vector is high in cycle n+16, which is 15 cycles after the read. The limit is 21. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
+The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge R = n+1. With no hold and an empty result queue, ``res_valid`` of that vector rises at edge R+15 = n+16 and is first sampled high at edge n+17. The latency is therefore 15 cycles from the read of the last row, against a limit of 21. Each cycle of hold while the vector is in the row path adds one cycle. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
 
 The result queue holds eight results. While ``res_ready`` is low, results wait there, and the row path keeps running.
 
@@ -203,7 +203,7 @@ Clocks and resets
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized by two flops in its own domain and then acts as a synchronous reset.
 
 ``clk`` domain
-  The domain is in reset from the second ``clk`` edge after ``rst_n`` falls. It leaves reset so that the first cycle in which it takes a transfer is the cycle that ends at the third edge at which ``rst_n`` is sampled high. In reset, ``wr_ready`` and ``res_valid`` are low, commands and ``hold`` are ignored, every vector in flight is lost without a result, both banks are free, the result queue is empty, and the counters and ERROR and FLAGS bits are zero. ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 8 ``pclk`` cycles.
+  The domain is in reset from the second ``clk`` edge after ``rst_n`` falls. It leaves reset so that the first cycle in which it takes a transfer is the cycle that ends at the third edge at which ``rst_n`` is sampled high. In reset, ``wr_ready`` and ``res_valid`` are low, commands and ``hold`` are ignored, every vector in flight is lost without a result, both banks are free, the result queue is empty, and the counters and ERROR and FLAGS bits are zero. After the reset the numbering starts again: the next written vector is W0 in bank A, and the next first row is paired with it. Contexts start again at 0. ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 8 ``pclk`` cycles.
 
 ``pclk`` domain
   The domain is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge at which ``presetn`` is sampled high. In reset, ``pready`` is low and no transfer is taken, and CONTROL and every snapshot register read as zero afterwards until the first snapshot. ``presetn`` must stay low for at least 8 ``pclk`` cycles.
