@@ -193,7 +193,7 @@ Results and timing
 
 A vector that does not fail returns its exact sum rounded once. NaN, or both infinities, give ``0x7FC00000``. Invalid is raised for a signaling NaN term or for +Inf with -Inf. A single infinity gives that infinity with no flag. Overflow gives the signed infinity with overflow and inexact. A zero sum is -0 only when every term, the seed included, is -0.
 
-The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge R = n+1. With no hold and an empty result queue, ``res_valid`` of that vector rises at edge R+15 = n+16 and is first sampled high at edge n+17. The latency is therefore 15 cycles from the read of the last row, against a limit of 21. Each cycle of hold while the vector is in the row path adds one cycle. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
+The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge R = n+1. With no hold and an empty result queue, ``res_valid`` of that vector rises at edge R+16 = n+17 and is first sampled high at edge n+18. The latency is therefore 16 cycles from the read of the last row, against a limit of 21. Each cycle of hold while the vector is in the row path adds one cycle. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
 
 The result queue holds eight results. While ``res_ready`` is low, results wait there, and the row path keeps running.
 

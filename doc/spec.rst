@@ -188,18 +188,22 @@ Cycles are counted from edge R, at which the SRAM takes the address of a vector'
      - Segment j is resolved and leaves on ``part_data`` at R+5+j
    * - R+6 to R+10
      - top
-     - merge
-     - Segment j of the eight tiles and of the seed, with the running carry, is added at R+6+j
-   * - R+11 to R+14
+     - merge tree
+     - Segment j of the eight tiles and of the seed is reduced to two carry-save rows at R+6+j
+   * - R+7 to R+11
+     - top
+     - merge add
+     - The two rows and the running carry of segment j-1 are added at R+7+j
+   * - R+12 to R+15
      - top
      - normalize and round
      - Absolute value, leading one, shift, rounding, flags and special cases
-   * - R+15
+   * - R+16
      - top
      - result queue
      - ``res_valid``
 
-That is 15 cycles from the read to the result, against the specification's limit of 21. The six spare cycles are kept for extra registers where timing needs them, and the most likely place is the merge root (see "Tile ports and budgets"). The port-level statement of this timing is in the FRE interface specification, section "Results and timing".
+That is 16 cycles from the read to the result, against the specification's limit of 21. The plan had 15, but a nine-operand 64-bit add with its running carry in one cycle arrived at about 1,330 ps at SS in synthesis, so the merge root takes a carry-save register before the carry-propagate add. Only the add of two rows and a 4-bit carry stays inside the carry loop. Five spare cycles remain for extra registers where timing needs them. The port-level statement of this timing is in the FRE interface specification, section "Results and timing".
 
 Contexts and the tile drain
 ---------------------------
@@ -606,7 +610,7 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - about 500 ps, skew within 100 ps
      - not yet measured
    * - Latency (bench figure ``latency_cycles``)
-     - 15 cycles
+     - 16 cycles
      - not yet measured
    * - Throughput (bench figure ``elements_per_kcycle``)
      - 32,000
