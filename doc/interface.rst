@@ -124,7 +124,7 @@ The engine has two banks, A and B, of 256 rows each. Written vectors are numbere
 
 ``wr_ready`` is high when the bank of the next row is free or is being filled, the write register is not waiting, and the ``clk`` domain is out of reset. A bank becomes free once the vector that reads it has been closed and the written vector in it has ended, whichever comes last. When the vector was closed by its last row command in cycle n, the refill of its bank can be taken from cycle n+1 on, so both ports can run without a gap.
 
-A write to a bank passes through a write register, and reaches the SRAM one cycle after it is taken. A re-read of the same bank after a hold (see below) has priority on the SRAM. A write that meets a re-read waits in the write register with ``wr_ready`` low, and no row is lost. The write and the re-read therefore never meet in one cycle, and their order is fixed: the re-read always goes first.
+A write to a bank passes through a write register, and reaches the SRAM one cycle after it is taken. A re-read of the same bank after a hold (see below) has priority on the SRAM. A write that meets a re-read waits in the write register with ``wr_ready`` low, and no row is lost. Exactly, ``wr_ready`` is low in cycle n when a row taken in cycle n-1, or still waiting, belongs to the bank that is re-read at edge n, which is the case when ``hold`` was high in cycle n-1 while the tiles wait for a row of that bank. The write and the re-read therefore never meet in one cycle, and their order is fixed: the re-read always goes first.
 
 Row commands
 ------------
@@ -139,7 +139,7 @@ The core must follow four issue rules:
 4. No command is presented while ``hold`` is high.
 
 Contexts
-  The engine has ``CONTEXTS`` accumulator contexts per lane (2 in this build). Vectors that do not fail at their first row take the contexts in turn, 0, 1, 0, 1 and so on. A context is free for a first row in cycle n when the vector that last took it is closed and, if that vector was sent to the drain with its last row in cycle p, at least five of the cycles p to n-1 had ``hold`` low. With two contexts, rule 2 always holds for back-to-back vectors of five rows or more.
+  The engine has ``CONTEXTS`` accumulator contexts per lane (2 in this build). Vectors that are neither dropped nor fail at their first row take the contexts in turn, 0, 1, 0, 1 and so on. A context is free for a first row in cycle n when the vector that last took it is closed and, if that vector was sent to the drain with its last row in cycle p, at least five of the cycles p to n-1 had ``hold`` low. With two contexts, rule 2 always holds for back-to-back vectors of five rows or more.
 
 Sent to the drain
   A vector is sent to the drain at its last row when it has not failed. A failed vector is never sent to the drain and never counts as the previous vector in rule 2.
@@ -147,7 +147,7 @@ Sent to the drain
 Broken rules
 ~~~~~~~~~~~~
 
-A broken rule never hangs the engine and never changes the result of another vector. A vector that fails returns the canonical NaN ``0x7FC00000`` with ``res_flags`` = invalid (``3'b001``) under its own tag, in its place in the order. Each broken rule also sets its bit in the ERROR register.
+A broken rule never hangs the engine and, except for the one case marked in the table, never changes the result of another vector. A vector that fails returns the canonical NaN ``0x7FC00000`` with ``res_flags`` = invalid (``3'b001``) under its own tag, in its place in the order. Each broken rule also sets its bit in the ERROR register.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +159,11 @@ A broken rule never hangs the engine and never changes the result of another vec
    * - First row in cycle n while W n has not ended by cycle n-1
      - The vector fails. Its bank is released once the vector is closed and W n has ended, and the rows written in between are never read
      - 0 ``early``
-   * - Row beyond the rows of W n
+   * - Row beyond the rows of W n. While W n has not ended, only a 257th row counts as beyond
      - The vector fails
+     - 0 ``early``
+   * - First row while the last row of W n still waits in the write register behind a re-read (possible only after a command under ``hold`` just after a bank switch)
+     - The vector fails. This is the one case in which a broken rule, the earlier command under ``hold``, fails a later vector
      - 0 ``early``
    * - Last row fewer than five non-held cycles after the previous drained vector's last row
      - The vector fails
@@ -181,7 +184,7 @@ A broken rule never hangs the engine and never changes the result of another vec
      - The command is ignored
      - 5 ``orphan``
 
-A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Every other condition of a command is checked independently, so one command can set several bits. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
+A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. The pairing count saturates when first rows run 512 written vectors ahead of the writer. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
 
 Hold
 ----
@@ -234,7 +237,7 @@ The registers are on APB4 in the ``pclk`` domain. Every transfer completes with 
    * - 0x008
      - CONTROL
      - RW
-     - [0] clear: write 1 (with ``pstrb[0]``) to clear the counters and the ERROR and FLAGS bits. Reads 1 until the clear has acted. A write while a clear is pending has no further effect
+     - [0] clear: write 1 (with ``pstrb[0]``) to clear the counters and the ERROR and FLAGS bits. Reads 1 until the clear has acted. A write while a clear is pending, or while STATUS.clk_reset is 1, has no effect
    * - 0x00C
      - STATUS
      - RO
