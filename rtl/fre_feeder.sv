@@ -53,7 +53,6 @@ module fre_feeder (
   logic                again_valid_q;
   logic                again_bank_q;
   logic [7:0]          again_address_q;
-  logic [1:0]          select_q;
 
   logic                accept;
   logic [7:0]          fill_row;
@@ -217,16 +216,19 @@ module fre_feeder (
   end
 
   // write data, SRAMs and bank multiplexer
-  // One select flop per bank, so each multiplexer bit is a single AND-OR.
   assign select_b = frozen ? again_bank_q : read_bank;
-
-  always_ff @(posedge clk) begin
-    select_q <= {select_b, ~select_b};
-  end
 
   for (genvar j = 0; j < 8; j++) begin : g_column
     logic         write_clk;
     logic [127:0] write_data_q;
+
+    // Each column keeps its own pair of select flops beside its SRAMs, because one pair
+    // driving all 1,024 multiplexer bits across the band arrived at the tiles 220 ps late.
+    (* keep *) logic [1:0] select_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select_q <= {select_b, ~select_b};
+    end
 
     fre_clock_gate u_write_gate (
       .clk(clk),

@@ -55,8 +55,8 @@ module fre_tile_drain #(
   assign reading = |summing[3:0];
 
   // capture register
-  logic                  capture_enable;
-  logic                  capture_clock;
+  logic                   capture_enable;
+  logic                   capture_clock;
   logic [LANES-1:0][63:0] captured_value;
   logic [LANES-1:0][1:0]  captured_low;
   logic [LANES-1:0][1:0]  captured_high;
@@ -84,22 +84,46 @@ module fre_tile_drain #(
   end
 
   // segment sum
-  localparam logic [67:0] BIAS = 68'h4_0000_0005;
+  localparam logic [67:0] NEGATIVE_BIAS = 68'hF_FFFF_FFFB_FFFF_FFFB;
+
+  function automatic logic [135:0] carry_save(input logic [67:0] a, input logic [67:0] b, input logic [67:0] c);
+    logic [67:0] sum;
+    logic [67:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
   logic [3:0]  running_carry;
   logic [3:0]  carry_in;
   logic [3:0]  low_total;
   logic [3:0]  high_total;
+  logic [67:0] small_total;
+  logic [67:0] first_sum;
+  logic [67:0] first_carry;
+  logic [67:0] second_sum;
+  logic [67:0] second_carry;
+  logic [67:0] third_sum;
+  logic [67:0] third_carry;
+  logic [67:0] fourth_sum;
+  logic [67:0] fourth_carry;
   logic [67:0] segment_sum;
   logic [4:0]  vector_flags;
 
   assign carry_in = summing[0] ? 4'd0 : running_carry;
 
   // The small carries are added with a bias that keeps them non-negative, so they join the wide
-  // sum without sign extension. BIAS takes the bias out again.
+  // sum without sign extension. NEGATIVE_BIAS takes the bias, 4 * 2^32 + 5, out again.
   assign low_total = 4'd5 + carry_in + {{2{captured_low[0][1]}}, captured_low[0]} + {{2{captured_low[1][1]}}, captured_low[1]} + {{2{captured_low[2][1]}}, captured_low[2]} + {{2{captured_low[3][1]}}, captured_low[3]};
   assign high_total = 4'd4 + {{2{captured_high[0][1]}}, captured_high[0]} + {{2{captured_high[1][1]}}, captured_high[1]} + {{2{captured_high[2][1]}}, captured_high[2]} + {{2{captured_high[3][1]}}, captured_high[3]};
-  assign segment_sum = {4'd0, captured_value[0]} + {4'd0, captured_value[1]} + {4'd0, captured_value[2]} + {4'd0, captured_value[3]} + {32'd0, high_total, 28'd0, low_total} - BIAS;
+  assign small_total = {32'd0, high_total, 28'd0, low_total};
+
+  // carry-save reduction to two operands, with the late small total last
+  assign {first_carry, first_sum} = carry_save({4'd0, captured_value[0]}, {4'd0, captured_value[1]}, NEGATIVE_BIAS);
+  assign {second_carry, second_sum} = carry_save(first_sum, first_carry, {4'd0, captured_value[2]});
+  assign {third_carry, third_sum} = carry_save(second_sum, second_carry, {4'd0, captured_value[3]});
+  assign {fourth_carry, fourth_sum} = carry_save(third_sum, third_carry, small_total);
+  assign segment_sum = fourth_sum + fourth_carry;
 
   assign vector_flags = lane_flags[0] | lane_flags[1] | lane_flags[2] | lane_flags[3];
 
