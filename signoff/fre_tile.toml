@@ -15,6 +15,40 @@ sdc = ["constraints/fre_tile.sdc"]
 name = "shift"
 sdc = ["constraints/fre_tile.sdc"]
 
+# Port budgets of the tile, derived in the specification from the boundary budget
+
+[[timing.port]]
+name = ["row_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["row_valid", "row_mask*", "row_first", "row_last", "row_context*", "hold", "rst"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["part_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

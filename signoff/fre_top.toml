@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 name = "fre_tile"
 lef = "build/fre_tile/fre_tile.lef"
 gds = "build/fre_tile/6_final.gds"
-lib = { slow = "build/fre_tile/fre_tile_ss.lib", fast = "build/fre_tile/fre_tile_ff.lib" }
+lib = { slow = "build/fre_tile/fre_tile_ss.lib", typical = "build/fre_tile/fre_tile_tt.lib", fast = "build/fre_tile/fre_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

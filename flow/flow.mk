@@ -1,0 +1,138 @@
+# Implementation flow of fre_tile and fre_top up to placement
+
+FLOW_THREADS := 8
+FLOW_SCRIPTS := flow/scripts
+
+# The platform overwrites DONT_USE_CELLS, so synthesis gets the list on make's command line.
+# DFFHQx4 has no scan twin. Our stages free the scan flops again so the resizer can size them.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# $(call orfs_synth,LEVEL)
+define orfs_synth
+	rm -rf build/$1/orfs
+	mkdir -p build/$1
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$1/config.mk) \
+	  WORK_HOME=$(abspath build/$1/orfs) NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(abspath build/$1/orfs)/results/asap7/$1/base/1_2_yosys.v
+	cp build/$1/orfs/results/asap7/$1/base/1_2_yosys.v build/$1/1_synth.v
+endef
+
+# $(call flow_stage,LEVEL,SCRIPT[,VARIABLES[,LOG SUFFIX]])
+flow_stage = $(MAKE) --no-print-directory -f flow/stage.mk \
+  DESIGN_CONFIG=$(abspath flow/$1/config.mk) BUILD_DIR=$(abspath build/$1) \
+  NUM_CORES=$(FLOW_THREADS) SCRIPT=$(FLOW_SCRIPTS)/$2.tcl LOG=build/$1/logs/$2$4.log $3
+
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl flow/stage.mk
+
+# fre_tile
+TILE := build/fre_tile
+TILE_SETTINGS := flow/fre_tile/config.mk $(FLOW_COMMON)
+TILE_TIMING := $(TILE_SETTINGS) constraints/fre_tile.sdc
+TILE_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_tile/config.mk))
+
+$(TILE)/1_synth.v: $(TILE_RTL) flow/fre_tile/config.mk
+	$(call orfs_synth,fre_tile)
+
+$(TILE)/2_1_scan_swap.odb: $(TILE)/1_synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_COMMON)
+	$(call flow_stage,fre_tile,scan_swap)
+
+$(TILE)/2_2_floorplan.odb: $(TILE)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_tile_floorplan.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,fre_tile_floorplan)
+
+$(TILE)/2_3_tapcell.odb: $(TILE)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,tapcell)
+
+$(TILE)/2_4_pdn.odb: $(TILE)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_tile_pdn.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,fre_tile_pdn)
+
+$(TILE)/3_1_global_place.odb: $(TILE)/2_4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,global_place)
+
+$(TILE)/3_2_scan_stitch.odb: $(TILE)/3_1_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl \
+  $(FLOW_SCRIPTS)/scan_procs.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,scan_stitch)
+
+$(TILE)/3_3_repair.odb: $(TILE)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,repair)
+
+$(TILE)/3_place.odb: $(TILE)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,detail_place)
+
+$(TILE)/reports/place_%.rpt: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/report.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,report,SIGNOFF_MODE=$*,_$*)
+
+$(TILE)/fre_tile_ss.lib $(TILE)/fre_tile.lef &: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=SS,_ss)
+
+$(TILE)/fre_tile_tt.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=TT,_tt)
+
+$(TILE)/fre_tile_ff.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=FF,_ff)
+
+.PHONY: tile-synth tile-place tile-report tile-abstract ci-tile-place
+tile-synth: $(TILE)/1_synth.v
+tile-place: $(TILE)/3_place.odb
+tile-report: $(TILE)/reports/place_func.rpt $(TILE)/reports/place_shift.rpt
+tile-abstract: $(TILE)/fre_tile.lef $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_tt.lib $(TILE)/fre_tile_ff.lib
+
+# Synthesis through global placement and scan stitching, held to the constraints and the floorplan targets
+ci-tile-place: $(TILE)/3_2_scan_stitch.odb
+	$(call flow_stage,fre_tile,ci_checks,CHECK_DB=$(abspath $<))
+	openroad -python -exit -no_splash scripts/check_floorplan.py --db $< \
+	  --config flow/fre_tile/config.mk --limits signoff/fre_tile.limits.toml
+
+# fre_top
+TOP := build/fre_top
+TOP_SETTINGS := flow/fre_top/config.mk $(FLOW_COMMON)
+TOP_TIMING := $(TOP_SETTINGS) constraints/fre_top.sdc
+
+TOP_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_top/config.mk))
+
+$(TOP)/1_synth.v: $(TOP_RTL) flow/fre_top/config.mk $(TILE)/fre_tile_ss.lib
+	$(call orfs_synth,fre_top)
+
+$(TOP)/2_1_scan_swap.odb: $(TOP)/1_synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_COMMON) $(TILE)/fre_tile.lef
+	$(call flow_stage,fre_top,scan_swap)
+
+$(TOP)/2_2_floorplan.odb: $(TOP)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_top_floorplan.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,fre_top_floorplan)
+
+$(TOP)/2_3_tapcell.odb: $(TOP)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,tapcell)
+
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,fre_top_pdn)
+
+$(TOP)/3_1_global_place.odb: $(TOP)/2_4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,global_place)
+
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/3_1_global_place.odb $(FLOW_SCRIPTS)/fre_top_scan_stitch.tcl \
+  $(FLOW_SCRIPTS)/scan_procs.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,fre_top_scan_stitch)
+
+$(TOP)/3_3_repair.odb: $(TOP)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,repair)
+
+$(TOP)/3_place.odb: $(TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,detail_place)
+
+$(TOP)/reports/place_%.rpt: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/report.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,report,SIGNOFF_MODE=$*,_$*)
+
+.PHONY: top-synth top-place top-report check-floorplan
+top-synth: $(TOP)/1_synth.v
+top-place: $(TOP)/3_place.odb
+top-report: $(TOP)/reports/place_func.rpt $(TOP)/reports/place_shift.rpt
+
+# Floorplan and scan targets of both placed levels
+check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --db $(TILE)/3_place.odb \
+	  --config flow/fre_tile/config.mk --limits signoff/fre_tile.limits.toml
+	openroad -python -exit -no_splash scripts/check_floorplan.py --db $(TOP)/3_place.odb \
+	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml
+
+# Both levels placed, with reports and the tile's views
+.PHONY: flow-place
+flow-place: tile-report tile-abstract top-report

@@ -1,0 +1,47 @@
+# fre_tile: ORFS synthesis and the settings of our own stages
+
+export DESIGN_NAME = fre_tile
+export PLATFORM = asap7
+FRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# Synthesis
+# ABC maps for delay at the slow corner with the stock adder map left out, so that
+# Yosys builds the adders from gates that ABC can size.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(FRE_ROOT)/rtl/,fre_pkg.sv fre_clock_gate.sv \
+  fre_lane_aligner.sv fre_lane_accumulator.sv fre_lane.sv fre_tile_drain.sv fre_tile.sv)
+export SDC_FILE = $(FRE_ROOT)/constraints/fre_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The outline follows the top: an edge of 3 um, 8 um channels and an 88 um SRAM band in a
+# 5:2 die. Channels narrower than the allowed 12 um bring the top closer to its utilization.
+export CORE_UTILIZATION = 58
+export CORE_MARGIN = 1.08
+export TOP_ASPECT = 2.5
+export TOP_EDGE = 3
+export TOP_CHANNEL = 8
+export TOP_BAND = 88
+
+# Pins
+export PIN_LAYER = M5
+export PIN_SIDES = south:*
+export PIN_END = east:part_*
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export MAX_SUPPLY_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = 2
+
+# Placement
+export PLACE_DENSITY = 0.66
+export SETUP_MARGIN = 0
+export MAX_PLACED_UTILIZATION = 70

@@ -1,0 +1,195 @@
+# fre_top outline, tiles, SRAMs, rows, tracks and pins
+
+source [file dirname [info script]]/load.tcl
+read_db $build/2_1_scan_swap.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc microns {length} {
+  global dbu
+  return [expr {double($length) / $dbu}]
+}
+
+# Tiles and SRAMs by master
+set tiles {}
+set srams {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$master getName] eq "fre_tile"} {
+    lappend tiles [list $name $inst]
+  } else {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      lappend srams [list $name $inst]
+    }
+  }
+}
+set tiles [lsort -dictionary -index 0 $tiles]
+if {[llength $tiles] != 8 || [llength $srams] != 16} {
+  error "floorplan: [llength $tiles] tiles and [llength $srams] SRAMs, expected 8 and 16"
+}
+set tile_master [$db findMaster fre_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_master [[lindex $srams 0 1] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+
+# Outline
+# Four tiles and three channels c across, two tile rows around the SRAM band b down, inside
+# an edge e. The tiles' own outline was derived for this c and a 5:2 die. The utilization
+# outside the tiles follows, and the channel that would give exactly CORE_UTILIZATION is
+#   c = ((A / u + 8 W H) / (2 H + b) - 4 W) / 3
+set edge_x [expr {ceil($::env(TOP_EDGE) / $site_width) * $site_width}]
+set edge_y [expr {ceil($::env(TOP_EDGE) / $row_height) * $row_height}]
+set b [expr {ceil($::env(TOP_BAND) / $row_height) * $row_height}]
+set channel [expr {floor($::env(TOP_CHANNEL) / $site_width) * $site_width}]
+set u [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_height [expr {2 * $tile_height + $b}]
+# Two sites of slack let place_macro move the mirrored tiles until their pins sit on the M5 tracks.
+set core_width [expr {4 * $tile_width + 3 * $channel + 2 * $site_width}]
+set die_width [expr {$core_width + 2 * $edge_x}]
+set die_height [expr {$core_height + 2 * $edge_y}]
+set used [expr {100.0 * $cell_area / ($core_width * $core_height - 8 * $tile_width * $tile_height)}]
+set target_channel [expr {(($cell_area / $u + 8 * $tile_width * $tile_height) / $core_height - 4 * $tile_width) / 3}]
+puts [format "floorplan: cells and SRAMs %.1f um2, tiles %.3f x %.3f um, channels %.3f um" \
+  $cell_area $tile_width $tile_height $channel]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), %.1f%% used outside the tiles, %.0f%% would need %.2f um channels" \
+  $die_width $die_height [expr {$die_width / $die_height}] $used $::env(CORE_UTILIZATION) $target_channel]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $edge_x $edge_y [expr {$die_width - $edge_x}] [expr {$die_height - $edge_y}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Tiles
+# Tile j sits in column j mod 4, T0 to T3 north and T4 to T7 south. Mirroring turns every
+# tile's pin edge toward the band and every partial toward the centre.
+set band_bottom [expr {$edge_y + $tile_height}]
+set band_top [expr {$band_bottom + $b}]
+proc orientation {name} {
+  foreach rule $::env(MACRO_ORIENT) {
+    lassign [split $rule :] pattern allowed
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+      return [lindex [split $allowed ,] 0]
+    }
+  }
+  error "floorplan: no orientation for $name"
+}
+foreach entry $tiles {
+  lassign $entry name inst
+  regexp {\[([0-9]+)\]} $name -> index
+  set column [expr {$index % 4}]
+  set x [expr {$edge_x + $column * ($tile_width + $channel)}]
+  set y [expr {$index < 4 ? $band_top : $edge_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [orientation $name]
+}
+
+# SRAMs
+# The pair for tile j sits in column j mod 4 under that tile's row pins, bank A mirrored
+# so that both pin edges face the feeder channel between them. The pair for the north
+# tile takes the outer place. Columns 0 and 1 fill from the west, 2 and 3 from the east.
+set feeder $::env(FEEDER_CHANNEL)
+set pair_width [expr {2 * $sram_width + $feeder}]
+set pair_gap [expr {2 * $::env(MACRO_HALO)}]
+set sram_y [expr {$band_bottom + $::env(MACRO_HALO)}]
+foreach entry $srams {
+  lassign $entry name inst
+  if {![regexp {\[([0-9]+)\].*_(a|b)_} $name -> index bank]} {
+    error "floorplan: $name has no column and bank"
+  }
+  set column [expr {$index % 4}]
+  set slot [expr {$index < 4 ? 0 : 1}]
+  set west [expr {$edge_x + $column * ($tile_width + $channel)}]
+  if {$column < 2} {
+    set pair_x [expr {$west + $::env(SRAM_END_GAP) + $slot * ($pair_width + $pair_gap)}]
+  } else {
+    set pair_x [expr {$west + $tile_width - $::env(SRAM_END_GAP) - $pair_width - $slot * ($pair_width + $pair_gap)}]
+  }
+  set x [expr {$bank eq "a" ? $pair_x : $pair_x + $sram_width + $feeder}]
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation [orientation $name]
+}
+
+# Rows around the macros
+# cut_rows leaves row pieces where the halos of a tile and of two SRAMs overlap, so a row
+# that still meets a halo afterwards is removed as well.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+set keepouts {}
+foreach entry [concat $tiles $srams] {
+  set box [[lindex $entry 1] getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed row pieces inside macro halos removed"
+
+# Pins
+# Write data for tiles k and k+4 enters above column k and crosses tile k on M7. Commands
+# and the write handshake enter at the north centre, the result port and hold at the south
+# centre, APB, scan and rst_n on the west edge of the band. clk enters at the southwest corner.
+proc port_names {pattern} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+proc span {edge from to} {
+  return [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+set centre [expr {$die_width / 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set west [expr {$edge_x + $column * ($tile_width + $channel)}]
+  set bits {}
+  foreach tile [list $column [expr {$column + 4}]] {
+    for {set bit [expr {128 * $tile}]} {$bit < 128 * ($tile + 1)} {incr bit} {
+      lappend bits "wr_data\[$bit\]"
+    }
+  }
+  set from [expr {$column == 2 ? $centre + 32 : $west + 2}]
+  set to [expr {$column == 1 ? $centre - 32 : $west + $tile_width - 2}]
+  set_io_pin_constraint -group -order -pin_names $bits -region [span top $from $to]
+}
+set command_pins [concat [port_names wr_valid] [port_names wr_last] [port_names wr_ready] \
+  [port_names cmd_valid] [port_names cmd_first] [port_names cmd_last] [port_names cmd_tag*] \
+  [port_names cmd_mask*] [port_names cmd_seed*]]
+set_io_pin_constraint -group -order -pin_names $command_pins \
+  -region [span top [expr {$centre - 30}] [expr {$centre + 30}]]
+set result_pins [concat [port_names hold] [port_names res_ready] [port_names res_valid] \
+  [port_names res_flags*] [port_names res_tag*] [port_names res_data*]]
+set_io_pin_constraint -group -order -pin_names $result_pins \
+  -region [span bottom [expr {$centre - 20}] [expr {$centre + 20}]]
+set west_pins [concat [port_names rst_n] [port_names scan_en] [port_names scan_in*] \
+  [port_names scan_out*] [port_names pclk] [port_names presetn] [port_names psel] \
+  [port_names penable] [port_names pwrite] [port_names pprot*] [port_names pstrb*] \
+  [port_names paddr*] [port_names pwdata*] [port_names pready] [port_names pslverr] [port_names prdata*]]
+set_io_pin_constraint -group -order -pin_names $west_pins \
+  -region [span left [expr {$band_bottom + 2}] [expr {$band_top - 2}]]
+
+place_pin -pin_name clk -layer $::env(CLOCK_PIN_LAYER) -location [list 1.0 0] \
+  -pin_size {0.064 0.4} -force_to_die_boundary
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+  -min_distance 0.128 -exclude right:*
+
+write_db $build/2_2_floorplan.odb

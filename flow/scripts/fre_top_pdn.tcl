@@ -1,0 +1,41 @@
+# fre_top power grid: M1 and M2 rails, M5 to M9 straps, via stacks to the tiles' M6 and the SRAMs' M4
+
+source [file dirname [info script]]/load.tcl
+read_db $build/2_3_tapcell.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M6 straps are kept sparse, since M6 is the only east-west layer over the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 arrays break the deck's cut spacing, so they get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default V8 arrays leave wires that the GDS check rejects, so they get a wider cut pitch.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles, fed from M7 onto their M6 supply pins
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells fre_tile -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs, fed from M5 onto their M4 supply pins
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+write_db $build/2_4_pdn.odb
