@@ -15,8 +15,8 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
    * - DR-1
      - One lane gets +1.0, -1.0, -1.0, -1.0 (limbs 3 and 4). With only the addressed limbs clocked, the -1 owed to limb 5 is lost and the lane ends at +2,046 instead of -2. A first row would also leave eight limbs of the previous vector
      - high
-     - Each context is clock gated as a whole, so every limb and carry of the selected context takes every row. A first row overwrites the context even when its element is masked
-     - ``test=carries``
+     - Each context is clock gated as a whole, so all limbs and carries of the selected context are clocked together on every row that can change them (a masked row in the middle of a vector leaves the whole context as it is). A first row overwrites the context even when its element is masked
+     - ``test=carry``
    * - DR-2
      - A hold at a bank's last row makes the feeder re-read that row while the refill's first write, released by ``cmd_last``, reaches the same SRAM port. For a one-row vector the next vector's row is summed into this one
      - high
@@ -41,17 +41,17 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
      - The cut over a column-1 SRAM carried four 326-wire partials, about 60 command and control wires and up to 128 row data wires, about 1,490 in all. Over an SRAM only M6 runs east to west, with 1,312 tracks
      - high
      - Each tile sends its partial as five 64-bit segments (71 wires), and the east tiles are mirrored so every partial leaves toward the centre
-     - the top's global route, with the congestion map over the band and the layout picture
+     - run top-groute-1: the top's global route, with the congestion map over the band and the layout picture
    * - DR-7
      - The drawn die of 510 x 204 um left the top at 49% utilization instead of 54%, and a die goal would have locked that in
      - medium
      - The outline is derived from 54%, about 497 x 199 um with an 88 um band, and the die goal is set from measured areas
-     - the floorplan check's utilization and channel report
+     - run top-place-2: the floorplan check's utilization and channel report. The measured tiles give 51.2%, which stays pending
    * - DR-8
      - With a toggle clear handshake, a ``presetn`` reset alone cleared the counters after one clear and not after two, and an ``rst_n`` reset alone could clear again after release and erase a new error
      - medium
      - Clears use a level request and acknowledge, and a reset of either side returns the handshake to idle without acting
-     - ``test=reset_apb``, ``test=reset_clk``
+     - ``test=handshake``, ``test=reset``
    * - DR-9
      - A vector whose first row came while its bank was still being filled released that bank while it was still filling. That left a bank that no command would drain (a hang with ``wr_ready`` low) or made every later result one vector late
      - high
@@ -61,6 +61,6 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
      - A clear request pending when ``rst_n`` resets the ``clk`` domain alone would act after the reset and erase an error from the first cycles after it, or, if ignored, would block every later clear
      - medium
      - The ``clk`` reset is synchronized into ``pclk`` so that the ``pclk`` side cancels its requests, and the ``clk`` side acts on a request only after it has seen it low. The minimum ``rst_n`` length covers that (FRE interface, "Clocks and resets")
-     - ``test=reset_clk``, ``test=reset_apb``
+     - ``test=handshake``, ``test=reset``
 
-The other bench runs (``test=special``, ``test=random``, ``test=backtoback``, ``test=apb`` and ``test=reset_both``) cover normal operation and are not tied to one finding.
+The other bench runs (``test=special``, ``test=random``, ``test=errors``, ``test=stress``, ``test=backtoback`` and ``test=apb``) cover normal operation and random rule breaking, and are not tied to one finding.

@@ -70,7 +70,7 @@ On every row, each limb of the selected context computes t_i = v_i + a_i + c_(i-
 
 A context is ten 32-bit values and nine 2-bit carries, 338 bits. With two contexts per lane the 32 lanes hold 64 contexts, 21,632 flops.
 
-A context is clock gated as a whole, so all ten limbs and carries of the selected context take every row. The table shows why. One lane gets +1.0, -1.0, -1.0 and -1.0 in one vector, all in limbs 3 and 4 (a_3 is 0 and a_4 is +/-2^21). The lane value is given in units of 1.0.
+A context is clock gated as a whole, so all ten limbs and carries of the selected context are clocked together. A middle row whose element is masked would change nothing, so it leaves the whole context unclocked, while a first or a last row always clocks it (the drain takes segment 0 at the last row's edge). Gating single limbs would lose carries, and the table shows why. One lane gets +1.0, -1.0, -1.0 and -1.0 in one vector, all in limbs 3 and 4 (a_3 is 0 and a_4 is +/-2^21). The lane value is given in units of 1.0.
 
 .. list-table:: Deferred carries for +1.0, -1.0, -1.0, -1.0
    :header-rows: 1

@@ -136,3 +136,11 @@ check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 # Both levels placed, with reports and the tile's views
 .PHONY: flow-place
 flow-place: tile-report tile-abstract top-report
+
+# Trial global route of the top over the band, with its congestion map
+$(TOP)/4_groute_trial.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/global_route_trial.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,global_route_trial)
+	python3 scripts/congestion_map.py --usage $(TOP)/reports/groute_usage.csv --out $(TOP)/reports/groute_congestion.png
+
+.PHONY: top-groute
+top-groute: $(TOP)/4_groute_trial.odb

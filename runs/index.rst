@@ -1,0 +1,96 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Slack is setup at the SS corner with 5% OCV and the 35 ps uncertainty, from placement parasitics with ideal clocks, so hold is only indicative. Area is the standard-cell area without taps, and the core area of the level follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - tile-synth-1
+     - a6b67c9
+     - fre_tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,935
+     - 3,953
+     - :doc:`tile_synthesis`
+   * - tile-place-1
+     - a6b67c9
+     - fre_tile
+     - placement
+     - -15.7
+     - -373.2
+     - 11.3
+     - 
+     - 
+     - 31,359
+     - 4,422 in 7,312
+     - :doc:`tile_placement`
+   * - tile-place-2
+     - b1ccfe4
+     - fre_tile
+     - placement
+     - -0.2
+     - -0.4
+     - 11.0
+     - 
+     - 
+     - 29,542
+     - 4,270 in 7,361
+     - :doc:`tile_placement`
+   * - top-place-1
+     - b1ccfe4 without the column select flops
+     - fre_top
+     - placement
+     - 112.5
+     - 0
+     - 11.7
+     - 
+     - 
+     - 18,750
+     - 2,727 in 111,958
+     - :doc:`top_placement`
+   * - top-place-2
+     - b1ccfe4
+     - fre_top
+     - placement
+     - 81.2
+     - 0
+     - 23.1
+     - 
+     - 
+     - 18,658
+     - 2,715 in 111,958
+     - :doc:`top_placement`
+   * - top-groute-1
+     - b1ccfe4
+     - fre_top
+     - global route
+     - 
+     - 
+     - 
+     - 34
+     - 
+     - 18,658
+     - 
+     - :doc:`top_global_route`
+
+The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came with the record. No run has reached the clock tree, detailed routing or DRC yet.
+
+Sign-off figures recorded by ``signoff run --record`` go to ``signoff.csv`` beside this page once the levels are routed.
