@@ -30,7 +30,7 @@ function-top:
 early-tile: $(TILE)/3_2_scan_stitch.odb
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_tile_early
 
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v $(TILE)/fre_tile.lef $(TILE)/fre_tile_tt.lib $(TILE)/fre_tile_ff.lib
 	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_top_early
 
 # CI: the function checks beside the flow, each with its own cores

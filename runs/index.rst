@@ -29,7 +29,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 28,935
      - 3,953
-     - :doc:`tile_synthesis`
+     - Tile synthesis and the number of contexts
    * - tile-place-1
      - a6b67c9
      - fre_tile
@@ -41,7 +41,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 31,359
      - 4,422 in 7,312
-     - :doc:`tile_placement`
+     - Tile placement
    * - tile-place-2
      - b1ccfe4
      - fre_tile
@@ -53,7 +53,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 29,542
      - 4,270 in 7,361
-     - :doc:`tile_placement`
+     - Tile placement
    * - top-place-1
      - b1ccfe4 without the column select flops
      - fre_top
@@ -65,7 +65,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 18,750
      - 2,727 in 111,958
-     - :doc:`top_placement`
+     - Top floorplan and placement
    * - top-place-2
      - b1ccfe4
      - fre_top
@@ -77,7 +77,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 18,658
      - 2,715 in 111,958
-     - :doc:`top_placement`
+     - Top floorplan and placement
    * - top-groute-1
      - b1ccfe4
      - fre_top
@@ -89,8 +89,8 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 18,658
      - 
-     - :doc:`top_global_route`
+     - Top trial global route
 
-The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came with the record. No run has reached the clock tree, detailed routing or DRC yet.
+The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. No run has reached the clock tree, detailed routing or DRC yet.
 
 Sign-off figures recorded by ``signoff run --record`` go to ``signoff.csv`` beside this page once the levels are routed.

@@ -9,13 +9,17 @@ import zlib
 parser = argparse.ArgumentParser()
 parser.add_argument("--usage", required=True, help="CSV written by global_route_trial.tcl")
 parser.add_argument("--out", required=True)
-parser.add_argument("--scale", type=int, default=3, help="pixels per gcell")
+parser.add_argument("--layers", nargs="*", default=[], help="only these layers; default all")
+parser.add_argument("--bin", type=int, default=3, help="gcells per pixel block, each side; the fullest one counts")
+parser.add_argument("--scale", type=int, default=3, help="pixels per block")
 args = parser.parse_args()
 
 # Fullest layer per gcell
 fill = {}
 with open(args.usage) as handle:
     for row in csv.DictReader(handle):
+        if args.layers and row["layer"] not in args.layers:
+            continue
         capacity = float(row["capacity"])
         usage = float(row["usage"])
         if capacity == 0:
@@ -27,8 +31,14 @@ if not fill:
 
 xs = sorted({x for x, _ in fill})
 ys = sorted({y for _, y in fill})
-column = {x: i for i, x in enumerate(xs)}
-line = {y: j for j, y in enumerate(ys)}
+column = {x: i // args.bin for i, x in enumerate(xs)}
+line = {y: j // args.bin for j, y in enumerate(ys)}
+blocks = {}
+for (x, y), ratio in fill.items():
+    key = (column[x], line[y])
+    blocks[key] = max(blocks.get(key, 0.0), ratio)
+columns = max(column.values()) + 1
+lines = max(line.values()) + 1
 
 
 def colour(ratio):
@@ -40,15 +50,15 @@ def colour(ratio):
     return (255, int(200 * (1.0 - ratio) * 2), 0)
 
 
-width = len(xs) * args.scale
-height = len(ys) * args.scale
+width = columns * args.scale
+height = lines * args.scale
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
-for (x, y), ratio in fill.items():
+for (i, j), ratio in blocks.items():
     rgb = colour(ratio)
     for dy in range(args.scale):
-        row = pixels[height - 1 - (line[y] * args.scale + dy)]
+        row = pixels[height - 1 - (j * args.scale + dy)]
         for dx in range(args.scale):
-            row[column[x] * args.scale + dx] = rgb
+            row[i * args.scale + dx] = rgb
 
 # PNG
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)

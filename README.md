@@ -17,7 +17,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | SLVT share | at most 25% of cells | tile 10.3%, top 11.1% | tile-place-2, top-place-2 |
 | Outline | about 5:2 | 539.03 x 216.54 um, 2.49:1 | top-place-2 |
 
-Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20; the runs are listed in `runs/index.rst`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
@@ -32,8 +32,8 @@ Closed:
 - own checks: four-state reset simulation and scan shift through every chain, each with a negative test.
 
 Open:
-- top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (`runs/top_placement.rst`, listed in `signoff/pending`);
-- the trial global route has 34 overflowing gcells at the north-edge `wr_data` pins and at one feeder channel mouth (`runs/top_global_route.rst`);
+- top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (run record "Top floorplan and placement", listed in `signoff/pending`);
+- the trial global route has 34 overflowing gcells at the north-edge `wr_data` pins and at one feeder channel mouth (run record "Top trial global route");
 - clock trees, routing, GDS, hand-off views, full sign-off, flat timing and coverage are not run yet;
 - a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
