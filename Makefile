@@ -21,10 +21,10 @@ model-check:
 
 # Lock, design, bench and mutants of each level
 function-tile:
-	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fre_tile_function
+	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fre_tile_function
 
 function-top:
-	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fre_top_function
+	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fre_top_function
 
 # Constraints and taps before routing: the tile on its placed database, the top on its netlist
 early-tile: $(TILE)/3_2_scan_stitch.odb

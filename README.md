@@ -21,7 +21,7 @@ Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20; the runs
 
 ## Status
 
-Nothing is signed off. Both levels are placed at full size with scan flops, clock gates and 5% OCV in the timing, and both pass `signoff run --only lock,design,bench,mutants` and `signoff run --early`.
+Nothing is signed off. Both levels are placed at full size with scan flops, clock gates and 5% OCV in the timing, and both pass `signoff run --only lock,design,bench,coverage,mutants` (coverage 100% of lines and branches at both levels) and `signoff run --early`.
 
 Closed:
 - specification, interface specification, design review table and integration notes (`doc/`);
@@ -34,7 +34,7 @@ Closed:
 Open:
 - top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (run record "Top floorplan and placement", listed in `signoff/pending`);
 - the trial global route has 34 overflowing gcells at the north-edge `wr_data` pins and at one feeder channel mouth (run record "Top trial global route");
-- clock trees, routing, GDS, hand-off views, full sign-off, flat timing and coverage are not run yet;
+- clock trees, routing, GDS, hand-off views, full sign-off and flat timing are not run yet;
 - a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
 
@@ -72,4 +72,4 @@ Build outputs go to `build/`.
 
     bash .ci/run
 
-runs `make ci`: the model's own test and the check of its generated cases, the four-state check, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, and `signoff run --early` on the tile's placed database and the top's synthesized netlist.
+runs `make ci`: the model's own test and the check of its generated cases, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, and `signoff run --early` on the tile's placed database and the top's synthesized netlist.
