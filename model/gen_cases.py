@@ -297,6 +297,22 @@ def carry_cases():
         rows.append(build.row(tail))
         build.add(f"alternating ripple {index}", 0, rows)
 
+    # Every limb of every lane filled with ones, then a borrow deferred into it from the limb below
+    # while no addend reaches it. Every term is taken back, so a lost carry shows in a sum of one unit.
+    def units(position, sign=0):
+        return power(position - 149, sign)
+
+    for limb in range(1, 9):
+        top = min(32 * limb + 32, 277)
+        low = 32 * limb
+        below = 8 if limb == 1 else 32 * limb - 33
+        for pattern in (0x7FFFFF, 0x555555, 0x2AAAAA, 0x400001):
+            terms = [units(top - 1), units(top - 1), units(low, 1), units(below, 1), 1,
+                     fm.make_fp32(1, max(1, low - 141), pattern), units(below, 1), 1,
+                     fm.make_fp32(0, max(1, low - 146), pattern ^ 0x7FFFFF)]
+            rows = [build.full_row([word] * 32) for word in terms + [negate(word) for word in terms]]
+            build.add(f"limb {limb} filled, borrowed into and taken back, pattern {pattern:06x}", 1, rows)
+
     # A fully masked first row after a non-zero vector, in both contexts
     dirty = [
         ("large finite", [power(127)] * 32),

@@ -47,7 +47,6 @@ module fre_tb;
   real clk_period;
   real pclk_period;
   real clk_reset_min_ns;
-  real pclk_reset_min_ns;
   int contexts;
   int failures;
   real watchdog_ns;
@@ -228,7 +227,6 @@ module fre_tb;
   int written_count;
   int written_row;
   int written_rows[RING];
-  longint written_end_cycle[RING];
 
   // Vectors
   int first_count;
@@ -247,6 +245,24 @@ module fre_tb;
   bit outcome_failed[RING];
   bit outcome_dropped[RING];
   realtime edge_time[4096];
+
+  // Reads, re-reads and the write register. A read is of a known bank, of none, or unsure for the
+  // rows of failed and dropped vectors, and a write waiting behind an unsure re-read is not judged.
+  localparam int READ_NONE = 0;
+  localparam int READ_KNOWN = 1;
+  localparam int READ_UNSURE = 2;
+  int read_kind;
+  int read_bank;
+  int next_read_kind;
+  int next_read_bank;
+  bit frozen_next;
+  bit write_pending;
+  bit write_unsure;
+  int write_bank;
+  int write_vector;
+  bit write_last;
+  bit write_waits;
+  bit write_waits_known;
 
   // Drain and contexts
   bit drain_valid;
@@ -271,6 +287,7 @@ module fre_tb;
     longint seen_cycle;
     bit reported;
     bit late;
+    bit uncertain;
     int index;
     longint hold_at_last;
   } expected_t;
@@ -281,6 +298,7 @@ module fre_tb;
 
   // Registers
   logic [5:0] model_error;
+  logic [5:0] model_error_unknown;
   logic [2:0] model_flags;
   logic [31:0] model_reductions;
   logic [31:0] model_rows;
@@ -289,7 +307,6 @@ module fre_tb;
   logic [31:0] model_dropped;
 
   // Output checks and measurements
-  longint last_hold_cycle;
   longint hold_total;
   int ready_stuck;
   bit previous_valid;
@@ -300,8 +317,8 @@ module fre_tb;
   int latency_max;
   int latency_count;
   longint handshake_cycles[$];
+  logic [2:0] handshake_flags[$];
   int results_seen;
-  bit check_latency;
   longint last_ready_low_cycle;
   int latency_misses;
   int latency_histogram[64];
@@ -335,6 +352,16 @@ module fre_tb;
     open_context = -1;
     drain_valid = 1'b0;
     drain_nonheld = 0;
+    read_kind = READ_NONE;
+    read_bank = 0;
+    next_read_kind = READ_NONE;
+    next_read_bank = 0;
+    frozen_next = 1'b0;
+    write_pending = 1'b0;
+    write_unsure = 1'b0;
+    write_waits = 1'b0;
+    write_waits_known = 1'b1;
+    model_error_unknown = '0;
     next_context = 0;
     for (int context_index = 0; context_index < 4; context_index++) begin
       context_used[context_index] = 1'b0;
@@ -351,7 +378,6 @@ module fre_tb;
     model_rows_known = 1'b1;
     model_hold_cycles = '0;
     model_dropped = '0;
-    last_hold_cycle = -100;
     hold_total = 0;
     last_ready_low_cycle = -100;
     ready_stuck = 0;
@@ -365,6 +391,7 @@ module fre_tb;
   function automatic void clear_model();
     history_push_request = 1'b1;
     model_error = '0;
+    model_error_unknown = '0;
     model_flags = '0;
     model_reductions = '0;
     model_rows = '0;
@@ -405,6 +432,7 @@ module fre_tb;
     state.status = {4'(expected.size()), bank_b, bank_a, vector_open};
     state.bank_known = {known_b, known_a};
     state.error = model_error;
+    state.error_unknown = model_error_unknown;
     state.flags = model_flags;
     state.reductions = model_reductions;
     state.rows = model_rows;
@@ -494,6 +522,8 @@ module fre_tb;
   endfunction
 
   function automatic void take_command(input int outstanding);
+    bit late_write;
+    bit late_unsure;
     bit early;
     bit beyond;
     bit context_busy;
@@ -514,18 +544,25 @@ module fre_tb;
       open_dropped = 1'b0;
       open_has_entry = 1'b0;
       open_context = -1;
+      // The last row of W n may still wait behind a re-read after a command under hold
+      late_write = write_pending && write_vector == open_index && write_last && write_waits;
+      late_unsure = write_pending && write_vector == open_index && write_last && !write_waits_known;
+      early = written_count <= open_index || late_write;
+      context_busy = !context_free(next_context);
+      drain_broken = cmd_last && !drain_rule_met();
+      if (early) set_error(ERROR_EARLY);
+      if (late_unsure) begin
+        model_error_unknown[ERROR_EARLY] = 1'b1;
+        model_rows_known = 1'b0;
+      end
+      if (hold) set_error(ERROR_HOLD);
+      if (context_busy || drain_broken) set_error(ERROR_DRAIN);
       if (outstanding >= QUEUE_DEPTH) begin
         set_error(ERROR_QUEUE);
         open_dropped = 1'b1;
         model_dropped = model_dropped + 1;
         outcome_dropped[open_index % RING] = 1'b1;
       end else begin
-        early = written_count <= open_index;
-        context_busy = !context_free(next_context);
-        drain_broken = cmd_last && !drain_rule_met();
-        if (early) set_error(ERROR_EARLY);
-        if (hold) set_error(ERROR_HOLD);
-        if (context_busy || drain_broken) set_error(ERROR_DRAIN);
         open_failed = early || hold || context_busy || drain_broken;
         open_has_entry = 1'b1;
         open_serial = next_serial;
@@ -542,6 +579,7 @@ module fre_tb;
         entry.seen_cycle = 0;
         entry.reported = 1'b0;
         entry.late = 1'b0;
+        entry.uncertain = late_unsure && !open_failed;
         entry.index = open_index;
         entry.hold_at_last = 0;
         expected.push_back(entry);
@@ -559,9 +597,11 @@ module fre_tb;
       end
     end else if (!vector_open) begin
       set_error(ERROR_ORPHAN);
+      if (hold) set_error(ERROR_HOLD);
       return;
     end else if (!open_dropped) begin
-      beyond = written_count > open_index && open_row >= written_rows[open_index % RING];
+      // While W n is still written, only a 257th row is beyond it
+      beyond = written_count > open_index ? open_row >= written_rows[open_index % RING] : open_row >= 256;
       if (beyond) set_error(ERROR_EARLY);
       if (hold) set_error(ERROR_HOLD);
       drain_broken = cmd_last && !drain_rule_met();
@@ -572,25 +612,33 @@ module fre_tb;
     end else begin
       open_row++;
     end
+    if (!hold) begin
+      next_read_kind = open_dropped || open_failed ? READ_UNSURE : READ_KNOWN;
+      next_read_bank = open_index % 2;
+    end
     if (cmd_last) close_vector();
   endfunction
+
+  // res_valid of a vector rises at R+16, the read of its last row being R = n+1, so it is first
+  // sampled high 18 cycles after its last row command
+  localparam int RESULT_SAMPLE = 18;
 
   // Report the first wrong latency, and count the others
   function automatic void latency_miss(input longint cycles, input bit late);
     latency_misses++;
     if (latency_misses == 1 && late)
-      fail($sformatf("tag %02h: no res_valid %0d cycles after the last row command, expected by 18 plus %0d held cycles",
-                     expected[0].tag, cycles, held_since_last()));
+      fail($sformatf("tag %02h: no res_valid %0d cycles after the last row command, expected by %0d plus %0d held cycles",
+                     expected[0].tag, cycles, RESULT_SAMPLE, held_since_last()));
     else if (latency_misses == 1)
-      fail($sformatf("tag %02h: res_valid %0d cycles after the last row command, expected 18 plus up to %0d held cycles",
-                     expected[0].tag, cycles, held_since_last()));
+      fail($sformatf("tag %02h: res_valid %0d cycles after the last row command, expected %0d plus up to %0d held cycles",
+                     expected[0].tag, cycles, RESULT_SAMPLE, held_since_last()));
   endfunction
 
-  // The result of a drained vector with no hold, no back-pressure and nothing ahead of it rises 16 cycles after the SRAM read
-  // of its last row, which is the edge after the command, so the bench first samples it 18 cycles after the command
+  // The timing of a drained vector's result is known when nothing is ahead of it and res_ready stays high
   function automatic bit latency_applies();
-    return check_latency && expected[0].closed && !expected[0].failed && last_ready_low_cycle < expected[0].last_cycle
-           && expected[0].head_cycle <= expected[0].last_cycle + 14;
+    return expected[0].closed && !expected[0].failed && !expected[0].uncertain
+           && last_ready_low_cycle < expected[0].last_cycle
+           && expected[0].head_cycle <= expected[0].last_cycle + RESULT_SAMPLE - 4;
   endfunction
 
   // Held cycles since the last row, each of which may delay the result by one cycle
@@ -606,7 +654,7 @@ module fre_tb;
                        previous_tag, previous_flags, res_data, res_tag, res_flags));
     end
     if (expected.size() > 0 && !expected[0].seen && !expected[0].late && latency_applies()
-        && cycle > expected[0].last_cycle + 18 + held_since_last()) begin
+        && cycle > expected[0].last_cycle + RESULT_SAMPLE + held_since_last()) begin
       latency_miss(cycle - expected[0].last_cycle, 1'b1);
       expected[0].late = 1'b1;
     end
@@ -620,19 +668,27 @@ module fre_tb;
     if (!expected[0].seen) begin
       expected[0].seen = 1'b1;
       expected[0].seen_cycle = cycle;
-      if (!expected[0].closed && !expected[0].failed) begin
+      if (!expected[0].closed && !expected[0].failed && !expected[0].uncertain) begin
         fail($sformatf("tag %02h: result before its last row", expected[0].tag));
       end else begin
         if (latency_applies()) begin
-          if (!expected[0].late && (cycle < expected[0].last_cycle + 18 || cycle > expected[0].last_cycle + 18 + held_since_last()))
+          if (!expected[0].late && (cycle < expected[0].last_cycle + RESULT_SAMPLE
+                                    || cycle > expected[0].last_cycle + RESULT_SAMPLE + held_since_last()))
             latency_miss(cycle - expected[0].last_cycle, 1'b0);
           if (held_since_last() == 0 && cycle - expected[0].last_cycle < 64) latency_histogram[cycle - expected[0].last_cycle]++;
           if (held_since_last() == 0) begin
+            // From the read at n+1 to the rise one cycle before the sample
             if (int'(cycle - expected[0].last_cycle - 2) > latency_max) latency_max = int'(cycle - expected[0].last_cycle - 2);
             latency_count++;
           end
         end
       end
+    end
+    // A vector whose first row met an unsure write may have failed
+    if (expected[0].uncertain && res_tag == expected[0].tag && res_data == CANONICAL_NAN && res_flags == FLAG_INVALID) begin
+      expected[0].failed = 1'b1;
+      expected[0].data = CANONICAL_NAN;
+      expected[0].flags = FLAG_INVALID;
     end
     if (!expected[0].reported && (res_tag != expected[0].tag || res_data != expected[0].data
                                   || res_flags != expected[0].flags)) begin
@@ -645,6 +701,7 @@ module fre_tb;
       model_reductions = model_reductions + 1;
       model_flags = model_flags | expected[0].flags;
       handshake_cycles.push_back(cycle);
+      handshake_flags.push_back(expected[0].flags);
       results_seen++;
       void'(expected.pop_front());
       head_serial++;
@@ -685,12 +742,22 @@ module fre_tb;
       push_history(1'b1);
     end
 
+    // A frozen edge re-reads the row that the frozen input register takes next, and a write of the
+    // same bank waits behind it with wr_ready low
+    if (!frozen_next) begin
+      read_kind = next_read_kind;
+      read_bank = next_read_bank;
+    end
+    write_waits_known = !write_unsure && !(write_pending && frozen_next && read_kind == READ_UNSURE);
+    write_waits = write_pending && frozen_next && read_kind == READ_KNOWN && read_bank == write_bank;
+
     // Outputs
-    ready_expected = write_ready_expected();
+    ready_expected = write_ready_expected() && !(write_waits_known && write_waits);
     if ($isunknown(wr_ready) || $isunknown(res_valid)) fail("wr_ready or res_valid unknown");
-    if (wr_ready && !ready_expected) fail($sformatf("wr_ready high while W%0d has no free bank", written_count));
-    if (last_hold_cycle + 6 < cycle && wr_ready != ready_expected)
-      fail($sformatf("wr_ready %0b, expected %0b for W%0d row %0d", wr_ready, ready_expected, written_count, written_row));
+    if (wr_ready && !write_ready_expected()) fail($sformatf("wr_ready high while W%0d has no free bank", written_count));
+    if (write_waits_known && wr_ready != ready_expected)
+      fail($sformatf("wr_ready %0b, expected %0b for W%0d row %0d%s", wr_ready, ready_expected, written_count, written_row,
+                     write_waits ? " behind a re-read" : ""));
     if (ready_expected && !wr_ready) ready_stuck++;
     else ready_stuck = 0;
     if (ready_stuck == 24) fail($sformatf("wr_ready stuck low for W%0d row %0d", written_count, written_row));
@@ -714,22 +781,31 @@ module fre_tb;
     end
 
     // Row commands, then writes, so a write that ends W n in this cycle is late for a first row here
+    next_read_kind = READ_NONE;
     if (cmd_valid) take_command(outstanding);
+    if (!write_waits_known && write_pending) write_unsure = 1'b1;
+    else if (!write_waits) write_pending = 1'b0;
+    if (!frozen_next) write_unsure = 1'b0;
     if (wr_valid && wr_ready) begin
+      write_pending = 1'b1;
+      write_unsure = 1'b0;
+      write_bank = written_count % 2;
+      write_vector = written_count;
+      write_last = wr_last || written_row == 255;
       bank_rows[written_count % 2][written_row] = wr_data;
       written_row++;
       if (wr_last || written_row == 256) begin
         written_rows[written_count % RING] = written_row;
-        written_end_cycle[written_count % RING] = cycle;
         written_count++;
         written_row = 0;
       end
     end
 
+    frozen_next = hold;
+
     // Hold and non-held cycle counts
     if (hold) begin
       model_hold_cycles = model_hold_cycles + 1;
-      last_hold_cycle = cycle;
       hold_total++;
     end else begin
       drain_nonheld++;
@@ -745,10 +821,8 @@ module fre_tb;
   // Drivers of the clk ports, changed at the falling edge
   // ------------------------------------------------------------------
 
-  localparam int WRITER_OFF = 0;
   localparam int WRITER_AUTO = 1;
   localparam int WRITER_MANUAL = 2;
-  localparam int COMMAND_OFF = 0;
   localparam int COMMAND_AUTO = 1;
   localparam int COMMAND_MANUAL = 2;
   localparam int READY_HIGH = 0;
@@ -946,7 +1020,6 @@ module fre_tb;
   int presetn_samples;
   bit pclk_judging;
   bit pclk_in_reset;
-  bit apb_access;
   bit apb_background;
   bit apb_busy;
   int apb_reads;
@@ -983,7 +1056,7 @@ module fre_tb;
         if (state.bank_known[1] && value[5:4] != state.status[4:3]) return 1'b0;
         return 1'b1;
       end
-      ADDR_ERROR: return value == {26'h0, state.error};
+      ADDR_ERROR: return value[31:6] == 0 && (value[5:0] & ~state.error_unknown) == (state.error & ~state.error_unknown);
       ADDR_FLAGS: return value == {29'h0, state.flags};
       ADDR_REDUCTIONS: return value == state.reductions;
       ADDR_ROWS: return !state.rows_known || value == state.rows;
@@ -1444,6 +1517,8 @@ module fre_tb;
     @(negedge pclk);
     apb_read(ADDR_ID, value, error, sample_time);
     if (value != ID_VALUE || error) fail($sformatf("first read after presetn: ID %08h pslverr %0b", value, error));
+    apb_read(ADDR_CONTROL, value, error, sample_time);
+    if (value != 0 || error) fail($sformatf("second read after presetn: CONTROL %08h pslverr %0b", value, error));
   endtask
 
   task automatic drive_idle_inputs();
@@ -1805,6 +1880,25 @@ module fre_tb;
     close_scenario(6'b000001, "twelve commands for ten rows");
     expect_outcomes(base, "F--", "twelve commands for ten rows");
 
+    // 258 row commands for 256 written rows, then 257 while the 256 rows are still written
+    base = plan.size();
+    push_rows(256, 1);
+    wait_written(base + 1);
+    send_vector(base, 258, 1'b1);
+    close_scenario(6'b000001, "258 commands for 256 rows");
+    expect_outcomes(base, "F--", "258 commands for 256 rows");
+    base = plan.size();
+    push_rows(256, 1);
+    plan[base].write_pause = 100;
+    wait (written_count == base && written_row == 100);
+    send_vector(base, 257, 1'b1);
+    quiet_cycles(4);
+    release_writer();
+    wait_written(base + 1);
+    writer_release = 1'b0;
+    close_scenario(6'b000001, "257 commands while 256 rows are written");
+    expect_outcomes(base, "F--", "257 commands while 256 rows are written");
+
     // An early vector whose bank is still filling: rows 11 to 20 arrive after all of its commands
     base = plan.size();
     push_rows(20, 1);
@@ -1834,7 +1928,7 @@ module fre_tb;
     close_scenario(6'b000010, "last rows four cycles apart");
     expect_outcomes(base, "-F--", "last rows four and five cycles apart");
 
-    // The review's sequence: one-row vectors at cycles 0, 1, 5, 6 and 10
+    // One-row vectors at cycles 0, 1, 5, 6 and 10
     base = plan.size();
     push_rows(1, 5);
     wait_written(base + 2);
@@ -1882,21 +1976,24 @@ module fre_tb;
     expect_outcomes(base, "-F--", "held cycles between last rows");
 
     // A first row while its context is still draining, after a vector that failed at its last row.
-    // The third vector refills the first one's bank, so it has three rows to end in time.
-    base = plan.size();
-    push_rows(1, 1);
-    push_rows(2, 1);
-    push_rows(3, 1);
-    push_rows(1, 1);
-    wait_written(base + 2);
-    send_vector(base, 1, 1'b1);
-    send_vector(base + 1, 2, 1'b1);
-    quiet_cycles(1);
-    send_vector(base + 2, 3, 1'b1);
-    quiet_cycles(1);
-    send_vector(base + 3, 1, 1'b1);
-    close_scenario(6'b000010, "first row while its context drains");
-    expect_outcomes(base, contexts == 3 ? "-F-F--" : "-FF---", "first row while its context drains");
+    // The third vector refills the first one's bank, so it has three rows to end in time. Five
+    // vectors take a context per round, so with two contexts the two rounds test both.
+    for (int round = 0; round < 2; round++) begin
+      base = plan.size();
+      push_rows(1, 1);
+      push_rows(2, 1);
+      push_rows(3, 1);
+      push_rows(1, 1);
+      wait_written(base + 2);
+      send_vector(base, 1, 1'b1);
+      send_vector(base + 1, 2, 1'b1);
+      quiet_cycles(1);
+      send_vector(base + 2, 3, 1'b1);
+      quiet_cycles(1);
+      send_vector(base + 3, 1, 1'b1);
+      close_scenario(6'b000010, "first row while its context drains");
+      expect_outcomes(base, contexts == 3 ? "-F-F--" : "-FF---", "first row while its context drains");
+    end
 
     // Eight results outstanding: a ninth first row is dropped and returns nothing
     ready_mode = READY_LOW;
@@ -1948,6 +2045,26 @@ module fre_tb;
     close_scenario(6'b000100, "ninth outstanding first row");
     expect_outcomes(base, "--------DD--", "ninth outstanding first row");
     if (model_dropped != 0) fail("bench model: DROPPED not cleared");
+
+    // A command under hold just after a bank switch, so the refill's one row waits behind the
+    // re-read of the drained bank when its vector's first row comes
+    base = plan.size();
+    push_rows(1, 3);
+    wait_written(base + 2);
+    send_vector(base, 1, 1'b1);
+    command_cycle(1'b1, 1'b1, plan[base + 1].tag, 1'b1);
+    command_cycle(1'b1, 1'b1, plan[base + 2].tag, 1'b0);
+    close_scenario(6'b001011, "first row while its write waits behind a re-read");
+    expect_outcomes(base, "-FF--", "first row while its write waits behind a re-read");
+    base = plan.size();
+    push_rows(1, 3);
+    wait_written(base + 2);
+    send_vector(base, 1, 1'b1);
+    command_cycle(1'b1, 1'b1, plan[base + 1].tag, 1'b1);
+    hold_cycles(1);
+    command_cycle(1'b1, 1'b1, plan[base + 2].tag, 1'b0);
+    close_scenario(6'b001011, "first row while its write waits behind two re-reads");
+    expect_outcomes(base, "-FF--", "first row while its write waits behind two re-reads");
 
     // Commands while hold is high: on a first row, a middle row and a last row
     base = plan.size();
@@ -2015,6 +2132,7 @@ module fre_tb;
     realtime zero_time;
     realtime act_time;
     longint act_cycle;
+    int offset;
     read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_ERROR, ADDR_FLAGS, ADDR_REDUCTIONS, ADDR_ROWS,
                   ADDR_HOLD_CYCLES, ADDR_DROPPED};
     unlisted = '{12'h028, 12'h02C, 12'h030, 12'h100, 12'h400, 12'h7FC, 12'hFFC, 12'hFFF, 12'h02A};
@@ -2029,6 +2147,15 @@ module fre_tb;
       apb_expect(ADDR_ERROR | 12'(offset), 32'h20);
     end
     foreach (read_only[index]) apb_check(read_only[index], value);
+
+    // Every listed register with one more address bit set is unlisted
+    foreach (read_only[index]) begin
+      for (int bit_index = 6; bit_index < 12; bit_index++) begin
+        apb_read(read_only[index] | 12'(1 << bit_index), value, error, sample_time);
+        if (value != 0 || error !== 1'b1)
+          fail($sformatf("read of %03h: %08h pslverr %0b", read_only[index] | 12'(1 << bit_index), value, error));
+      end
+    end
 
     // Unlisted addresses
     foreach (unlisted[index]) begin
@@ -2156,6 +2283,52 @@ module fre_tb;
     apb_expect(ADDR_ROWS, 32'h0);
     apb_expect(ADDR_FLAGS, 32'h0);
 
+    // The same clear while eight waiting results are handed over one a cycle around the cycle in
+    // which it acts. The results from that cycle on count after the clear.
+    offset = int'((act_time - write_time) / clk_period);
+    ready_mode = READY_LOW;
+    base = plan.size();
+    push_rows(1, 8);
+    resume_auto();
+    while (first_count < base + 8 || vector_open) @(posedge clk);
+    command_mode = COMMAND_MANUAL;
+    quiet_cycles(40);
+    ready_mode = READY_MANUAL;
+    hold_cycles(4);
+    handshake_cycles.delete();
+    handshake_flags.delete();
+    fork
+      apb_transfer(1'b1, ADDR_CONTROL, 32'h1, 4'h1, value, error, write_time);
+      begin
+        wait (psel && penable && pwrite);
+        @(posedge pclk);
+        repeat (offset > 4 ? offset - 4 : 0) @(negedge clk);
+        @(negedge clk);
+        res_ready = 1'b1;
+      end
+    join
+    do begin
+      apb_read(ADDR_CONTROL, value, error, sample_time);
+    end while (value[0] && $realtime < write_time + 40.0 * pclk_period);
+    @(negedge clk);
+    last_hold = cycle;
+    hold = 1'b0;
+    settle();
+    ready_mode = READY_HIGH;
+    apb_read(ADDR_HOLD_CYCLES, value, error, sample_time);
+    act_cycle = last_hold - longint'(value) + 1;
+    if (handshake_cycles.size() != 8 || act_cycle < handshake_cycles[0] || act_cycle > handshake_cycles[7])
+      fail($sformatf("clear at cycle %0d did not meet the eight handovers", act_cycle));
+    clear_model();
+    model_hold_cycles = value;
+    foreach (handshake_cycles[index]) begin
+      if (handshake_cycles[index] >= act_cycle) begin
+        model_reductions = model_reductions + 1;
+        model_flags = model_flags | handshake_flags[index];
+      end
+    end
+    check_all_registers();
+
     // An error after the clear stays
     command_cycle(1'b0, 1'b1, 8'h00, 1'b0);
     quiet_cycles(1);
@@ -2235,6 +2408,7 @@ module fre_tb;
   task automatic test_reset();
     real length;
     logic [31:0] value;
+    logic error;
 
     // From a random start: inputs toggle before either reset has acted
     rst_n = 1'b1;
@@ -2298,10 +2472,14 @@ module fre_tb;
     if (!value[0]) fail("STATUS.clk_reset reads 0 during rst_n");
     apb_expect(ADDR_ERROR, 32'h20);
     apb_expect(ADDR_ID, ID_VALUE);
+    apb_write(ADDR_CONTROL, 32'h1, 4'h1, error);
+    apb_expect(ADDR_CONTROL, 32'h0);
     first_cycle_access(1'b0);
     settle();
     apb_check(ADDR_STATUS, value);
     if (value[0]) fail("STATUS.clk_reset reads 1 after rst_n");
+    pclk_cycles(30);
+    apb_expect(ADDR_CONTROL, 32'h0);
     apb_expect(ADDR_ERROR, 32'h20);
     apb_expect(ADDR_REDUCTIONS, 32'h0);
     run_plan(2000, "vector after a long rst_n");
@@ -2491,7 +2669,6 @@ module fre_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     trace = $test$plusargs("trace");
     clk_reset_min_ns = 40.0 * clk_period > 8.0 * pclk_period ? 40.0 * clk_period : 8.0 * pclk_period;
-    pclk_reset_min_ns = 8.0 * pclk_period;
     test_random = seed_state(run_seed, 1);
     writer_random = seed_state(run_seed, 2);
     command_random = seed_state(run_seed, 3);
@@ -2526,7 +2703,6 @@ module fre_tb;
     ready_low_rate = 0;
     ready_burst = 0;
     hold_rate = 0;
-    apb_access = 1'b0;
     apb_requests = 0;
     apb_served = 0;
     jobs_requested = 0;
@@ -2539,7 +2715,6 @@ module fre_tb;
     latency_misses = 0;
     for (int cycles = 0; cycles < 64; cycles++) latency_histogram[cycles] = 0;
     results_seen = 0;
-    check_latency = 1'b1;
     reset_model();
     drive_idle_inputs();
     watchdog_ns = 2.0e6;

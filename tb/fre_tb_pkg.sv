@@ -54,6 +54,7 @@ package fre_tb_pkg;
     logic [8:0] status;        // STATUS[9:1]
     logic [1:0] bank_known;    // STATUS bank A and bank B fields are defined
     logic [5:0] error;
+    logic [5:0] error_unknown;
     logic [2:0] flags;
     logic [31:0] reductions;
     logic [31:0] rows;
@@ -62,6 +63,8 @@ package fre_tb_pkg;
     logic [31:0] dropped;
   } register_state_t;
 
+  // The simulator inlines every call of a task or function. The pure helpers below are kept as calls
+  // with no_inline_task, which keeps the generated bench small enough to compile in about a minute.
   function automatic void add_term(inout sum_t total, inout special_t special, input logic [31:0] word);
     // verilator no_inline_task
     logic [7:0] exponent;
