@@ -437,17 +437,17 @@ Every flop is a scan flop. Synthesis maps to ``DFFHQNx*``, and our own odb stage
    * - Chain
      - Clock
      - Contents
-     - Length (estimate)
+     - Length
    * - 0 to 15
      - ``clk``
      - Chains 2j and 2j+1 run through tile j, with the top's own ``clk`` flops spread over all sixteen
-     - about 1,850 tile flops and 300 top flops each
+     - 1,848 or 1,849 tile flops and 198 or 199 top flops each (top-place-2)
    * - 16
      - ``pclk``
      - The ``pclk`` flops
-     - not yet measured
+     - 190 flops (top-place-2)
 
-A tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). At 100 MHz a chain of about 2,150 flops loads in about 21.5 us.
+A tile has two chains (``scan_in[1:0]``, ``scan_out[1:0]``). At 100 MHz the longest chain, 2,048 flops, loads in about 20.5 us.
 
 Floorplan
 ---------
@@ -587,34 +587,36 @@ The measured column is filled from the first synthesis and floorplan, and every 
 
    * - Item
      - Planned
-     - Measured
+     - Measured (run)
    * - Tile placed cells
      - 28,000, about 3,700 flops
-     - not yet measured
+     - 29,542 with 3,697 scan flops (tile-place-2)
    * - Top placed cells
      - 19,000, about 5,000 flops
-     - not yet measured
+     - 18,658 with 3,366 scan flops (top-place-2)
    * - All levels, placed cells
      - about 243,000
-     - not yet measured
+     - 254,994 (tile-place-2, top-place-2)
    * - Tile footprint
      - about 114 x 52 um at 58%
-     - not yet measured
+     - 127.22 x 61.02 um at 58.4% (tile-place-2)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - not yet measured
+     - 539.03 x 216.54 um, 116,720 um2 (top-place-2)
    * - Top utilization
      - 54%
-     - not yet measured
+     - 51.2%, pending (top-place-2)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
      - not yet measured
    * - Latency (bench figure ``latency_cycles``)
      - 16 cycles
-     - not yet measured
+     - 16 (bench run ``test=workload``)
    * - Throughput (bench figure ``elements_per_kcycle``)
      - 32,000
-     - not yet measured
+     - 32,000 (bench run ``test=workload``)
+
+The tile came out 31% larger in footprint than planned, so the die grew while the band kept the same SRAMs, and the top's utilization fell to 51.2%. The run record "Top floorplan and placement" gives the arithmetic.
 
 ``CONTEXTS`` is set at the first synthesis to the value that brings the tile nearest 28,000 cells, within 1 to 3. The throughput goal needs two, as derived in "Contexts and the tile drain".
 
