@@ -106,6 +106,11 @@ module fre_tb;
     logic [31:0] word;
     int kind;
     if (vector.data_kind == DATA_CASE) return case_words[vector.case_offset + 4 + row * 33 + 1 + lane];
+    if (vector.data_kind == DATA_LONE_SPECIAL) begin
+      if (row == 0 && lane == vector.special_lane) return vector.special_word;
+      if (vector.special_word == 32'h0) return NEGATIVE_ZERO;
+      return random_finite(writer_random, vector.centre, vector.width);
+    end
 
     // Terms that cancel row by row, leaving borrows to ripple through the limbs
     if (vector.data_kind == DATA_CANCEL && below(writer_random, 100) >= 4) begin
@@ -1465,12 +1470,15 @@ module fre_tb;
   endfunction
 
   // After rst_n has fallen: a one-row write and an orphan command in the first cycle that takes a
-  // transfer. With held set, hold is high in the first two cycles instead and the command follows.
+  // transfer, and the first row of that vector in the next cycle, the earliest that rule 1 allows.
+  // With held set, hold is high in the first two cycles instead and both commands follow.
   task automatic first_cycle_access(input bit held);
     plan_t vector;
     int saved_writer;
     int saved_command;
     wait (rst_n === 1'b1);
+    vector = default_vector(1);
+    vector.mask_kind = MASK_FULL;
     saved_writer = writer_mode;
     saved_command = command_mode;
     writer_mode = WRITER_MANUAL;
@@ -1500,25 +1508,33 @@ module fre_tb;
       if (model_hold_cycles != 2) fail("hold in the first cycles after reset was not counted");
     end
     if (!model_error[ERROR_ORPHAN]) fail("the command in the first cycles after reset was not taken");
-    vector = default_vector(1);
-    vector.mask_kind = MASK_FULL;
     push_vector(vector);
+    command_now(1'b1, 1'b1, plan[0].tag, 1'b0);
+    cmd_mask = 32'hFFFF_FFFF;
+    @(negedge clk);
+    junk_command();
+    if (first_count != 1 || expected.size() != 1 || expected[0].failed)
+      fail("the first row in the cycle after the first write was not taken as a legal vector");
     writer_mode = saved_writer;
     if (saved_command == COMMAND_AUTO) resume_auto();
     else command_mode = saved_command;
   endtask
 
-  // After presetn has fallen: an APB read whose setup phase is the first cycle out of reset
+  // After presetn has fallen: an APB read whose setup phase is the first cycle out of reset. The
+  // first snapshot after the reset needs a request and an acknowledge across both clocks, so this
+  // read must still find ROWS at zero, whatever the engine has counted.
   task automatic first_cycle_read();
     logic [31:0] value;
     logic error;
     realtime sample_time;
     wait (presetn === 1'b1);
     @(negedge pclk);
+    apb_read(ADDR_ROWS, value, error, sample_time);
+    if (value != 0 || error) fail($sformatf("first read after presetn: ROWS %08h pslverr %0b", value, error));
     apb_read(ADDR_ID, value, error, sample_time);
-    if (value != ID_VALUE || error) fail($sformatf("first read after presetn: ID %08h pslverr %0b", value, error));
+    if (value != ID_VALUE || error) fail($sformatf("second read after presetn: ID %08h pslverr %0b", value, error));
     apb_read(ADDR_CONTROL, value, error, sample_time);
-    if (value != 0 || error) fail($sformatf("second read after presetn: CONTROL %08h pslverr %0b", value, error));
+    if (value != 0 || error) fail($sformatf("third read after presetn: CONTROL %08h pslverr %0b", value, error));
   endtask
 
   task automatic drive_idle_inputs();
@@ -1552,7 +1568,8 @@ module fre_tb;
     read_config();
   endtask
 
-  // The model follows the context count that CONFIG reports, before the first vector opens
+  // The model follows the context count that CONFIG reports. Only the vector of the first cycles
+  // after reset, which took context 0, may have opened before.
   task automatic read_config();
     logic [31:0] value;
     logic error;
@@ -1561,7 +1578,8 @@ module fre_tb;
     if (value[1:0] == 2'd0 || value[7:4] != 4'd7 || value[31:8] != 0 || value[3:2] != 0 || error)
       fail($sformatf("CONFIG reads %08h", value));
     if (value[1:0] != 2'd0) contexts = int'(value[1:0]);
-    if (first_count > 0) fail("CONFIG read after the first vector opened");
+    if (first_count > 1) fail("CONFIG read after the second vector opened");
+    next_context = first_count % contexts;
   endtask
 
   // Drive one command at the next falling edge
@@ -1662,6 +1680,30 @@ module fre_tb;
         while (plan.size() - first_count > 24) @(posedge clk);
       end
       run_plan(200000, files[file_index]);
+    end
+    check_all_registers();
+  endtask
+
+  // Each special value alone in each element and in every context, and +0 alone among -0 terms. It
+  // sits in row 0, so its flag is kept in the lane's context while rows 1 and 2 are added. Vectors
+  // take the contexts in turn, so each case is sent once for every context.
+  task automatic lone_specials();
+    logic [31:0] words[5];
+    plan_t vector;
+    words = '{POSITIVE_INF, NEGATIVE_INF, CANONICAL_NAN, 32'hFF80_0001, 32'h0000_0000};
+    foreach (words[kind]) begin
+      for (int lane = 0; lane < 32; lane++) begin
+        for (int context_index = 0; context_index < contexts; context_index++) begin
+          vector = default_vector(3);
+          vector.data_kind = DATA_LONE_SPECIAL;
+          vector.mask_kind = MASK_FULL;
+          vector.special_lane = lane;
+          vector.special_word = words[kind];
+          vector.seed = words[kind] == 32'h0 ? NEGATIVE_ZERO : random_finite(test_random, 127, 20);
+          push_vector(vector);
+        end
+      end
+      run_plan(4000, "lone special values");
     end
     check_all_registers();
   endtask
@@ -2481,7 +2523,7 @@ module fre_tb;
     pclk_cycles(30);
     apb_expect(ADDR_CONTROL, 32'h0);
     apb_expect(ADDR_ERROR, 32'h20);
-    apb_expect(ADDR_REDUCTIONS, 32'h0);
+    apb_expect(ADDR_REDUCTIONS, 32'h1);
     run_plan(2000, "vector after a long rst_n");
 
     // presetn alone in mid-traffic: the engine keeps running, and writes in reset do nothing
@@ -2750,7 +2792,10 @@ module fre_tb;
       ready_mode = READY_HIGH;
       run_plan(1000, "first vector");
       case (test_name)
-        "special": test_cases('{"tests/cases/special.hex", "tests/cases/rounding.hex"});
+        "special": begin
+          test_cases('{"tests/cases/special.hex", "tests/cases/rounding.hex"});
+          lone_specials();
+        end
         "carry": test_cases('{"tests/cases/carry.hex"});
         "random": test_random_traffic(500, 1'b0, 1'b0);
         "errors": test_random_traffic(500, 1'b1, 1'b0);

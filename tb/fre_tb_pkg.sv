@@ -192,6 +192,7 @@ package fre_tb_pkg;
   localparam int DATA_CASE = 1;
   localparam int DATA_WIDE = 2;
   localparam int DATA_CANCEL = 3;
+  localparam int DATA_LONE_SPECIAL = 4;
 
   localparam int MASK_FULL = 0;
   localparam int MASK_RANDOM = 1;
@@ -221,6 +222,8 @@ package fre_tb_pkg;
     int mask_density;
     int hold_offset;
     int hold_length;
+    int special_lane;
+    logic [31:0] special_word;
   } plan_t;
 
   function automatic int unsigned below(inout logic [63:0] state, input int unsigned limit);
@@ -258,6 +261,8 @@ package fre_tb_pkg;
     vector.mask_density = 700;
     vector.hold_offset = 0;
     vector.hold_length = 0;
+    vector.special_lane = 0;
+    vector.special_word = 32'h0;
     return vector;
   endfunction
 
