@@ -25,6 +25,25 @@ flow_stage = $(MAKE) --no-print-directory -f flow/stage.mk \
 
 FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl flow/stage.mk
 
+# Mode and corner of a routed report named MODE_CORNER
+report_view = SIGNOFF_MODE=$(word 1,$(subst _, ,$1)) LIB_CORNER=$(call uppercase,$(word 2,$(subst _, ,$1)))
+uppercase = $(subst s,S,$(subst f,F,$1))
+
+# $(call stream_gds,LEVEL)
+# The layer map is the platform's .lyt. Its LEF paths are taken from the DEF's folder, so the
+# copy is written there, or the GDS loses its vias with only a warning.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$1/klayout.lyt --reference-dir build/$1 \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	klayout -zz -rd design_name=$1 -rd in_def=$(realpath build/$1)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=build/$1/6_final.gds -rd tech_file=build/$1/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$1/logs/stream_gds.log 2>&1
+endef
+
 # fre_tile
 TILE := build/fre_tile
 TILE_SETTINGS := flow/fre_tile/config.mk $(FLOW_COMMON)
@@ -71,11 +90,39 @@ $(TILE)/fre_tile_tt.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE
 $(TILE)/fre_tile_ff.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,abstract,LIB_CORNER=FF,_ff)
 
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,cts,LIB_CORNERS='SS FF')
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,global_route,LIB_CORNERS='SS FF')
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,detail_route)
+
+$(TILE)/6_1_fill.odb: $(TILE)/5_2_route.odb $(FLOW_SCRIPTS)/fill.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,fill)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/6_1_fill.odb \
+  $(FLOW_SCRIPTS)/final.tcl $(TILE_SETTINGS)
+	$(call flow_stage,fre_tile,final)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def
+	$(call stream_gds,fre_tile)
+
+$(TILE)/reports/final_%.rpt: $(TILE)/6_final.odb $(TILE)/6_final.spef $(FLOW_SCRIPTS)/final_report.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,final_report,$(call report_view,$*),_$*)
+
 .PHONY: tile-synth tile-place tile-report tile-abstract ci-tile-place
+.PHONY: tile-cts tile-groute tile-route tile-final tile-final-report
 tile-synth: $(TILE)/1_synth.v
 tile-place: $(TILE)/3_place.odb
 tile-report: $(TILE)/reports/place_func.rpt $(TILE)/reports/place_shift.rpt
 tile-abstract: $(TILE)/fre_tile.lef $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_tt.lib $(TILE)/fre_tile_ff.lib
+tile-cts: $(TILE)/4_cts.odb
+tile-groute: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
+tile-final-report: $(addprefix $(TILE)/reports/final_,func_ss.rpt func_ff.rpt shift_ss.rpt shift_ff.rpt)
 
 # Synthesis through global placement and scan stitching, held to the constraints and the floorplan targets
 ci-tile-place: $(TILE)/3_2_scan_stitch.odb

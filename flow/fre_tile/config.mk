@@ -37,6 +37,9 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export MAX_SUPPLY_LAYER = M6
+# At the platform's flat 0.25, M2 and M3 took three quarters of the global route and M5
+# and M6 under 4%, so the lower layers give up capacity and long nets move up.
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1
 
 # Scan
 export SCAN_CHAINS = 2
@@ -45,3 +48,11 @@ export SCAN_CHAINS = 2
 export PLACE_DENSITY = 0.66
 export SETUP_MARGIN = 0
 export MAX_PLACED_UTILIZATION = 70
+
+# Clock tree
+# The tile's share of the clock budget is about 150 ps of insertion. Buffers are LVT.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+export HOLD_MARGIN = 10

@@ -11,15 +11,29 @@ set corner SS
 if {[info exists ::env(LIB_CORNER)]} {
   set corner $::env(LIB_CORNER)
 }
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt $::env(ASAP7_USE_VT) {
-  dict for {group release} $releases {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
-  }
+
+# Stages that repair hold load the slow and the fast corner together (LIB_CORNERS)
+set corners [list $corner]
+if {[info exists ::env(LIB_CORNERS)]} {
+  set corners $::env(LIB_CORNERS)
+  define_corners {*}$corners
 }
-if {[info exists ::env(MACRO_LIBS_$corner)]} {
-  foreach lib $::env(MACRO_LIBS_$corner) {
-    read_liberty $lib
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach lib_corner $corners {
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    set corner_flag [list -corner $lib_corner]
+  }
+  foreach vt $::env(ASAP7_USE_VT) {
+    dict for {group release} $releases {
+      read_liberty {*}$corner_flag \
+        [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$release.lib*]
+    }
+  }
+  if {[info exists ::env(MACRO_LIBS_$lib_corner)]} {
+    foreach lib $::env(MACRO_LIBS_$lib_corner) {
+      read_liberty {*}$corner_flag $lib
+    }
   }
 }
 

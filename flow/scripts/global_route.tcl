@@ -1,0 +1,47 @@
+# Global route, then timing repair on its parasitics
+
+source [file dirname [info script]]/load.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_timing_setup
+
+# Layer adjustments, from the congestion of the first route
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+# Without -allow_congestion, any overflow left after the congestion iterations stops the stage.
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/groute_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_wire_length -net * -global_route -summary
+
+write_db $build/5_1_grt.odb
