@@ -54,6 +54,18 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 29,542
      - 4,270 in 7,361
      - Tile placement
+   * - tile-route-1
+     - 5a353be
+     - fre_tile
+     - GDS, whole sign-off run
+     - 13.8
+     - 0
+     - 6.5 at FF
+     - 0
+     - 0
+     - 32,391
+     - 4,588
+     - Tile clock tree and routing
    * - top-place-1
      - b1ccfe4 without the column select flops
      - fre_top
@@ -91,6 +103,6 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - Top trial global route
 
-The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. No run has reached the clock tree, detailed routing or DRC yet.
+The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. Only the tile has reached the clock tree, detailed routing and DRC. Slack of the routed tile is from extracted parasitics with the clock tree built.
 
 Sign-off figures recorded by ``signoff run --record`` go to ``signoff.csv`` beside this page once the levels are routed.
