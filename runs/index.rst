@@ -105,4 +105,4 @@ One line for each run of the flow that decided something. Slack is setup at the 
 
 The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. Only the tile has reached the clock tree, detailed routing and DRC. Slack of the routed tile is from extracted parasitics with the clock tree built.
 
-Sign-off figures recorded by ``signoff run --record`` go to ``signoff.csv`` beside this page once the levels are routed.
+Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page. The tile's come from the sign-off run on tile-route-1.

@@ -7,6 +7,8 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, placed, OCV and uncertainty in | 1,176 ps, WNS no worse than -59 ps at this stage | tile -0.2 ps, top +81.2 ps | tile-place-2, top-place-2 |
+| Tile routed, extracted, SS setup and FF hold | no negative slack | +13.8 ps, +6.5 ps | tile-route-1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (not yet from a clean build) | tile-route-1 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 | bench `test=workload` |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
 | Tile size | about 28,000 placed cells | 29,542 | tile-place-2 |
@@ -17,11 +19,11 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | SLVT share | at most 25% of cells | tile 10.3%, top 11.1% | tile-place-2, top-place-2 |
 | Outline | about 5:2 | 539.03 x 216.54 um, 2.49:1 | top-place-2 |
 
-Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20, and for the routed tile the flow of commit 5a353be; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Nothing is signed off. Both levels are placed at full size with scan flops, clock gates and 5% OCV in the timing, and both pass `signoff run --only lock,design,bench,coverage,mutants` (coverage 100% of lines and branches at both levels) and `signoff run --early`.
+The tile's first routed layout (run tile-route-1) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`. That layout was built stage by stage while the stages were written, so the tile is not yet signed off from a clean build, and the top is not signed off. Both levels are placed at full size with scan flops, clock gates and 5% OCV in the timing, and both pass `signoff run --only lock,design,bench,coverage,mutants` (coverage 100% of lines and branches at both levels) and `signoff run --early`.
 
 Closed:
 - specification, interface specification, design review table and integration notes (`doc/`);
@@ -34,7 +36,8 @@ Closed:
 Open:
 - top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (run record "Top floorplan and placement", listed in `signoff/pending`);
 - the trial global route has 34 overflowing gcells at the north-edge `wr_data` pins and at one feeder channel mouth (run record "Top trial global route");
-- clock trees, routing, GDS, hand-off views, full sign-off and flat timing are not run yet;
+- the top's clock tree, routing, GDS and sign-off, the hand-off views, `make signoff` from a clean build and flat timing are not done yet;
+- the tile's clock insertion is 210 ps against its planned share of about 150 ps (run record "Tile clock tree and routing"), and its views for the top are still written from the placed database;
 - a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
 
@@ -60,6 +63,7 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
 ## Building
 
     make flow-place        # both levels through placement, with reports and the tile's views
+    make tile-final-report # the tile from placement through clock tree, routing and fill to GDS, with SS and FF reports
     make top-groute        # the top's trial global route and congestion map
     make check-floorplan   # floorplan and scan targets of both placed levels
     make checks            # four-state and scan shift checks
