@@ -1,25 +1,46 @@
-# Own checks: four-state reset simulation and scan shift through every chain
+# Own checks: four-state reset simulation, scan shift through every chain, cell counts and Vt mix,
+# and flat timing across both levels
 
 CHECKS_OUT := build/checks
-SCAN_TILE_DB := build/fre_tile/3_place.odb
+SCAN_TILE_DB := build/fre_tile/6_final.odb
+SCAN_TOP_DB := build/fre_top/6_final.odb
 
-.PHONY: checks check-fourstate check-scan-tile check-scan-top
-.PHONY: checks-negative check-fourstate-negative check-scan-negative
+.PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat
+.PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
 
-checks: check-fourstate check-scan-tile check-scan-top
+checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat
+
+# Placed cells of every level against the plan, and the SLVT share of the routed levels
+check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile/6_final.odb build/fre_top/6_final.odb
+	openroad -python -exit -no_splash scripts/check_cells.py --judge cells \
+	  --tile build/fre_tile/3_place.odb --top build/fre_top/3_place.odb
+	openroad -python -exit -no_splash scripts/check_cells.py --judge slvt \
+	  --tile build/fre_tile/6_final.odb --top build/fre_top/6_final.odb
 
 check-fourstate:
 	python3 checks/fourstate.py --out $(CHECKS_OUT)/fourstate
 
-check-scan-tile:
-	python3 checks/scan_shift.py --level fre_tile --out $(CHECKS_OUT)/scan_fre_tile
+check-scan-tile: $(SCAN_TILE_DB)
+	python3 checks/scan_shift.py --level fre_tile --db $(SCAN_TILE_DB) --out $(CHECKS_OUT)/scan_fre_tile
 
-check-scan-top:
-	python3 checks/scan_shift.py --level fre_top --block fre_tile=$(SCAN_TILE_DB) --out $(CHECKS_OUT)/scan_fre_top
+check-scan-top: $(SCAN_TOP_DB) $(SCAN_TILE_DB)
+	python3 checks/scan_shift.py --level fre_top --db $(SCAN_TOP_DB) --block fre_tile=$(SCAN_TILE_DB) \
+	  --out $(CHECKS_OUT)/scan_fre_top
+
+# Setup, hold, lanes reached by hold_q and the row command, and the clock through both levels
+FLAT_TOP_NETLIST := build/fre_top/6_final.v
+FLAT_TOP_SPEF := build/fre_top/6_final.spef
+FLAT_TILE_NETLIST := build/fre_tile/6_final.v
+FLAT_TILE_SPEF := build/fre_tile/6_final.spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+
+check-flat: $(FLAT_INPUTS)
+	python3 checks/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(CHECKS_OUT)/flat
 
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
-checks-negative: check-fourstate-negative check-scan-negative
+checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -50,3 +71,42 @@ check-scan-negative:
 	! python3 checks/scan_shift.py --level fre_tile --db build/fre_tile/3_2_scan_stitch.odb \
 	  --chains $(SCAN_BAD)/missing/scan_chains.txt --out $(SCAN_BAD)/missing/run > $(SCAN_BAD)/missing.log 2>&1
 	grep 'SCAN FAIL: no chain list' $(SCAN_BAD)/missing.log
+
+# Every tile cell swapped to SLVT, and a tile counted with its clock tree and hold buffers
+CELLS_BAD := $(CHECKS_OUT)/cells_negative
+check-cells-negative: build/fre_tile/6_final.odb build/fre_top/6_final.odb
+	rm -rf $(CELLS_BAD)
+	mkdir -p $(CELLS_BAD)
+	openroad -python -exit -no_splash checks/slvt_negative.py build/fre_tile/6_final.odb $(CELLS_BAD)/slvt.odb
+	! openroad -python -exit -no_splash scripts/check_cells.py --judge slvt \
+	  --tile $(CELLS_BAD)/slvt.odb --top build/fre_top/6_final.odb > $(CELLS_BAD)/slvt.log 2>&1
+	grep 'check_cells: FAIL SLVT fre_tile' $(CELLS_BAD)/slvt.log
+	! openroad -python -exit -no_splash scripts/check_cells.py --judge cells \
+	  --tile build/fre_tile/6_final.odb --top build/fre_tile/6_final.odb > $(CELLS_BAD)/cells.log 2>&1
+	grep 'check_cells: FAIL, the check could not run' $(CELLS_BAD)/cells.log
+
+# Flat timing at func and SS only, which the check itself also reports as incomplete.
+# cut: lane 1 of every tile loses hold at its input gate, and tile 3 loses hold at its port.
+# slow: the top's clock net into tile 5 and hold net into tile 6 get 10,000 times their resistance.
+FLAT_BAD := $(CHECKS_OUT)/flat_negative
+check-flat-negative: $(FLAT_INPUTS)
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/slow
+	python3 checks/flat_negative.py tie --netlist $(FLAT_TILE_NETLIST) \
+	  --instance 'lanes[1].lane_unit.aligner.input_gate.gate' --pin ENA --out $(FLAT_BAD)/cut/fre_tile.v
+	python3 checks/flat_negative.py tie --netlist $(FLAT_TOP_NETLIST) \
+	  --instance 'g_tile[3].u_tile' --pin hold --value "1'b0" --out $(FLAT_BAD)/cut/fre_top.v
+	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_BAD)/cut/fre_top.v --top-spef $(FLAT_TOP_SPEF) \
+	  --tile-netlist $(FLAT_BAD)/cut/fre_tile.v --tile-spef $(FLAT_TILE_SPEF) --out $(FLAT_BAD)/cut/run \
+	  > $(FLAT_BAD)/cut.log 2>&1
+	grep 'FLAT FAIL lane g_tile\[0\]\.u_tile/1: .*hold_q reaches 12 of 13 clock gates' $(FLAT_BAD)/cut.log
+	grep 'FLAT FAIL lane g_tile\[3\]\.u_tile/0: .*hold_q reaches 0 of 13 clock gates' $(FLAT_BAD)/cut.log
+	python3 checks/flat_negative.py scale --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_TOP_SPEF) \
+	  --instance 'g_tile[5].u_tile' --pin clk --factor 10000 --out $(FLAT_BAD)/slow/clock.spef
+	python3 checks/flat_negative.py scale --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_BAD)/slow/clock.spef \
+	  --instance 'g_tile[6].u_tile' --pin hold --factor 10000 --out $(FLAT_BAD)/slow/fre_top.spef
+	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_BAD)/slow/fre_top.spef \
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(FLAT_BAD)/slow/run \
+	  > $(FLAT_BAD)/slow.log 2>&1
+	grep 'FLAT FAIL clock func_ss: .*latest g_tile\[5\]\.u_tile/' $(FLAT_BAD)/slow.log
+	grep -E 'FLAT FAIL lane g_tile\[6\]\.u_tile/0: setup -[0-9]{4,}' $(FLAT_BAD)/slow.log

@@ -1,7 +1,17 @@
 # Netlist of a stitched database, and the scan inputs of its hardened blocks
 
 read_db $::env(CHECK_DB)
-write_verilog $::env(CHECK_NETLIST)
+
+# Fillers and taps have no function and no model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(CHECK_NETLIST)
 
 # Flop or port that drives a net, looking through buffers
 proc scan_source {net} {
