@@ -12,7 +12,7 @@ CI_OUT := build/ci
 .PHONY: help model-check function-tile function-top early-tile early-top ci ci-function ci-flow
 
 help:
-	@echo "targets: ci model-check function-tile function-top flow-place check-floorplan checks checks-negative early-tile early-top"
+	@echo "targets: signoff views ci model-check function-tile function-top flow-place check-floorplan checks checks-negative early-tile early-top"
 
 # Reference model and its generated cases
 model-check:
@@ -30,8 +30,15 @@ function-top:
 early-tile: $(TILE)/3_2_scan_stitch.odb
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_tile_early
 
-early-top: $(TOP)/1_synth.v $(TILE)/fre_tile.lef $(TILE)/fre_tile_tt.lib $(TILE)/fre_tile_ff.lib
-	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_top_early
+# The top's netlist is checked against the placed tile's views, so that CI need not route the tile.
+early-top: $(TOP)/1_synth.v $(TILE)/fre_tile_place.lef $(TILE)/fre_tile_place_ss.lib $(TILE)/fre_tile_place_tt.lib \
+  $(TILE)/fre_tile_place_ff.lib signoff/fre_top.toml
+	mkdir -p $(CI_OUT)
+	sed -e 's|build/fre_tile/fre_tile\.lef|build/fre_tile/fre_tile_place.lef|' \
+	  -e 's|build/fre_tile/fre_tile_\([a-z]*\)\.lib|build/fre_tile/fre_tile_place_\1.lib|g' \
+	  signoff/fre_top.toml > $(CI_OUT)/fre_top.toml
+	grep -c fre_tile_place $(CI_OUT)/fre_top.toml | grep -qx 2
+	signoff run $(CI_OUT)/fre_top.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_top_early
 
 # CI: the function checks beside the flow, each with its own cores
 ci-function: model-check check-fourstate
@@ -52,3 +59,19 @@ pictures: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py --db $(TILE)/3_place.odb --out doc/fre_tile_placed.png --width 600
 	$(PYTHON_EXE) scripts/layout_picture.py --db $(TOP)/3_place.odb --out doc/fre_top_placed.png --width 900 \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
+
+# Sign-off: both levels from their sources to GDS and the hand-off views, the command at the
+# tile and then at the top (whose levels check reads the tile's run), and our own checks.
+# Run it with -k so that a failing level still leaves the other's reports.
+SIGNOFF_RUN := build/signoff
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds tile-final-report
+	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/fre_tile
+
+signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds top-final-report signoff-tile
+	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/fre_top
+
+own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-cells check-floorplan
+
+signoff: views signoff-top own-checks checks-negative

@@ -31,11 +31,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-# A timing model for the top is written without the clock's driver, which
-# write_timing_model would otherwise add to every arc.
-if {[info exists ::timing_model]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
+# A timing model for the top is written without drivers, which write_timing_model would
+# otherwise count into every arc; the top times its own drivers into the model's pins.
+if {![info exists ::timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

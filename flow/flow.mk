@@ -27,20 +27,26 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl flow/stage.mk
 
 # Mode and corner of a routed report named MODE_CORNER
 report_view = SIGNOFF_MODE=$(word 1,$(subst _, ,$1)) LIB_CORNER=$(call uppercase,$(word 2,$(subst _, ,$1)))
-uppercase = $(subst s,S,$(subst f,F,$1))
+uppercase = $(subst s,S,$(subst f,F,$(subst t,T,$1)))
 
-# $(call stream_gds,LEVEL)
-# The layer map is the platform's .lyt. Its LEF paths are taken from the DEF's folder, so the
-# copy is written there, or the GDS loses its vias with only a warning.
+# $(call stream_gds,LEVEL[,MACRO LEFS[,MACRO GDS[,EMPTY CELLS]]])
+# The layer map is the platform's .lyt. KLayout reads every LEF in the DEF's folder besides
+# the named ones, and the LEF paths are taken from that folder, so the DEF is streamed from a
+# folder of its own with the .lyt beside it (streamed from elsewhere, the GDS loses its vias
+# with only a warning). Cells that match EMPTY CELLS may stay empty in the GDS: the kit's
+# SRAM abstract has no layout.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 define stream_gds
+	rm -rf build/$1/stream
+	mkdir -p build/$1/stream
+	cp build/$1/6_final.def build/$1/stream/
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-	  --output build/$1/klayout.lyt --reference-dir build/$1 \
+	  --output build/$1/stream/klayout.lyt --reference-dir build/$1/stream \
 	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-	klayout -zz -rd design_name=$1 -rd in_def=$(realpath build/$1)/6_final.def \
-	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
-	  -rd out_file=build/$1/6_final.gds -rd tech_file=build/$1/klayout.lyt -rd layer_map= \
+	  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $2)
+	GDS_ALLOW_EMPTY='$4' klayout -zz -rd design_name=$1 -rd in_def=$(realpath build/$1)/stream/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $3)" -rd seal_file= \
+	  -rd out_file=build/$1/6_final.gds -rd tech_file=build/$1/stream/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$1/logs/stream_gds.log 2>&1
 endef
 
@@ -48,9 +54,9 @@ endef
 TILE := build/fre_tile
 TILE_SETTINGS := flow/fre_tile/config.mk $(FLOW_COMMON)
 TILE_TIMING := $(TILE_SETTINGS) constraints/fre_tile.sdc
-TILE_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_tile/config.mk))
+TILE_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_tile/synth.mk))
 
-$(TILE)/1_synth.v: $(TILE_RTL) flow/fre_tile/config.mk
+$(TILE)/1_synth.v: $(TILE_RTL) flow/fre_tile/synth.mk
 	$(call orfs_synth,fre_tile)
 
 $(TILE)/2_1_scan_swap.odb: $(TILE)/1_synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_COMMON)
@@ -81,16 +87,15 @@ $(TILE)/3_place.odb: $(TILE)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(T
 $(TILE)/reports/place_%.rpt: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/report.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,report,SIGNOFF_MODE=$*,_$*)
 
-$(TILE)/fre_tile_ss.lib $(TILE)/fre_tile.lef &: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
-	$(call flow_stage,fre_tile,abstract,LIB_CORNER=SS,_ss)
+# Views of the placed tile: the slow model is the black box of the top's synthesis, and the
+# LEF with the models serves the checks of the top's synthesized netlist in CI.
+$(TILE)/fre_tile_place_ss.lib $(TILE)/fre_tile_place.lef &: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,ABSTRACT_SOURCE=place LIB_CORNER=SS,_place_ss)
 
-$(TILE)/fre_tile_tt.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
-	$(call flow_stage,fre_tile,abstract,LIB_CORNER=TT,_tt)
+$(TILE)/fre_tile_place_%.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,ABSTRACT_SOURCE=place LIB_CORNER=$(call uppercase,$*),_place_$*)
 
-$(TILE)/fre_tile_ff.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
-	$(call flow_stage,fre_tile,abstract,LIB_CORNER=FF,_ff)
-
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TILE_TIMING)
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,cts,LIB_CORNERS='SS FF')
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TILE_TIMING)
@@ -112,12 +117,23 @@ $(TILE)/6_final.gds: $(TILE)/6_final.def
 $(TILE)/reports/final_%.rpt: $(TILE)/6_final.odb $(TILE)/6_final.spef $(FLOW_SCRIPTS)/final_report.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,final_report,$(call report_view,$*),_$*)
 
-.PHONY: tile-synth tile-place tile-report tile-abstract ci-tile-place
+# Views of the routed tile, which the top is placed, timed and routed against: one corner a session
+$(TILE)/fre_tile_ss.lib $(TILE)/fre_tile.lef &: $(TILE)/6_final.odb $(TILE)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=SS,_ss)
+
+$(TILE)/fre_tile_tt.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=TT,_tt)
+
+$(TILE)/fre_tile_ff.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
+	$(call flow_stage,fre_tile,abstract,LIB_CORNER=FF,_ff)
+
+.PHONY: tile-synth tile-place tile-report tile-abstract tile-place-abstract ci-tile-place
 .PHONY: tile-cts tile-groute tile-route tile-final tile-final-report
 tile-synth: $(TILE)/1_synth.v
 tile-place: $(TILE)/3_place.odb
 tile-report: $(TILE)/reports/place_func.rpt $(TILE)/reports/place_shift.rpt
 tile-abstract: $(TILE)/fre_tile.lef $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_tt.lib $(TILE)/fre_tile_ff.lib
+tile-place-abstract: $(TILE)/fre_tile_place.lef $(TILE)/fre_tile_place_ss.lib $(TILE)/fre_tile_place_tt.lib $(TILE)/fre_tile_place_ff.lib
 tile-cts: $(TILE)/4_cts.odb
 tile-groute: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_route.odb
@@ -133,11 +149,11 @@ ci-tile-place: $(TILE)/3_2_scan_stitch.odb
 # fre_top
 TOP := build/fre_top
 TOP_SETTINGS := flow/fre_top/config.mk $(FLOW_COMMON)
-TOP_TIMING := $(TOP_SETTINGS) constraints/fre_top.sdc
+TOP_TIMING := $(TOP_SETTINGS) constraints/fre_top.sdc $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_ff.lib
 
-TOP_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_top/config.mk))
+TOP_RTL := $(addprefix rtl/,$(shell grep -o '[a-z_]*\.sv' flow/fre_top/synth.mk))
 
-$(TOP)/1_synth.v: $(TOP_RTL) flow/fre_top/config.mk $(TILE)/fre_tile_ss.lib
+$(TOP)/1_synth.v: $(TOP_RTL) flow/fre_top/synth.mk $(TILE)/fre_tile_place_ss.lib
 	$(call orfs_synth,fre_top)
 
 $(TOP)/2_1_scan_swap.odb: $(TOP)/1_synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_COMMON) $(TILE)/fre_tile.lef
@@ -173,6 +189,46 @@ top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/3_place.odb
 top-report: $(TOP)/reports/place_func.rpt $(TOP)/reports/place_shift.rpt
 
+# The top from placement to GDS, against the routed tile's views
+TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_procs.tcl \
+  $(FLOW_SCRIPTS)/fre_top_clock.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,cts,LIB_CORNERS='SS FF')
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,global_route,LIB_CORNERS='SS FF')
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,detail_route)
+
+$(TOP)/6_1_fill.odb: $(TOP)/5_2_route.odb $(FLOW_SCRIPTS)/fill.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,fill)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_1_fill.odb \
+  $(FLOW_SCRIPTS)/final.tcl $(TOP_SETTINGS)
+	$(call flow_stage,fre_top,final)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
+	$(call stream_gds,fre_top,$(TOP_MACRO_LEFS),$(TILE)/6_final.gds,fakeram_256x128)
+
+$(TOP)/reports/final_%.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPTS)/final_report.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,final_report,$(call report_view,$*),_$*)
+
+# Views of the routed engine for core integration, one corner a session
+$(TOP)/fre_top_ss.lib $(TOP)/fre_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,abstract,LIB_CORNER=SS,_ss)
+
+$(TOP)/fre_top_ff.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,abstract,LIB_CORNER=FF,_ff)
+
+.PHONY: top-cts top-groute-final top-route top-final top-final-report
+top-cts: $(TOP)/4_cts.odb
+top-groute-final: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-final-report: $(addprefix $(TOP)/reports/final_,func_ss.rpt func_ff.rpt shift_ss.rpt shift_ff.rpt)
+
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --db $(TILE)/3_place.odb \
@@ -191,3 +247,32 @@ $(TOP)/4_groute_trial.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/global_route_trial
 
 .PHONY: top-groute
 top-groute: $(TOP)/4_groute_trial.odb
+
+# Hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC
+VIEWS := build/views
+VIEW_FILES := $(foreach level,fre_tile fre_top,$(addprefix $(VIEWS)/$(level),.gds .lef _ss.lib _ff.lib .v .spef .sdc))
+
+$(VIEWS)/%.gds: build/%/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.lef: build/%/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/fre_tile_%.lib: $(TILE)/fre_tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/fre_top_%.lib: $(TOP)/fre_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.v: build/%/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.spef: build/%/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)

@@ -1,15 +1,15 @@
 name,figure,value
 fre_tile,bench_elements_per_kcycle,32000
 fre_tile,bench_latency_cycles,16
-fre_tile,cell_area_um2,4587.93
+fre_tile,cell_area_um2,4693.1
 fre_tile,core_area_um2,7361.27
 fre_tile,die_area_um2,7763.21
 fre_tile,excepted_endpoints,0
 fre_tile,exceptions,1
-fre_tile,hold_slack_ns,0.00646
+fre_tile,hold_slack_ns,0.011248
 fre_tile,period_ns,1.176
-fre_tile,power_mw,5.8886
-fre_tile,setup_slack_ns,0.013793
+fre_tile,power_mw,5.91563
+fre_tile,setup_slack_ns,0.012545
 fre_tile,synth_cells,29508
 fre_tile,timed_endpoints,15028
-fre_tile,wire_length_um,143971
+fre_tile,wire_length_um,145110

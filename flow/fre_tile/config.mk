@@ -4,18 +4,7 @@ export DESIGN_NAME = fre_tile
 export PLATFORM = asap7
 FRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
-# Synthesis
-# ABC maps for delay at the slow corner with the stock adder map left out, so that
-# Yosys builds the adders from gates that ABC can size.
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(FRE_ROOT)/rtl/,fre_pkg.sv fre_clock_gate.sv \
-  fre_lane_aligner.sv fre_lane_accumulator.sv fre_lane.sv fre_tile_drain.sv fre_tile.sv)
-export SDC_FILE = $(FRE_ROOT)/constraints/fre_tile.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1176
-export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+include $(dir $(DESIGN_CONFIG))synth.mk
 
 # Floorplan
 # The outline follows the top: an edge of 3 um, 8 um channels and an 88 um SRAM band in a
@@ -55,4 +44,7 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 50
-export HOLD_MARGIN = 10
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the first routed
+# tile (tile-route-1) kept only 6.5 ps at FF with a margin of 10.
+export HOLD_MARGIN = 15
+export HOLD_MAX_BUFFER_PERCENT = 20

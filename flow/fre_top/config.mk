@@ -6,19 +6,7 @@ FRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FRE_TILE := $(FRE_ROOT)/build/fre_tile
 KIT := $(FLOW_HOME)/platforms/asap7
 
-# Synthesis
-# The tile comes in as the placed block's timing model, so its RTL stays out.
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(FRE_ROOT)/rtl/,fre_pkg.sv fre_sync.sv fre_clock_gate.sv fre_sram.sv \
-  fre_seed_align.sv fre_merge.sv fre_round.sv fre_feeder.sv fre_control.sv fre_result_queue.sv \
-  fre_status.sv fre_apb_regs.sv fre_top.sv)
-export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x128.lib $(FRE_TILE)/fre_tile_ss.lib
-export SDC_FILE = $(FRE_ROOT)/constraints/fre_top.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1176
-export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+include $(dir $(DESIGN_CONFIG))synth.mk
 
 # Macros
 export MACRO_LEFS = $(KIT)/lef/fakeram_256x128.lef $(FRE_TILE)/fre_tile.lef
@@ -37,6 +25,8 @@ export MAX_CHANNEL = 12
 export TOP_BAND = 88
 export FEEDER_CHANNEL = 10
 export SRAM_END_GAP = 12
+# Soft placement blockage at each end of a feeder channel, um
+export FEEDER_MOUTH = 4
 export MACRO_ORIENT = g_tile[0].u_tile:R0 g_tile[1].u_tile:R0 g_tile[2].u_tile:MY g_tile[3].u_tile:MY \
   g_tile[4].u_tile:MX g_tile[5].u_tile:MX g_tile[6].u_tile:R180 g_tile[7].u_tile:R180 \
   *u_bank_a_sram*:MY *u_bank_b_sram*:R0
@@ -47,12 +37,17 @@ export PIN_LAYER_VERTICAL = M7
 export CLOCK_PIN_LAYER = M7
 export PIN_SIDES = southwest:clk north:wr_* north:cmd_* south:res_* south:hold west:*
 export PIN_CORNER_UM = 10
+# Command pins span the T1-T2 channel and 3 um into each tile's edge, um either side of the centre
+export COMMAND_PIN_HALF_SPAN = 7
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export MAX_SUPPLY_LAYER = M9
+# As in the tile, M2 and M3 give up capacity so that long nets move up; over the tiles only M7
+# is free, and the trial route with the flat 0.25 used M7 at 4% only.
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 
 # Scan
 export SCAN_CHAINS = 17
@@ -62,3 +57,32 @@ export SYNC_FIRST_STAGE = *.meta_q*
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 0
 export MAX_PLACED_UTILIZATION = 62
+# Hold buffers on the write port are placed at its pins on the north edge, above the tiles,
+# 60 um and more from the nearest row.
+export MAX_DISPLACEMENT = 1000 400
+# No electrical repair after global route (see global_route.tcl)
+export GRT_REPAIR_DESIGN = 0
+
+# Clock tree
+# Our own trunk and tile branch, and the branch balance (fre_top_clock.tcl). The tree builder
+# makes the register branch, the SRAMs' clocks and the pclk tree.
+export CLOCK_PLAN = fre_top_clock.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 70
+export CLOCK_BALANCE_PS = 10
+export CLOCK_GATE_LIFT_PS = 25
+export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 50
+# Hold is repaired with the same margin as inside the tile, since flat timing reads hold a
+# few ps worse than a level alone.
+export HOLD_MARGIN = 15
+# The SRAM inputs need 50 ps of hold and the write port feeds registers behind clock gates,
+# so hold takes more delay here than in a tile. The kit's hold buffers (HB*, barred with every
+# other *xp* cell) give it in fewer cells.
+export HOLD_DELAY_CELLS = HB*
+export HOLD_MAX_BUFFER_PERCENT = 40

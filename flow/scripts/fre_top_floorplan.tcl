@@ -140,10 +140,37 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed row pieces inside macro halos removed"
 
+# Feeder channel mouths
+# Write data of the south tile enters each feeder channel at the band's north end, and row
+# data leaves at both ends. Soft blockages there keep global placement from filling the
+# mouths (11 gcells of the first trial route overflowed at one), while the legalizer may still
+# use them.
+set mouth [expr {round($::env(FEEDER_MOUTH) * $dbu)}]
+set mouths 0
+foreach entry $srams {
+  lassign $entry name inst
+  if {![string match *_a_* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMax]
+  set x1 [expr {$x0 + round($feeder * $dbu)}]
+  foreach {y0 y1} [list [expr {round($band_top * $dbu) - $mouth}] [expr {round($band_top * $dbu)}] \
+      [expr {round($band_bottom * $dbu)}] [expr {round($band_bottom * $dbu) + $mouth}]] {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    incr mouths
+  }
+}
+puts "floorplan: $mouths soft blockages at the feeder channel mouths"
+
 # Pins
-# Write data for tiles k and k+4 enters above column k and crosses tile k on M7. Commands
-# and the write handshake enter at the north centre, the result port and hold at the south
-# centre, APB, scan and rst_n on the west edge of the band. clk enters at the southwest corner.
+# Write data for tiles k and k+4 enters above column k, spread over the tile's width, and
+# crosses tile k on M7 straight down. Commands and the write handshake enter in the channel
+# between T1 and T2, which leads straight down to the band, the result port and hold at the
+# south centre, APB, scan and rst_n on the west edge of the band. clk enters at the
+# southwest corner. (In the first trial route, write data squeezed beside the command pins
+# jogged along the north edge and overflowed there.)
 proc port_names {pattern} {
   global block
   set names {}
@@ -159,6 +186,7 @@ proc span {edge from to} {
 }
 
 set centre [expr {$die_width / 2}]
+set command_half $::env(COMMAND_PIN_HALF_SPAN)
 for {set column 0} {$column < 4} {incr column} {
   set west [expr {$edge_x + $column * ($tile_width + $channel)}]
   set bits {}
@@ -167,15 +195,21 @@ for {set column 0} {$column < 4} {incr column} {
       lappend bits "wr_data\[$bit\]"
     }
   }
-  set from [expr {$column == 2 ? $centre + 32 : $west + 2}]
-  set to [expr {$column == 1 ? $centre - 32 : $west + $tile_width - 2}]
+  set from [expr {max($west + 2, $centre + $command_half + 1)}]
+  if {$column < 2} {
+    set from [expr {$west + 2}]
+  }
+  set to [expr {$west + $tile_width - 2}]
+  if {$column < 2} {
+    set to [expr {min($to, $centre - $command_half - 1)}]
+  }
   set_io_pin_constraint -group -order -pin_names $bits -region [span top $from $to]
 }
 set command_pins [concat [port_names wr_valid] [port_names wr_last] [port_names wr_ready] \
   [port_names cmd_valid] [port_names cmd_first] [port_names cmd_last] [port_names cmd_tag*] \
   [port_names cmd_mask*] [port_names cmd_seed*]]
 set_io_pin_constraint -group -order -pin_names $command_pins \
-  -region [span top [expr {$centre - 30}] [expr {$centre + 30}]]
+  -region [span top [expr {$centre - $command_half}] [expr {$centre + $command_half}]]
 set result_pins [concat [port_names hold] [port_names res_ready] [port_names res_valid] \
   [port_names res_flags*] [port_names res_tag*] [port_names res_data*]]
 set_io_pin_constraint -group -order -pin_names $result_pins \

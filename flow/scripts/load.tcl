@@ -62,3 +62,12 @@ proc read_timing_setup {} {
   source $platform/fastroute.tcl
   set_dont_use $::env(FLOW_DONT_USE)
 }
+
+# Legalization, with a wider reach where a level sets MAX_DISPLACEMENT (sites and rows)
+proc legalize {} {
+  if {[info exists ::env(MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
+}

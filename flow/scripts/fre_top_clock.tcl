@@ -1,0 +1,357 @@
+# fre_top clock structure: trunk from the southwest corner, tile branch and register branch
+#
+# clk enters at the southwest corner. A trunk of buffers carries it up the west end of the band
+# and along the band's middle to the die centre. There it splits into the tile branch, a small
+# H-tree of our own to the eight tile clock pins, and the register branch, whose tree the tree
+# builder makes for the top's registers and clock gates. After the tree, the clock gates move
+# up the register tree until their registers arrive with the others, the SRAMs are hung beside
+# their columns' write gates, and, since the tiles have their own insertion inside them, the
+# earlier branch is delayed until the top's registers and the tiles' registers meet at the same
+# mean arrival.
+
+proc clock_point {x y} {
+  global dbu
+  return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+
+# A buffer at (x, y) um, driven by net, driving a new net of the same name as the buffer.
+proc clock_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation {*}[clock_point $x $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc pin_x {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [expr {double($x) / $dbu}]
+}
+
+# Trunk and tile branch, before the tree builder; returns the nets that it is to build.
+proc build_top_clock {} {
+  global block db dbu
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set centre_x [expr {double([$die xMax]) / $dbu / 2}]
+  set centre_y [expr {double([$die yMax]) / $dbu / 2}]
+  set trunk_master $::env(CLOCK_TRUNK_BUFFER)
+  set port_net [$block findNet clk]
+
+  # Sinks of the port net, by kind
+  set tile_pins {}
+  set other_sinks {}
+  foreach iterm [$port_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "fre_tile"} {
+      lappend tile_pins $iterm
+    } elseif {$master eq "fakeram_256x128"} {
+      $iterm disconnect
+    } elseif {[$iterm isInputSignal]} {
+      lappend other_sinks $iterm
+    }
+  }
+  if {[llength $tile_pins] != 8} {
+    error "fre_top_clock: [llength $tile_pins] tile clock pins on clk, expected 8"
+  }
+
+  # Trunk
+  # Up the band's west end, then along its middle at about CLOCK_TRUNK_STEP um a buffer. The
+  # last buffer stands at the centre and drives both branches.
+  set band_bottom [expr {$::env(TOP_EDGE) + double([[$db findMaster fre_tile] getHeight]) / $dbu}]
+  set points [list [list 5 [expr {$band_bottom + 2}]]]
+  set steps [expr {int(ceil(($centre_x - 5) / $::env(CLOCK_TRUNK_STEP)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list [expr {5 + ($centre_x - 5) * $step / $steps}] $centre_y]
+  }
+  set net $port_net
+  set index 0
+  foreach point $points {
+    set net [clock_buffer clk_trunk_$index $trunk_master {*}$point $net]
+    incr index
+  }
+
+  # Tile branch
+  # ASAP7's M5 has about 19 ohm/um, so no branch wire is left longer than about 70 um. From
+  # the centre, one buffer halfway to each half's middle, one in the middle, and one for each
+  # column of tiles between its north and south tile, which drives both tiles' clock pins.
+  set columns [lsort -real -unique [lmap iterm $tile_pins {pin_x $iterm}]]
+  if {[llength $columns] != 4} {
+    error "fre_top_clock: tile clock pins in [llength $columns] columns, expected 4"
+  }
+  foreach half {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
+    set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+    set feed [clock_buffer clk_tiles_${half}_feed $trunk_master [expr {($half_x + $centre_x) / 2}] \
+      $centre_y $net]
+    set half_net [clock_buffer clk_tiles_$half $trunk_master $half_x $centre_y $feed]
+    foreach column_x $pair {
+      set column [lsearch -exact $columns $column_x]
+      set column_net [clock_buffer clk_tiles_column_$column $trunk_master $column_x $centre_y $half_net]
+      foreach iterm $tile_pins {
+        if {[pin_x $iterm] == $column_x} {
+          move_pins [list $iterm] $column_net
+        }
+      }
+    }
+  }
+
+  # Clock gates
+  # Global placement leaves a gate where its enable logic pulls it, up to 100 um from the
+  # registers that it clocks, so each gate is moved to the centre of its registers.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+
+  # Register branch
+  # The SRAMs' clock pins stay open until the tree is built, then hang beside their write gates.
+  set register_root [clock_buffer clk_registers $trunk_master $centre_x $centre_y $net]
+  move_pins $other_sinks $register_root
+
+  # The tree builder makes the register branch's tree, the trees behind its clock gates and
+  # the pclk tree.
+  set nets [list [$register_root getName] pclk]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# Mean arrival of the top's registers and of the tiles' registers, in ps, at the first corner.
+# A tile's registers are its clock pin's arrival plus its own insertion.
+proc branch_arrivals {tile_insertion} {
+  set macros [::clock_arrival::macros]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] clk] {
+    lappend times [sta::format_time [lindex [dict values $corners] 0] 4]
+  }
+  set registers [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set tiles {}
+  foreach pin [get_pins -of_objects [get_nets {clk_tiles_column_*}] -filter "direction == input"] {
+    set vertex [lindex [$pin vertices] 0]
+    set corners [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+    lappend tiles [expr {[sta::format_time [lindex [dict values $corners] 0] 4] + $tile_insertion}]
+  }
+  return [list $registers [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]]
+}
+
+# Delay the earlier branch by buffers at its root until the two means are within half a
+# buffer's delay.
+proc balance_branches {tile_insertion} {
+  global block
+  set added 0
+  while {$added < 40} {
+    estimate_parasitics -placement
+    lassign [branch_arrivals $tile_insertion] registers tiles
+    puts [format "fre_top_clock: registers %.1f ps, tile registers %.1f ps, %d delay buffers" \
+      $registers $tiles $added]
+    set gap [expr {$tiles - $registers}]
+    if {abs($gap) < $::env(CLOCK_BALANCE_PS)} {
+      return
+    }
+    set roots [expr {$gap > 0 ? "clk_registers" : "clk_tiles_west_feed clk_tiles_east_feed"}]
+    set drivers [lmap root $roots {$block findInst $root}]
+    set input [[[lindex $drivers 0] findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set delay [clock_buffer clk_delay_$added $::env(CLOCK_TRUNK_BUFFER) \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $input]
+    move_pins [lmap driver $drivers {$driver findITerm A}] $delay
+    incr added
+  }
+  error "fre_top_clock: branches not balanced after $added delay buffers"
+}
+
+# The routed tile's own insertion at the slow corner, midway between its earliest and latest
+# register, from its timing model
+proc tile_insertion {} {
+  foreach lib $::env(MACRO_LIBS_SS) {
+    if {[file tail $lib] ne "fre_tile_ss.lib"} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set bounds {}
+    foreach side {min max} {
+      set pattern [string map [list SIDE $side] \
+        {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $text -> value]} {
+        error "fre_top_clock: no ${side}_clock_tree_path in $lib"
+      }
+      lappend bounds $value
+    }
+    set insertion [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
+    puts [format "fre_top_clock: tile insertion %.1f to %.1f ps from %s" {*}$bounds $lib]
+    return $insertion
+  }
+  error "fre_top_clock: no fre_tile_ss.lib in MACRO_LIBS_SS"
+}
+
+# Clock gates lifted up the register tree
+# The tree builder does not balance the registers behind a clock gate against the others,
+# and the gate with its own tree adds about 80 ps. While a gate's registers arrive more than
+# CLOCK_GATE_LIFT_PS after the ungated registers, its clock input moves one buffer level up.
+proc gated_registers {gate} {
+  set registers {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } else {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $registers
+}
+
+proc lift_clock_gates {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+      error "fre_top_clock: clock gate [$inst getName] is not connected"
+    }
+    lappend gates $inst
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      dict set arrivals [string map {\\ {}} [get_full_name $pin]] \
+        [sta::format_time [lindex [dict values $corners] 0] 4]
+    }
+    set gated {}
+    foreach gate $gates {
+      foreach pin [gated_registers $gate] {
+        dict set gated [string map {\\ {}} $pin] [$gate getName]
+      }
+    }
+    set base {}
+    dict for {pin time} $arrivals {
+      if {![dict exists $gated $pin]} {
+        lappend base $time
+      }
+    }
+    set base_mean [expr {[tcl::mathop::+ {*}$base] / [llength $base]}]
+    set lifted 0
+    foreach gate $gates {
+      set times {}
+      foreach pin [gated_registers $gate] {
+        set pin [string map {\\ {}} $pin]
+        if {[dict exists $arrivals $pin]} {
+          lappend times [dict get $arrivals $pin]
+        }
+      }
+      if {[llength $times] == 0} {
+        continue
+      }
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $base_mean}]
+      set input [[$gate findITerm CLK] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$late > $::env(CLOCK_GATE_LIFT_PS) && $driver ne "" && \
+          [string match BUF* [[$driver getMaster] getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $upper
+        puts [format "fre_top_clock: %s %.1f ps late, clock from %s" [$gate getName] $late [$upper getName]]
+        incr lifted
+      }
+    }
+    if {$lifted == 0} {
+      return
+    }
+  }
+}
+
+# SRAMs beside their write gate
+# Each SRAM takes its write data from the registers behind its column's write gate, which
+# arrive about 100 ps after the gate's input. A buffer between the column's two SRAMs, fed
+# from the gate's input net, clocks them ahead of those registers. That gives their inputs
+# the 50 ps of hold that the SRAM model asks for, and their read data the same lead.
+proc hang_srams_on_write_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    if {![regexp {^(.*g_column\\\[([0-9]+)\\\])\.} [$inst getName] -> column index]} {
+      error "fre_top_clock: no column in [$inst getName]"
+    }
+    dict lappend columns $index [list $column [$inst findITerm clk]]
+  }
+  dict for {index entries} $columns {
+    set gate [$block findInst [lindex $entries 0 0].u_write_gate.gate]
+    if {$gate eq "NULL"} {
+      error "fre_top_clock: no write gate in column $index"
+    }
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+      lassign [[lindex $entry 1] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    set net [clock_buffer clk_sram_$index $::env(CLOCK_SRAM_BUFFER) $x $y [[$gate findITerm CLK] getNet]]
+    foreach entry $entries {
+      [lindex $entry 1] connect $net
+    }
+  }
+}
+
