@@ -490,7 +490,11 @@ A tile's power grid has M1 and M2 rails and M5 and M6 straps, with its power pin
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner, where the core cluster's spine taps it. A buffered trunk carries it about 350 um to the die centre, and a balanced tree takes it from there to the eight tile clock pins, the SRAMs and the top's flops. Balancing from the centre keeps the east tiles level with the west ones, which matters because the launch registers ``cmd_q`` and ``hold_q`` are at the centre. The SRAM clock pins are taken off the macro tree and hung on the register tree, so an SRAM launches with the top's flops.
+``clk`` enters at the southwest corner, where the core cluster's spine taps it. A buffered trunk carries it about 350 um to the die centre, and a balanced tree takes it from there to the eight tile clock pins, the SRAMs and the top's flops. Balancing from the centre keeps the east tiles level with the west ones, which matters because the launch registers ``cmd_q`` and ``hold_q`` are at the centre. The SRAM clock pins are kept off the macro tree and hung on the register tree.
+
+The top's tree is built by our own script (``flow/scripts/fre_top_clock.tcl``) around the tree builder. Five ``BUFx12f`` buffers, about 70 um apart, carry the clock up the band's west end and along its middle to the centre. From there the tile branch is our own: one buffer halfway to each half's middle, one in the middle of each half, and one between the north and south tile of each column, which drives both tiles' clock pins. No branch wire is longer than about 70 um, because ASAP7's M5 has about 19 ohm/um and a 300 um wire alone takes 150 ps. The register branch starts at the same centre buffer, and the tree builder makes its tree for the top's flops and clock gates.
+
+Three steps follow the tree builder. Each clock gate whose registers arrive more than 25 ps after the ungated ones takes its clock from one buffer level higher, since the tree builder does not balance gated branches and a gate with its own subtree adds about 80 ps. Each column's two SRAMs are clocked by a buffer between them, fed from the input net of that column's write gate, so that they are clocked ahead of the write-data registers behind the gate. That gives the SRAM inputs the 50 ps of hold that the SRAM model asks for, and the read data a head start into the tiles. Finally the earlier of the two branches gets delay buffers at its root until the top's registers and the tiles' registers, counted as the tile pin's arrival plus the midpoint of the tile's own insertion from its timing model, meet at the same mean.
 
 .. list-table:: Clock budget
    :header-rows: 1

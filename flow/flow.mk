@@ -95,7 +95,7 @@ $(TILE)/fre_tile_place_ss.lib $(TILE)/fre_tile_place.lef &: $(TILE)/3_place.odb 
 $(TILE)/fre_tile_place_%.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,abstract,ABSTRACT_SOURCE=place LIB_CORNER=$(call uppercase,$*),_place_$*)
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(TILE_TIMING)
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,cts,LIB_CORNERS='SS FF')
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TILE_TIMING)
@@ -192,7 +192,7 @@ top-report: $(TOP)/reports/place_func.rpt $(TOP)/reports/place_shift.rpt
 # The top from placement to GDS, against the routed tile's views
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_procs.tcl \
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl \
   $(FLOW_SCRIPTS)/fre_top_clock.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,cts,LIB_CORNERS='SS FF')
 

@@ -57,11 +57,10 @@ export SYNC_FIRST_STAGE = *.meta_q*
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 0
 export MAX_PLACED_UTILIZATION = 62
-# Hold buffers on the write port are placed at its pins on the north edge, above the tiles,
-# 60 um and more from the nearest row.
+# Repair buffers on the write port's nets are placed at its pins on the north edge, above the
+# tiles, 60 um and more from the nearest row, beyond the 27 um that the repair commands' own
+# legalization reaches (repair_with_reach in load.tcl).
 export MAX_DISPLACEMENT = 1000 400
-# No electrical repair after global route (see global_route.tcl)
-export GRT_REPAIR_DESIGN = 0
 
 # Clock tree
 # Our own trunk and tile branch, and the branch balance (fre_top_clock.tcl). The tree builder
@@ -71,6 +70,10 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 70
 export CLOCK_BALANCE_PS = 10
 export CLOCK_GATE_LIFT_PS = 25
+# Column 3's write gate takes its enable from wr_valid, 530 ps into the cycle. Left low, its
+# 128 registers arrive 130 ps late, and hold repair on the write port then breaks setup at SS,
+# so its enable is allowed to read negative until the repair after global route.
+export CLOCK_GATE_ENABLE_PS = -200
 export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
@@ -81,8 +84,8 @@ export CTS_MACRO_CLUSTER_DIAMETER = 50
 # Hold is repaired with the same margin as inside the tile, since flat timing reads hold a
 # few ps worse than a level alone.
 export HOLD_MARGIN = 15
-# The SRAM inputs need 50 ps of hold and the write port feeds registers behind clock gates,
-# so hold takes more delay here than in a tile. The kit's hold buffers (HB*, barred with every
-# other *xp* cell) give it in fewer cells.
+# The write port feeds registers behind clock gates, which arrive late, so its hold takes
+# more delay than a tile's. The kit's hold cells (HB*, barred with every other *xp* cell) give
+# it in fewer cells: with buffers alone, one trial took 9,600.
 export HOLD_DELAY_CELLS = HB*
 export HOLD_MAX_BUFFER_PERCENT = 40

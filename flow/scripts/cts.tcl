@@ -1,7 +1,6 @@
 # Clock tree, then setup and hold repair against the built tree
 
 source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/clock_procs.tcl
 read_db $build/3_place.odb
 read_timing_setup
 
@@ -53,7 +52,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
 legalize
 optimize_mirroring
@@ -67,10 +66,4 @@ report_worst_slack -min
 report_tns -min
 
 write_db $build/4_cts.odb
-
-# Arrival at the registers and at the macros' clock pins, with a block's insertion inside it
-if {[info exists ::env(CLOCK_PLAN)]} {
-  report_clock_latency -include_internal_latency
-  report_sink_arrivals
-  flush stdout
-}
+report_clock_latency -include_internal_latency

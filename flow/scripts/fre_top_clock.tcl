@@ -251,6 +251,7 @@ proc gated_registers {gate} {
 proc lift_clock_gates {} {
   set block [ord::get_db_block]
   set gates {}
+
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -261,8 +262,31 @@ proc lift_clock_gates {} {
     }
     lappend gates $inst
   }
-  for {set round 0} {$round < 4} {incr round} {
+  set previous {}
+  set held {}
+  for {set round 0} {$round <= 4} {incr round} {
     estimate_parasitics -placement
+
+    # A lift takes time from the gate's enable. One that leaves the enable less than
+    # CLOCK_GATE_ENABLE_PS of setup slack is undone, and the gate stays where it was. The
+    # figure may be negative, since the timing repair after the tree recovers some of it.
+    dict for {gate net} $previous {
+      set slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+      if {$slack < $::env(CLOCK_GATE_ENABLE_PS)} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        lappend held $gate
+        puts [format "fre_top_clock: %s back on %s, enable slack %.1f ps" [$gate getName] [$net getName] $slack]
+      }
+    }
+    set previous {}
+    if {$round == 4} {
+      break
+    }
+    if {[llength $held] > 0} {
+      estimate_parasitics -placement
+    }
+
     set arrivals {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
       dict set arrivals [string map {\\ {}} [get_full_name $pin]] \
@@ -281,8 +305,10 @@ proc lift_clock_gates {} {
       }
     }
     set base_mean [expr {[tcl::mathop::+ {*}$base] / [llength $base]}]
-    set lifted 0
     foreach gate $gates {
+      if {$gate in $held} {
+        continue
+      }
       set times {}
       foreach pin [gated_registers $gate] {
         set pin [string map {\\ {}} $pin]
@@ -306,12 +332,12 @@ proc lift_clock_gates {} {
         set upper [[$driver findITerm A] getNet]
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $upper
+        dict set previous $gate $input
         puts [format "fre_top_clock: %s %.1f ps late, clock from %s" [$gate getName] $late [$upper getName]]
-        incr lifted
       }
     }
-    if {$lifted == 0} {
-      return
+    if {[dict size $previous] == 0} {
+      break
     }
   }
 }

@@ -23,23 +23,18 @@ report_worst_slack -min
 report_tns -min
 
 # Repair
-# repair_design legalizes its own buffers within 27 um. At the top, those on the write port's
-# nets land on the north edge above the tiles, with no row that near, so the top skips this
-# repair (GRT_REPAIR_DESIGN = 0) and keeps the one after the clock tree.
-if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
-  repair_design
-}
+repair_with_reach repair_design
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_with_reach repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # Hold delay cells where the level frees them (HOLD_DELAY_CELLS)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt

@@ -71,3 +71,15 @@ proc legalize {} {
     detailed_placement
   }
 }
+
+# A repair command, whose own legalization reaches only 27 um. Where that fails (DPL-0036) on a
+# level with MAX_DISPLACEMENT, the stage goes on and legalize places the leftover buffers.
+proc repair_with_reach {args} {
+  if {[catch {{*}$args} message]} {
+    if {![info exists ::env(MAX_DISPLACEMENT)] || ![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "repair_with_reach: [lindex $args 0] left cells unplaced, legalized with a wider reach"
+    legalize
+  }
+}
