@@ -66,6 +66,18 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 32,391
      - 4,588
      - Tile clock tree and routing
+   * - tile-route-2
+     - 22ae7e3
+     - fre_tile
+     - GDS, whole sign-off run
+     - 12.5
+     - 0
+     - 11.2 at FF
+     - 0
+     - 0
+     - 33,835
+     - 4,693
+     - Tile clock tree and routing
    * - top-place-1
      - b1ccfe4 without the column select flops
      - fre_top

@@ -64,6 +64,9 @@ Run tile-route-2 repeated the stages from the clock tree on, from the same place
    * - Cell area
      - 4,588 um2
      - 4,693 um2
+   * - Placed cells without taps and fillers
+     - 32,391
+     - 33,835
    * - Detailed route
      - 26 min, 0 markers
      - 31 min, 0 markers

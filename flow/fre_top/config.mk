@@ -61,6 +61,8 @@ export MAX_PLACED_UTILIZATION = 62
 # tiles, 60 um and more from the nearest row, beyond the 27 um that the repair commands' own
 # legalization reaches (repair_with_reach in load.tcl).
 export MAX_DISPLACEMENT = 1000 400
+# No electrical repair on the global routes (see global_route.tcl)
+export GRT_REPAIR_DESIGN = 0
 
 # Clock tree
 # Our own trunk and tile branch, and the branch balance (fre_top_clock.tcl). The tree builder

@@ -23,7 +23,11 @@ report_worst_slack -min
 report_tns -min
 
 # Repair
-repair_with_reach repair_design
+# At the top, repair_design on the global routes ran for over 20 minutes on one thread without
+# finishing, so the top keeps the electrical repair after the tree (GRT_REPAIR_DESIGN = 0).
+if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
+  repair_with_reach repair_design
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
