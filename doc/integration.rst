@@ -79,7 +79,7 @@ A reset of ``rst_n`` alone loses every vector in flight without a result and fre
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a clean checkout, for the tile and for the top. Nothing in this list is kept in the repository.
+Every view is built by the Makefile from a clean checkout, for the tile and for the top, and ``make views`` collects them in ``build/views``. Nothing in this list is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ Every view is built by the Makefile from a clean checkout, for the tile and for 
    * - Netlist
      - ``write_verilog`` on the routed database, after scan insertion and every ECO
    * - SS and FF Liberty
-     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode
+     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode. Each corner is written in a session of its own, because with both loaded the fast model got the slow clock-to-output, and from the SDC without driving cells, which the command would otherwise count into every arc
    * - SPEF
-     - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``, for each corner
+     - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``. The kit has one set of rules, so one SPEF serves every corner
    * - SDC
      - The ``func`` and ``shift`` constraints of each level, exactly as used at sign-off
 

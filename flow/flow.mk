@@ -236,9 +236,9 @@ check-floorplan: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --db $(TOP)/3_place.odb \
 	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml
 
-# Both levels placed, with reports and the tile's views
+# Both levels placed, with reports; the top is placed against the routed tile's views
 .PHONY: flow-place
-flow-place: tile-report tile-abstract top-report
+flow-place: tile-report top-report
 
 # Trial global route of the top over the band, with its congestion map
 $(TOP)/4_groute_trial.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/global_route_trial.tcl $(TOP_TIMING)

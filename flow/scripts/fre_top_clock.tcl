@@ -14,14 +14,15 @@ proc clock_point {x y} {
   return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
 
-# A buffer at (x, y) um, driven by net, driving a new net of the same name as the buffer.
+# A buffer at (x, y) um, driven by net, driving a new net named after the buffer. A net may not
+# take the buffer's own name, which Verilog readers reject.
 proc clock_buffer {name master x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation {*}[clock_point $x $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

@@ -23,21 +23,26 @@ Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20, and for 
 
 ## Status
 
-The tile's first routed layout (run tile-route-1) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`. That layout was built stage by stage while the stages were written, so the tile is not yet signed off from a clean build, and the top is not signed off. Both levels are placed at full size with scan flops, clock gates and 5% OCV in the timing, and both pass `signoff run --only lock,design,bench,coverage,mutants` (coverage 100% of lines and branches at both levels) and `signoff run --early`.
+Both levels now reach routed GDS. The tile's second routed layout (run tile-route-2) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`, and the top's views of it are written from the routed database. The top is routed against those views with its own clock structure (run record "Top clock tree"), and its first whole `signoff run` is recorded in run record "Top routing and sign-off" with every failing check listed in `signoff/pending`. Both levels were built stage by stage while the stages were written. A `make -k signoff` from a clean checkout was started on commit f3fd0e1 and reached the tile's global route in 16 minutes before it was stopped for lack of time, so no level is yet signed off from a clean build.
+
+RTL freeze is declared at commit b1ccfe4, the last commit that changed `rtl/`. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
 Closed:
 - specification, interface specification, design review table and integration notes (`doc/`);
 - reference model with its generated cases, and the self-checking top testbench with twelve runs (`model/`, `tests/cases/`, `tb/`);
-- RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
-- constraints by mode and the flow through placement at both levels, with placed timing inside 5% of the period;
-- the top's trial global route over the SRAM band (review finding DR-6), and the floorplan check's utilization and channel report (DR-7);
-- own checks: four-state reset simulation and scan shift through every chain, each with a negative test.
+- RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`), frozen at b1ccfe4;
+- constraints by mode, and our own flow stages from synthesis to GDS at both levels, with the hand-off views (`make views`);
+- the tile: routed, extracted, SIGNOFF PASS (tile-route-2);
+- the top's global route with no overflow, after the write-data pins were spread over each tile's width and the feeder channel mouths kept free (DR-6, DR-7);
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases, flat timing across both levels, placed cells against the plan and the SLVT share.
 
 Open:
-- top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (run record "Top floorplan and placement", listed in `signoff/pending`);
-- the trial global route has 34 overflowing gcells at the north-edge `wr_data` pins and at one feeder channel mouth (run record "Top trial global route");
-- the top's clock tree, routing, GDS and sign-off, the hand-off views, `make signoff` from a clean build and flat timing are not done yet;
-- the tile's clock insertion is 210 ps against its planned share of about 150 ps (run record "Tile clock tree and routing"), and its views for the top are still written from the placed database;
+- the top's sign-off misses listed in `signoff/pending` (run record "Top routing and sign-off");
+- the clock through both levels: insertion and skew against 595 ps and 100 ps (flat timing in run record "Top routing and sign-off");
+- `make signoff` from a clean checkout has not been run to the end;
+- top utilization is 51.2% against the specification's 54%, which the 5:2 outline, the band and 58% tiles rule out together (listed in `signoff/pending`);
+- the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
+- column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early, so its 128 registers are clocked late (run record "Top clock tree");
 - a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
 
@@ -50,8 +55,8 @@ Open:
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
-| `checks/` | four-state and scan shift checks |
-| `scripts/` | floorplan check, layout pictures and the congestion map |
+| `checks/` | four-state, scan shift and flat timing checks |
+| `scripts/` | floorplan and cell count checks, layout pictures and the congestion map |
 | `signoff/` | sign-off configuration of each level, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -62,11 +67,12 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
 
 ## Building
 
-    make flow-place        # both levels through placement, with reports and the tile's views
+    make flow-place        # both levels through placement, with reports
     make tile-final-report # the tile from placement through clock tree, routing and fill to GDS, with SS and FF reports
-    make top-groute        # the top's trial global route and congestion map
-    make check-floorplan   # floorplan and scan targets of both placed levels
-    make checks            # four-state and scan shift checks
+    make top-final-report  # the same for the top, against the routed tile's views
+    make views             # GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in build/views
+    make -k signoff        # both levels from a clean checkout to GDS, signoff at each level, and our own checks
+    make checks            # four-state, scan shift, flat timing and cell count checks
     make checks-negative   # the same checks on planted faults, which must fail
     make pictures          # layout pictures under doc/
 
