@@ -114,7 +114,18 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 18,658
      - 
      - Top trial global route
+   * - top-route-1
+     - 7359c97
+     - fre_top
+     - GDS, whole sign-off run
+     - -0.3
+     - -0.3
+     - -14.4 at FF
+     - 0
+     - 0
+     - 18,648 placed, 21,765 routed
+     - 
+     - Top routing and sign-off
+The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here.
 
-The flow scripts of every run above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. Only the tile has reached the clock tree, detailed routing and DRC. Slack of the routed tile is from extracted parasitics with the clock tree built.
-
-Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page. The tile's come from the sign-off run on tile-route-1.
+Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page. The tile's come from the sign-off run on tile-route-2.

@@ -37,3 +37,28 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized by two flops in its own domain"
+
+# Unread APB inputs
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot[0]", "pprot[1]", "pprot[2]", "pstrb[1]", "pstrb[2]", "pstrb[3]", "pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word aligned and the only writable bit is the clear bit, bit 0 of CONTROL, so the low address bits, the upper write strobes and data bits and PPROT are not read"
+
+# Crossings between clk and pclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clear_request", "u_apb_regs.snapshot_request", "u_status.clear_acknowledge", "u_status.snapshot_acknowledge"]
+reason = "request and acknowledge levels of the snapshot and clear handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.q"]
+reason = "the clk domain's synchronized reset, passed to pclk through a two-flop synchronizer to cancel pending requests"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot"]
+to = ["u_apb_regs.snapshot_q"]
+reason = "the snapshot is held while its acknowledge is high, and pclk copies it through a clock gate enabled by the synchronized acknowledge"

@@ -2,28 +2,32 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after placement: four tiles north and four south of the SRAM band](doc/fre_top_placed.png)
+![fre_top after routing and fill: four tiles north and four south of the SRAM band](doc/fre_top_routed.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, placed, OCV and uncertainty in | 1,176 ps, WNS no worse than -59 ps at this stage | tile -0.2 ps, top +81.2 ps | tile-place-2, top-place-2 |
-| Tile routed, extracted, SS setup and FF hold | no negative slack | +13.8 ps, +6.5 ps | tile-route-1 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (not yet from a clean build) | tile-route-1 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.5 ps; top -0.3 ps (1 endpoint); flat through both levels -40.7 ps (15 write-port inputs) | tile-route-2, top-route-1 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.2 ps; top -14.4 ps (16 endpoints); flat -14.4 ps | tile-route-2, top-route-1 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 149 to 441 ps, hold 52 to 184 ps | top-route-1, flat timing |
+| Clock insertion through both levels | at most 595 ps | 542.6 ps at SS | top-route-1, flat timing |
+| Clock skew through both levels | at most 100 ps | 103.5 ps at SS, 90.6 ps at FF | top-route-1, flat timing |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (not yet from a clean build) | tile-route-2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | top-route-1 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 | bench `test=workload` |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
 | Tile size | about 28,000 placed cells | 29,542 | tile-place-2 |
-| Top size | about 19,000 placed cells | 18,658 | top-place-2 |
-| All levels | about 243,000 placed cells | 254,994 | tile-place-2, top-place-2 |
+| Top size | about 19,000 placed cells | 18,648 | top-route-1 |
+| All levels | about 243,000 placed cells | 254,984 | tile-place-2, top-route-1 |
 | Tile utilization | 58% | 58.4% | tile-place-2 |
 | Top utilization | 54% | 51.2% (pending) | top-place-2 |
-| SLVT share | at most 25% of cells | tile 10.3%, top 11.1% | tile-place-2, top-place-2 |
+| SLVT share | at most 25% of cells | tile 10.0%, top 11.1%, all levels 10.1% (routed tile, placed top) | tile-route-2, top-route-1 |
 | Outline | about 5:2 | 539.03 x 216.54 um, 2.49:1 | top-place-2 |
 
-Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20, and for the routed tile the flow of commit 5a353be; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20 for placement, and with the flow of commit 22ae7e3 for the routed tile and of commit 7359c97 for the routed top; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Both levels now reach routed GDS. The tile's second routed layout (run tile-route-2) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`, and the top's views of it are written from the routed database. The top is routed against those views with its own clock structure (run record "Top clock tree"), and its first whole `signoff run` is recorded in run record "Top routing and sign-off" with every failing check listed in `signoff/pending`. Both levels were built stage by stage while the stages were written. A `make -k signoff` from a clean checkout was started on commit f3fd0e1 and reached the tile's global route in 16 minutes before it was stopped for lack of time, so no level is yet signed off from a clean build.
+Both levels now reach routed GDS. The tile's second routed layout (run tile-route-2) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`, and the top's views of it are written from the routed database. The top is routed against those views with its own clock structure (run record "Top clock tree"), and its first whole `signoff run` is recorded in run record "Top routing and sign-off" with every failing check listed in `signoff/pending`. Both levels were built stage by stage while the stages were written. A `make -k signoff` from a clean checkout was started on commit f3fd0e1 and had reached the tile's detailed route after 16 minutes when it was stopped for lack of time, so no level is yet signed off from a clean build.
 
 RTL freeze is declared at commit b1ccfe4, the last commit that changed `rtl/`. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
