@@ -52,10 +52,25 @@ All 32 lanes pass: ``hold_q`` reaches every one of each lane's 13 clock gates in
 
 The setup misses are write-port inputs into the write-data registers of columns 0 and 3. In flat timing the port budget counts from the mean arrival of every register of both levels, which is later than the top's own mean, so the inputs arrive later here than at the top's sign-off. The hold misses at FF are scan paths into the write-data registers of column 7 and the status counters, 10 to 14 ps short.
 
+Scan
+----
+
+``make check-scan-top`` shifted a pattern through all 17 chains of the routed top, with the routed tile's netlist in each of the eight tiles.
+
+.. code-block:: text
+
+   SCAN PASS: 17 chains of 190 to 2048 flops in fre_top
+
 Sign-off
 --------
 
-The first whole ``signoff run`` of ``fre_top`` on this layout failed the checks listed in ``signoff/pending`` with their figures. Among them are the clock checks (port skew 68.7 ps against 58.8 ps at SS, from the late write-data registers, and three clock pins at 69 ps slew at TT against 60 ps), a static IR drop of 5.1% on VSS and 1.7% on VDD against the top's 1.5% share, and the equivalence of the tiles' scan inputs, which our stitching rewires.
+The first whole ``signoff run`` of ``fre_top`` on this layout took 42 minutes, most of it in DRC, and ended in SIGNOFF FAIL. It passed 21 checks, among them DRC (no marker outside the classes that stock blocks break too, on 238 of the die's 1,188 windows), LVS, routing, the grid, the tile level's own run (``levels``), the bench and coverage, the mutants and the throughput and latency goals. Its power figure is 176.3 mW with each SRAM at 5 mW.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fre_top (not signed off): 21 passed; failed: equiv, rtl, structure, crossings, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The checks that failed stand in ``signoff/pending`` with their figures. Among them are the clock checks (port skew 68.7 ps against 58.8 ps at SS, from the late write-data registers, and three clock pins at 69 ps slew at TT against 60 ps), a static IR drop of 5.1% on VSS and 1.7% on VDD against the top's 1.5% share, and the equivalence of the tiles' scan inputs, which our stitching rewires.
 
 The same run failed ``structure`` on 39 APB inputs that the design never reads (the low address bits, the upper write strobes and data bits and PPROT, since the only writable bit is the clear bit of CONTROL) and ``crossings`` on the handshake, reset and snapshot crossings between ``clk`` and ``pclk``, which had no entries yet. Both are now listed in ``signoff/fre_top.toml`` with their reasons, and ``signoff run --only structure,crossings`` on the same layout passes them.
 

@@ -20,14 +20,14 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | All levels | about 243,000 placed cells | 254,984 | tile-place-2, top-route-1 |
 | Tile utilization | 58% | 58.4% | tile-place-2 |
 | Top utilization | 54% | 51.2% (pending) | top-place-2 |
-| SLVT share | at most 25% of cells | tile 10.0%, top 11.1%, all levels 10.1% (routed tile, placed top) | tile-route-2, top-route-1 |
+| SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | tile-route-2, top-route-1 |
 | Outline | about 5:2 | 539.03 x 216.54 um, 2.49:1 | top-place-2 |
 
 Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20 for placement, and with the flow of commit 22ae7e3 for the routed tile and of commit 7359c97 for the routed top; the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Both levels now reach routed GDS. The tile's second routed layout (run tile-route-2) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`, and the top's views of it are written from the routed database. The top is routed against those views with its own clock structure (run record "Top clock tree"), and its first whole `signoff run` is recorded in run record "Top routing and sign-off" with every failing check listed in `signoff/pending`. Both levels were built stage by stage while the stages were written. A `make -k signoff` from a clean checkout was started on commit f3fd0e1 and had reached the tile's detailed route after 16 minutes when it was stopped for lack of time, so no level is yet signed off from a clean build.
+Both levels now reach routed GDS. The tile's second routed layout (run tile-route-2) gives SIGNOFF PASS in a whole `signoff run` of `fre_tile`, with its figures recorded in `runs/signoff.csv`, and the top's views of it are written from the routed database. The top is routed against those views with its own clock structure (run record "Top clock tree"), and its first whole `signoff run` (SIGNOFF FAIL, 21 checks passed, DRC and LVS among them) is recorded in run record "Top routing and sign-off" with every failing check listed in `signoff/pending`. Both levels were built stage by stage while the stages were written. A `make -k signoff` from a clean checkout was started on commit f3fd0e1 and had reached the tile's detailed route after 16 minutes when it was stopped for lack of time, so no level is yet signed off from a clean build.
 
 RTL freeze is declared at commit b1ccfe4, the last commit that changed `rtl/`. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -38,7 +38,7 @@ Closed:
 - constraints by mode, and our own flow stages from synthesis to GDS at both levels, with the hand-off views (`make views`);
 - the tile: routed, extracted, SIGNOFF PASS (tile-route-2);
 - the top's global route with no overflow, after the write-data pins were spread over each tile's width and the feeder channel mouths kept free (DR-6, DR-7);
-- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases, flat timing across both levels, placed cells against the plan and the SLVT share.
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases (all 17 chains of the top and both of the tile pass), flat timing across both levels, placed cells against the plan and the SLVT share.
 
 Open:
 - the top's sign-off misses listed in `signoff/pending` (run record "Top routing and sign-off");
