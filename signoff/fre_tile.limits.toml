@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the 58% starting utilization: 4,270 um2 of placed cells, with the tile's edge
+[[goal]]
+figure = "die_area_um2"
+max = 7800

@@ -91,3 +91,9 @@ min = 31765
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline at the 54% starting utilization: eight tiles of 7,763 um2, the top's cells and
+# SRAMs (24,988 um2 at synthesis) over 46,274 um2, and a 3 um edge at 5:2
+[[goal]]
+figure = "die_area_um2"
+max = 113000
