@@ -462,11 +462,30 @@ The die is a rectangle of about 5:2 with the long edges north and south. Its siz
 
 That gives tiles of about 114 x 52 um. Top utilization is the top's cells and SRAMs over the core less the tile footprints, 25,470 / 46,990 = 54%. The channels are 12 um, the widest the specification allows.
 
+Outline from the frozen areas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaced these estimates, and the outline is derived again from the areas of the frozen RTL. A tile has 4,250.7 um2 of cells after the scan swap, so at 58% its core is 7,329 um2. With its 1.08 um edge on the row and site grid, the tile is 127.224 x 61.02 um (7,763 um2). The top has 24,988 um2 of cells and SRAMs at synthesis. The die is
+
+::
+
+   W = 4 Wt + 3 c + 2 e + 0.108
+   H = 2 Ht + b + n + 2 e
+
+with the tile's outline Wt x Ht, the channel c between tiles, the band b, the north strip n, the edge e, and two sites of slack that let the mirrored tiles sit on their pin tracks. The band is the SRAM height plus two halos on the row grid, 88.02 um, and the other four terms are free.
+
+- The north strip holds the write port's first stage beside its pins: 1,024 write-data registers (1.35 um of row each), about 1,100 pin buffers and the eight column clock gates, about 1,850 um of row length with the clock leaves. Fourteen rows above the tiles' 2 um halo give 7,200 um of row, so n = 5.94 um.
+- A channel narrower than two halos (4 um) holds no rows, and nothing needs rows there: the write data and the commands cross the north tiles on M7, and the clock reaches the tiles from the band. So c = 2.16 um, enough for the tiles' own edges to stay apart.
+- The edge carries no cells or straps of its own, so e = 1.08 um (four rows).
+- The tile keeps the outline of its first derivation. A taller tile makes the die smaller but no longer 5:2: at 110.9 x 70 um the die would be 452 x 236 um (1.9:1).
+
+That gives a die of 517.644 x 218.16 um (112,929 um2, 2.37:1) against the limit of 113,000 um2, and the top's cells and SRAMs fill 50.7% of the core outside the tiles. The 54% target would need channels of -2.4 um here, so with 58% tiles, the SRAM band and the north strip, 5:2 and 54% cannot both hold, and we keep the outline.
+
 ::
 
    north: wr_data bits of tiles k and k+4 above column k,
           wr_valid, wr_last, wr_ready and cmd_* at the centre
-   | north strip, 5.4 um: the north pins' buffers                |
+   | north strip, 5.94 um: pin buffers, write-data registers, gates |
    +--------+--------+--------+--------+
    |  T0    |  T1    |  T2    |  T3    |   R0, R0, MY, MY: pins face south
    +--------+--------+--------+--------+
@@ -480,7 +499,7 @@ That gives tiles of about 114 x 52 um. Top utilization is the top's cells and SR
    south: res_*, res_ready and hold at the centre
    west: APB, scan and the resets, with clk at the southwest corner
 
-A strip of rows 5.4 um high lies between the north tiles and the die edge. The north pins' buffers stand there beside their pins, since the nearest other rows are 60 um and more away, in the band or in the channels, and a driver outside the engine could not drive that wire within the slew limit. The strip adds 2.9% to the die's area.
+A strip of rows 5.94 um high lies between the north tiles and the die edge. The north pins' buffers, the write-data registers and their column clock gates stand there beside the pins, since the nearest other rows are 60 um and more away, in the band. A driver outside the engine could not drive that wire within the slew limit, and the port's 530 ps input budget leaves too little of the cycle for it. Each register instead drives its two SRAMs across the tile on M7 with a whole cycle. The strip adds 2.8% to the die's area.
 
 Data flows from north to south and into the middle. A tile's two SRAMs sit beside it in the band, so the 128-bit row path is short. In each column the four SRAMs and their halos take 4 x 20.72 = 83 um of the 126 um column pitch, which leaves about 43 um for the two feeder channels that the SRAM pin edges face.
 
@@ -488,7 +507,7 @@ All ``fre_tile`` signal pins are on the long edge that faces the band, about 216
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's power. Over an upright SRAM, M1 to M4 are blocked, M5 and M7 run north to south, and M8 and M9 are power, so only M6 runs east to west. That is 84 / 0.064 = 1,312 tracks, about 980 after the global router's 25% layer adjustment. The worst cut, through a column-1 SRAM west of the merge root, carries at most the four west partials (4 x 71 = 284 wires), about 60 command and control wires and up to 128 ``row_data`` wires, about 470 in all, under half the usable tracks. Full 326-wire partials would have needed 1,492, more than the raw track count. The 256 write bits of column k cross tile k on M7, which has about 1,780 tracks over a tile.
 
-A tile's power grid has M1 and M2 rails and M5 and M6 straps, with its power pins on M6. The top's straps are on M8 and M9, with via stacks down to the tiles' M6 and to M5 straps over the SRAMs' M4 power pins. At the top, M6 straps stand every 5.4 um, which takes 12% of M6's tracks over the band, and each 8 um channel between the north tiles holds an M7 pair of each net. The specification's 3% static IR drop per rail is shared as 1.5% in a tile and 1.5% at the top, because the drops of the two levels add. Each SRAM is counted at 5 mW. Flops and clock buffers are LVT, and SLVT is used on at most 25% of cells.
+A tile's power grid has M1 and M2 rails and M5 and M6 straps, with its power pins on M6. The top's straps are on M8 and M9, with via stacks down to the tiles' M6 and to M5 straps over the SRAMs' M4 power pins. At the top, M6 straps stand every 5.4 um, which takes 12% of M6's tracks over the band, with one pair in the middle of the north strip. The specification's 3% static IR drop per rail is shared as 1.5% in a tile and 1.5% at the top, because the drops of the two levels add. Each SRAM is counted at 5 mW. Flops and clock buffers are LVT, and SLVT is used on at most 25% of cells.
 
 Clock tree
 ----------

@@ -7,8 +7,8 @@ FRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 include $(dir $(DESIGN_CONFIG))synth.mk
 
 # Floorplan
-# The outline follows the top: an edge of 3 um, 8 um channels and an 88 um SRAM band in a
-# 5:2 die. Channels narrower than the allowed 12 um bring the top closer to its utilization.
+# The outline comes from a first top floorplan: an edge of 3 um, 8 um channels and an 88 um SRAM
+# band in a 5:2 die. The top now has narrower channels and edges around the same tile.
 export CORE_UTILIZATION = 58
 export CORE_MARGIN = 1.08
 export TOP_ASPECT = 2.5

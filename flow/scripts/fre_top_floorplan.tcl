@@ -41,17 +41,17 @@ set sram_master [[lindex $srams 0 1] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 
 # Outline
-# Four tiles and three channels c across, two tile rows around the SRAM band b down, inside
-# an edge e. The tiles' own outline was derived for this c and a 5:2 die. The utilization
-# outside the tiles follows, and the channel that would give exactly CORE_UTILIZATION is
+# Four tiles and three channels c across, two tile rows around the SRAM band b and the north
+# strip n down, inside an edge e. The utilization outside the tiles follows, and the channel
+# that would give exactly CORE_UTILIZATION is
 #   c = ((A / u + 8 W H) / (2 H + b + n) - 4 W) / 3, with n the north strip
 set edge_x [expr {ceil($::env(TOP_EDGE) / $site_width) * $site_width}]
 set edge_y [expr {ceil($::env(TOP_EDGE) / $row_height) * $row_height}]
 set b [expr {ceil($::env(TOP_BAND) / $row_height) * $row_height}]
 set channel [expr {floor($::env(TOP_CHANNEL) / $site_width) * $site_width}]
 set u [expr {$::env(CORE_UTILIZATION) / 100.0}]
-# A strip of rows between the north tiles and the die edge holds the write port's first
-# buffers beside its pins, which otherwise drive 60 to 130 um of wire to the nearest row.
+# A strip of rows between the north tiles and the die edge holds the write port's pin buffers
+# and data registers beside its pins, which otherwise drive 60 to 130 um of wire to the band.
 set north [expr {ceil($::env(TOP_NORTH_STRIP) / $row_height) * $row_height}]
 set core_height [expr {2 * $tile_height + $b + $north}]
 # Two sites of slack let place_macro move the mirrored tiles until their pins sit on the M5 tracks.
@@ -62,8 +62,9 @@ set used [expr {100.0 * $cell_area / ($core_width * $core_height - 8 * $tile_wid
 set target_channel [expr {(($cell_area / $u + 8 * $tile_width * $tile_height) / $core_height - 4 * $tile_width) / 3}]
 puts [format "floorplan: cells and SRAMs %.1f um2, tiles %.3f x %.3f um, channels %.3f um" \
   $cell_area $tile_width $tile_height $channel]
-puts [format "floorplan: die %.3f x %.3f um (%.3f:1), %.1f%% used outside the tiles, %.0f%% would need %.2f um channels" \
-  $die_width $die_height [expr {$die_width / $die_height}] $used $::env(CORE_UTILIZATION) $target_channel]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2 (%.3f:1), %.1f%% used outside the tiles, %.0f%% would need %.2f um channels" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $used \
+  $::env(CORE_UTILIZATION) $target_channel]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

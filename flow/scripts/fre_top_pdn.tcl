@@ -10,16 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M6 straps stand every 5.4 um: at 10.8 um the rows at the band's north end, beside the SRAMs'
-# supply pins, read 1.6% of static drop. The offset puts a pair in the north strip, whose
-# rails have no other way up, and one at the band's north end.
+# supply pins, read 1.6% of static drop. The offset puts a pair in the middle of the north
+# strip, whose rails have no other way up, and one at the band's north end.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 5.013
-# The M7 offset puts a VDD and VSS pair inside each of the three 8 um channels between the
-# north tiles. At offset 2.0 only VDD landed in the T1-T2 channel, its VSS was fed up a single
-# M5 strap from the band, and the channel's rows read 5.1% of drop on VSS.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.088
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
