@@ -16,14 +16,16 @@ export FOOTPRINT_MACROS = fre_tile
 export MACRO_HALO = 2
 
 # Floorplan
-# The outline is set by the tiles, the channels and the band, as in the tile's settings.
+# The outline is the tiles, the channels, the band and the north strip inside a thin edge, and
+# must stay within the 113,000 um2 that the specification derives (Floorplan). Channels narrower
+# than two halos hold no rows, only wires.
 export CORE_UTILIZATION = 54
 export TOP_ASPECT = 2.5
-export TOP_EDGE = 3
-# Rows between the north tiles and the die edge, for the write port's buffers beside its pins
-# (fre_top_global_place.tcl), um; the tiles' 2 um halo leaves 12 rows
-export TOP_NORTH_STRIP = 5.4
-export TOP_CHANNEL = 8
+export TOP_EDGE = 1.08
+# Rows between the north tiles and the die edge, for the write port's pin buffers and its data
+# registers (fre_top_global_place.tcl), um; the tiles' 2 um halo leaves 14 rows
+export TOP_NORTH_STRIP = 5.94
+export TOP_CHANNEL = 2.16
 export MAX_CHANNEL = 12
 export TOP_BAND = 88
 export FEEDER_CHANNEL = 10
@@ -40,7 +42,7 @@ export PIN_LAYER_VERTICAL = M7
 export CLOCK_PIN_LAYER = M7
 export PIN_SIDES = southwest:clk north:wr_* north:cmd_* south:res_* south:hold west:*
 export PIN_CORNER_UM = 10
-# Command pins span the T1-T2 channel and 3 um into each tile's edge, um either side of the centre
+# Command pins span the T1-T2 channel and the tiles' edges beside it, um either side of the centre
 export COMMAND_PIN_HALF_SPAN = 7
 
 # Routing
@@ -79,10 +81,15 @@ export CLOCK_GATE_LIFT_PS = 25
 # so its enable is allowed to read negative until the repair after global route.
 export CLOCK_GATE_ENABLE_PS = -200
 export CLOCK_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+# SRAMs are clocked this far ahead of the registers' mean: their inputs need 50 ps of hold, and
+# their read data must not reach the tiles' row registers before those registers' hold.
+export CLOCK_SRAM_LEAD_PS = 40
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 50
+# A clock pin may take 60 ps of slew at the typical corner. Leaves of 30 sinks over 50 um left
+# three pins of the second top at 63.5 ps there, so leaves are kept smaller.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 export CTS_MACRO_CLUSTER_SIZE = 4
 export CTS_MACRO_CLUSTER_DIAMETER = 50
 # Hold is repaired with the same margin as inside the tile, since flat timing reads hold a
@@ -99,8 +106,10 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 # 25 ps better in the flow than in sign-off there, so setup is repaired with that margin.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 25
-# A clock pin may take 60 ps at the typical corner. At 70 ps at the slow corner, four pins of
-# the second top still read 61.5 ps at the typical one, so slow leaves grow from 60 ps.
-export ECO_CLOCK_SLEW_PS = 60
+# A clock pin may take 60 ps at the typical corner, about 73 ps at the slow one. Slow leaves
+# grow from 50 ps, and the tree's largest buffer may take one size more: in the second top,
+# the three pins over 60 ps at the typical corner hung on BUFx12f drivers that could not grow.
+export ECO_CLOCK_SLEW_PS = 50
+export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Buffers whose loads read more than this grow before the repair, against the 320 ps limit
 export ECO_SLEW_PS = 290

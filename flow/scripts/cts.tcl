@@ -35,7 +35,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_PLAN)]} {
   lift_clock_gates
-  hang_srams_on_write_gates
+  hang_srams
   balance_branches [tile_insertion]
   legalize
   estimate_parasitics -placement

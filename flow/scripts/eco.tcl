@@ -48,9 +48,9 @@ global_route -start_incremental
 # Clock leaves
 # A register's clock pin may take at most 60 ps of slew at the typical corner, about 73 ps at
 # the slow one. The buffer that drives a pin over ECO_CLOCK_SLEW_PS at the slow corner goes one
-# size up in CTS_BUFFERS (smallest first), so that only the slow leaves change.
+# size up in ECO_CLOCK_BUFFERS (smallest first), so that only the slow leaves change.
 proc upsize_clock_leaves {limit} {
-  set sizes $::env(CTS_BUFFERS)
+  set sizes $::env(ECO_CLOCK_BUFFERS)
   set drivers {}
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max_rise]

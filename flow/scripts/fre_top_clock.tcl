@@ -4,8 +4,8 @@
 # and along the band's middle to the die centre. There it splits into the tile branch, a small
 # H-tree of our own to the eight tile clock pins, and the register branch, whose tree the tree
 # builder makes for the top's registers and clock gates. After the tree, the clock gates move
-# up the register tree until their registers arrive with the others, the SRAMs are hung beside
-# their columns' write gates, and, since the tiles have their own insertion inside them, the
+# up the register tree until their registers arrive with the others, the SRAMs are hung a level
+# above their columns' select registers, and, since the tiles have their own insertion inside them, the
 # earlier branch is delayed until the top's registers and the tiles' registers meet at the same
 # mean arrival.
 
@@ -131,7 +131,7 @@ proc build_top_clock {} {
   }
 
   # Register branch
-  # The SRAMs' clock pins stay open until the tree is built, then hang beside their write gates.
+  # The SRAMs' clock pins stay open until the tree is built, then hang beside their select registers.
   set register_root [clock_buffer clk_registers $trunk_master $centre_x $centre_y $net]
   move_pins $other_sinks $register_root
 
@@ -408,14 +408,24 @@ proc lift_clock_gates {} {
   }
 }
 
-# SRAMs beside their write gate
-# Each SRAM takes its write data from the registers behind its column's write gate, which
-# arrive about 100 ps after the gate's input. A buffer between the column's two SRAMs, fed
-# from the gate's input net, clocks them ahead of those registers. That gives their inputs
-# the 50 ps of hold that the SRAM model asks for, and their read data the same lead.
-proc hang_srams_on_write_gates {} {
+# SRAMs ahead of the registers
+# The write-data registers stand in the north strip, so the SRAMs' write data crosses a tile and
+# has hold to spare, and their read data goes to the tiles. Each column's two SRAMs are clocked
+# by a buffer between them, fed from the register branch's net whose arrival, with the repeaters
+# that its distance needs, comes nearest to CLOCK_SRAM_LEAD_PS before the registers' mean. Fed
+# from the leaf nearest to them, column 3's SRAMs came 200 ps after the registers, and fed from
+# the branch's root, every SRAM came 300 ps before them: hold repair then added 2,600 and 2,000
+# buffers, on the SRAMs' inputs and on the tiles' row data.
+proc driver_arrival {inst} {
+  set pin [get_pins "[$inst getName]/Y"]
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+  return [sta::format_time [lindex [dict values $corners] 0] 4]
+}
+
+proc hang_srams {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set step $::env(CLOCK_TRUNK_STEP)
   set columns {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -424,30 +434,82 @@ proc hang_srams_on_write_gates {} {
     if {![regexp {^(.*g_column\\\[([0-9]+)\\\])\.} [$inst getName] -> column index]} {
       error "fre_top_clock: no column in [$inst getName]"
     }
-    dict lappend columns $index [list $column [$inst findITerm clk]]
+    dict lappend columns $index [$inst findITerm clk]
   }
-  dict for {index entries} $columns {
-    set gate [$block findInst [lindex $entries 0 0].u_write_gate.gate]
-    if {$gate eq "NULL"} {
-      error "fre_top_clock: no write gate in column $index"
+
+  # Register branch nets with their drivers' arrival
+  estimate_parasitics -placement
+  set registers [lindex [branch_arrivals 0] 0]
+  set target [expr {$registers - $::env(CLOCK_SRAM_LEAD_PS)}]
+  set candidates {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name ne "clk_registers_net" && ![string match clknet_*_clk_registers_net* $name]} {
+      continue
     }
-    set xs {}
-    set ys {}
-    foreach entry $entries {
-      lassign [[lindex $entry 1] getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
-    set net [clock_buffer clk_sram_$index $::env(CLOCK_SRAM_BUFFER) $x $y [[$gate findITerm CLK] getNet]]
-    foreach entry $entries {
-      [lindex $entry 1] connect $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        lappend candidates [list $net $driver [driver_arrival $driver] {*}[inst_centre $driver]]
+      }
     }
   }
-  # The SRAM buffers load the gates' clock nets, and the repeaters of the first lifts add their
-  # own delay: in the second top's tree, column 3's registers still came 53 ps after the
-  # ungated ones once the SRAMs hung beside it. So the gates are judged and lifted once more.
+
+  # A repeater and the SRAM buffer are counted at 30 ps each at first. The choice is made
+  # twice, the second time with each column's own error of that estimate.
+  set corrections {}
+  dict for {index pins} $columns {
+    dict set corrections $index 0
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set predicted {}
+    dict for {index pins} $columns {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set best ""
+      set best_error 1e30
+      foreach candidate $candidates {
+        lassign $candidate net driver arrival dx dy
+        set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+        set repeaters [expr {max(0, int(ceil($distance / $step)) - 1)}]
+        set estimate [expr {$arrival + 30 * ($repeaters + 1) + [dict get $corrections $index]}]
+        if {abs($estimate - $target) < $best_error} {
+          set best_error [expr {abs($estimate - $target)}]
+          set best $net
+          dict set predicted $index [expr {$estimate - [dict get $corrections $index]}]
+        }
+      }
+      set buffer [$block findInst clk_sram_$index]
+      if {$buffer eq "NULL"} {
+        set net [clock_buffer clk_sram_$index $::env(CLOCK_SRAM_BUFFER) [expr {double($x) / $dbu}] \
+          [expr {double($y) / $dbu}] $best]
+        foreach pin $pins {
+          $pin connect $net
+        }
+        set buffer [$block findInst clk_sram_$index]
+      }
+      attach_clock_pin [$buffer findITerm A] $best
+    }
+
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {index pins} $columns {
+      set arrival [driver_arrival [$block findInst clk_sram_$index]]
+      dict set corrections $index [expr {$arrival - [dict get $predicted $index]}]
+      puts [format "fre_top_clock: pass %d, column %d SRAM buffer at %.1f ps, target %.1f ps" \
+        $pass $index $arrival $target]
+    }
+  }
+
+  # The SRAM buffers load the tree nets, and the repeaters of the first lifts add their own
+  # delay: in the second top's tree, column 3's registers still came 53 ps after the ungated
+  # ones once the SRAMs hung beside their gate. So the gates are judged and lifted once more.
   lift_clock_gates
 }
-
