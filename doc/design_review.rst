@@ -1,7 +1,7 @@
 FRE design review
 =================
 
-Before any design work, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found the last two rows. The bench runs are named by their ``test`` argument.
+Before any design work, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found DR-9 and DR-10. DR-11 is the exception that the broken-rule table of the FRE interface specification listed at RTL freeze, and it is the reason for the one RTL change after the freeze. The bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -62,5 +62,10 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
      - medium
      - The ``clk`` reset is synchronized into ``pclk`` so that the ``pclk`` side cancels its requests, and the ``clk`` side acts on a request only after it has seen it low. The minimum ``rst_n`` length covers that (FRE interface, "Clocks and resets")
      - ``test=handshake``, ``test=reset``
+   * - DR-11
+     - The first row of vector k is sent in cycle m, and its last row comes under ``hold`` in cycle m+1, which fails the vector and releases its bank. In cycle m+2 the refill's one row is taken, and vector k+1 comes as one row under ``hold``. The refill then waits behind the re-read of vector k's row, so the first row of vector k+2 in cycle m+3, which keeps every rule, fails as early: its read of row 0 would meet the waiting write
+     - medium
+     - A re-read whose vector has failed since the row was read is void and gives way to a waiting write. The flag is derived from the ``cmd_q`` registers and registered once more in the feeder, so nothing new sits behind the write port's or the command port's inputs. A write now waits only behind a drained vector's last row, and a first row that meets it also breaks a rule of its own
+     - ``test=rules`` for the drained case. The void case has no bench run yet
 
 The other bench runs (``test=special``, ``test=random``, ``test=errors``, ``test=stress``, ``test=backtoback`` and ``test=apb``) cover normal operation and random rule breaking, and are not tied to one finding.

@@ -124,7 +124,9 @@ The engine has two banks, A and B, of 256 rows each. Written vectors are numbere
 
 ``wr_ready`` is high when the bank of the next row is free or is being filled, the write register is not waiting, and the ``clk`` domain is out of reset. A bank becomes free once the vector that reads it has been closed and the written vector in it has ended, whichever comes last. When the vector was closed by its last row command in cycle n, the refill of its bank can be taken from cycle n+1 on, so both ports can run without a gap.
 
-A write to a bank passes through a write register, and reaches the SRAM one cycle after it is taken. A re-read of the same bank after a hold (see below) has priority on the SRAM. A write that meets a re-read waits in the write register with ``wr_ready`` low, and no row is lost. Exactly, ``wr_ready`` is low in cycle n when a row taken in cycle n-1, or still waiting, belongs to the bank that is re-read at edge n, which is the case when ``hold`` was high in cycle n-1 while the tiles wait for a row of that bank. The write and the re-read therefore never meet in one cycle, and their order is fixed: the re-read always goes first.
+A write to a bank passes through a write register, and reaches the SRAM one cycle after it is taken. A re-read of the same bank after a hold (see below) has priority on the SRAM. A write that meets a re-read waits in the write register with ``wr_ready`` low, and no row is lost. Exactly, ``wr_ready`` is low in cycle n when a row taken in cycle n-1, or still waiting, belongs to the bank that is re-read at edge n, which is the case when ``hold`` was high in cycle n-1 while the tiles wait for a row of that bank.
+
+The one exception is a void row. The re-read row is void when a row command after it, in cycle n-2 or earlier, has failed its vector. That vector returns the error result whatever the tiles take for the row, so a void re-read never holds a write: the write goes to the SRAM at edge n and ``wr_ready`` follows the other conditions. For example, a vector's first row is sent in cycle m, its last row comes under ``hold`` in cycle m+1 and releases the bank, the one row of the refill is taken in cycle m+2, and ``hold`` is high in cycle m+2 again. The re-read at edge m+3 is void, so the row is written at edge m+3 and ``wr_ready`` is high in cycle m+3. A write and a re-read of a row that is not void never meet in one cycle, and the re-read goes first.
 
 Row commands
 ------------
@@ -147,7 +149,7 @@ Sent to the drain
 Broken rules
 ~~~~~~~~~~~~
 
-A broken rule never hangs the engine and, except for the one case marked in the table, never changes the result of another vector. A vector that fails returns the canonical NaN ``0x7FC00000`` with ``res_flags`` = invalid (``3'b001``) under its own tag, in its place in the order. Each broken rule also sets its bit in the ERROR register.
+A broken rule never hangs the engine and never changes the result of another vector. A vector that fails returns the canonical NaN ``0x7FC00000`` with ``res_flags`` = invalid (``3'b001``) under its own tag, in its place in the order. Each broken rule also sets its bit in the ERROR register.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +164,8 @@ A broken rule never hangs the engine and, except for the one case marked in the 
    * - Row beyond the rows of W n. While W n has not ended, only a 257th row counts as beyond
      - The vector fails
      - 0 ``early``
-   * - First row while the last row of W n still waits in the write register behind a re-read (possible only after a command under ``hold`` just after a bank switch)
-     - The vector fails. This is the one case in which a broken rule, the earlier command under ``hold``, fails a later vector
+   * - First row while the last row of W n still waits in the write register behind a re-read
+     - The vector fails. The write can wait only behind the re-read of a drained last row, with commands under ``hold`` between that row and this first row, so the vector also breaks a rule of its own (rule 2 or 4, or a row beyond W n)
      - 0 ``early``
    * - Last row fewer than five non-held cycles after the previous drained vector's last row
      - The vector fails
@@ -189,7 +191,7 @@ A vector dropped under rule 3 takes no context, is never sent to the drain and d
 Hold
 ----
 
-``hold`` is registered once at the port. ``hold`` high in cycle n freezes the row path at edge n+1: the tiles' command stages, the tile input registers, the aligners and every accumulator keep their values. The row read at edge n would be lost at the frozen input register, so the feeder reads that row again at edge n+1 and at every further frozen edge. No row is lost or taken twice, and a hold costs no extra cycle beyond its own length. The write port, the drain, the top merge and the result port keep running. The HOLD_CYCLES counter counts the cycles with ``hold`` high.
+``hold`` is registered once at the port. ``hold`` high in cycle n freezes the row path at edge n+1: the tiles' command stages, the tile input registers, the aligners and every accumulator keep their values. The row read at edge n would be lost at the frozen input register, so the feeder reads that row again at edge n+1 and at every further frozen edge. No row is lost or taken twice, and a hold costs no extra cycle beyond its own length. A void row (see "Writing a vector") may give way to a write at a frozen edge, which cannot be seen at the ports because its vector has already failed. The write port, the drain, the top merge and the result port keep running. The HOLD_CYCLES counter counts the cycles with ``hold`` high.
 
 Results and timing
 ------------------

@@ -327,6 +327,8 @@ A re-read has priority on the SRAM port. The table shows the case where a hold m
 
 Had the write gone to the SRAM at L+2, it would have taken the port from the re-read. For a one-row vector the write even lands on the address being re-read, and the next vector's row would be summed into this one.
 
+The re-read gives way only when its row is void, that is when a row command after it has failed the row's vector (for example its last row under ``hold``). Such a vector never reaches the drain and returns the error result, so any data the tiles take for the row is harmless. Without the exception, the refill's first row could still wait when the first row of its own vector came, and that vector would fail as early because of a rule that an earlier vector broke (FRE design review, DR-11). The row command path derives a flag for the row it last sent from its ``cmd_q`` registers, and the feeder registers it once more, so the port arbitration, the write gates' enable and ``wr_ready`` stay fed from registers.
+
 Special values and the -0 rule
 ------------------------------
 

@@ -36,6 +36,7 @@ module fre_control #(
   input  logic                 open_written,
   input  logic [1:0][8:0]      length,
   input  logic [1:0]           write_waiting,
+  output logic                 sent_void,
 
   // merge
   output logic                 seed_push,
@@ -68,6 +69,9 @@ module fre_control #(
   logic [2:0]          drain_gap_q;
   logic [2:0]          context_gap_q [CONTEXTS];
   logic                first_q;
+  logic                command_q;
+  logic                sent_last_q;
+  logic                void_q;
   logic [31:0]         seed_port_q;
   logic [31:0]         vector_seed_q;
 
@@ -114,8 +118,9 @@ module fre_control #(
   end
 
   // A first row must also fail as early while the last row of its written vector still waits in
-  // the write register behind a re-read, because its read would reach the bank first. That takes a
-  // command under hold just before it, so a sequencer that keeps the rules never sees it.
+  // the write register behind a re-read, because its read would meet the write. A void re-read never
+  // holds a write, so that takes a drained last row and then commands under hold just before this
+  // first row, and the vector also breaks a rule of its own.
   assign early = ~next_written | write_waiting[first_bank_q];
   assign next_index = last_row_q[8] ? last_row_q : last_row_q + 9'd1;
   assign beyond = next_index[8] | (open_written & (next_index >= length[open_bank_q]));
@@ -222,6 +227,26 @@ module fre_control #(
       last_row_q <= 9'd0;
     end else if (next_row) begin
       last_row_q <= next_index;
+    end
+  end
+
+  // The row last sent becomes void when a command that is not sent comes while its vector is still
+  // open, because such a command always fails that vector. A frozen re-read of a void row feeds only
+  // the failed vector, so the feeder lets a waiting write go ahead of it. The flag follows the
+  // commands one cycle late from cmd_q, so it is fed from registers only.
+  assign sent_void = ~row_valid & (void_q | (~sent_last_q & command_q));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_q <= 1'b0;
+      sent_last_q <= 1'b1;
+      void_q <= 1'b0;
+    end else begin
+      command_q <= first_now | next_row;
+      if (row_valid) begin
+        sent_last_q <= row_last;
+      end
+      void_q <= sent_void;
     end
   end
 

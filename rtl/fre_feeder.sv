@@ -2,7 +2,8 @@
 // Written vectors go to bank A and bank B in turn through one write register, so a write reaches
 // its SRAM on the edge after it is taken. The row command path supplies the read of each row. While
 // the row path is frozen we read again the row that the tiles' input registers will take next, and
-// that re-read has the SRAM port. A write that meets it waits in the write register with wr_ready low.
+// that re-read has the SRAM port. A write that meets it waits in the write register with wr_ready low,
+// unless the row is void because its vector failed after the row was sent.
 module fre_feeder (
   input  logic                 clk,
   input  logic                 rst,
@@ -24,6 +25,7 @@ module fre_feeder (
   input  logic                 first_now,
   input  logic                 open_now,
   input  logic                 open_next,
+  input  logic                 sent_void,
   output logic                 next_written,
   output logic                 open_written,
   output logic [1:0][8:0]      length,
@@ -53,6 +55,7 @@ module fre_feeder (
   logic                again_valid_q;
   logic                again_bank_q;
   logic [7:0]          again_address_q;
+  logic                again_void_q;
 
   logic                accept;
   logic [7:0]          fill_row;
@@ -84,9 +87,9 @@ module fre_feeder (
   assign accept = wr_valid & wr_ready;
   assign written_end = accept & (wr_last | (fill_row == 8'd255));
 
-  // SRAM port arbitration
+  // SRAM port arbitration. A void re-read yields to the write.
   assign reread = frozen & again_valid_q;
-  assign blocked = reread & write_valid_q & (write_bank_q == again_bank_q);
+  assign blocked = reread & write_valid_q & (write_bank_q == again_bank_q) & ~again_void_q;
   assign keep = write_valid_q & blocked;
   assign write_now = write_valid_q & ~blocked;
 
@@ -189,7 +192,7 @@ module fre_feeder (
   assign again_bank_next = frozen ? again_bank_q : read_bank;
   assign write_valid_next = accept | keep;
   assign write_bank_next = accept ? fill_bank_q : write_bank_q;
-  assign blocked_next = hold & again_valid_next & write_valid_next & (again_bank_next == write_bank_next);
+  assign blocked_next = hold & again_valid_next & write_valid_next & (again_bank_next == write_bank_next) & ~sent_void;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,6 +208,16 @@ module fre_feeder (
       again_valid_q <= 1'b0;
     end else if (!frozen) begin
       again_valid_q <= read_valid;
+    end
+  end
+
+  // While frozen, the row re-read is the row last sent. The re-read at edge n is judged by sent_void
+  // of cycle n-1, the value that ready_q was computed from, so the port and the arbitration agree.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      again_void_q <= 1'b0;
+    end else begin
+      again_void_q <= sent_void;
     end
   end
 

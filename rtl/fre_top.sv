@@ -66,6 +66,7 @@ module fre_top #(
   logic                open_written;
   logic [1:0][8:0]     length;
   logic [1:0]          write_waiting;
+  logic                sent_void;
   logic [1:0][1:0]     bank_state;
 
   logic                seed_push;
@@ -148,6 +149,7 @@ module fre_top #(
     .open_written(open_written),
     .length(length),
     .write_waiting(write_waiting),
+    .sent_void(sent_void),
     .seed_push(seed_push),
     .seed(seed),
     .queue_full(queue_full),
@@ -179,6 +181,7 @@ module fre_top #(
     .first_now(first_now),
     .open_now(open),
     .open_next(open_next),
+    .sent_void(sent_void),
     .next_written(next_written),
     .open_written(open_written),
     .length(length),

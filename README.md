@@ -30,7 +30,7 @@ Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20 for the t
 
 Both levels reach routed GDS, and both were built in a clean clone of the repository (run record "Second routed top and the clean build"). The tile gives SIGNOFF PASS in a whole `signoff run`, from tile-route-2 and again from the clean clone of commit 4f1d2b1, with its figures recorded in `runs/signoff.csv`. The second routed top (top-route-2) has a north strip of rows for the write port's buffers, a denser power grid, tiles at the head of their scan chains, repeaters to lifted clock gates and an ECO stage on the routed database. Its whole `signoff run` with `--record` passed 26 checks, among them DRC, LVS, equivalence with the netlist and the RTL, IR drop, the crossings, the levels and the goals, and wrote the top's figures to `runs/signoff.csv`; setup at SS (-17.3 ps on 3 write-port inputs), clock-pin slew at TT (63.5 ps on 3 pins) and 252 slew misses stay open in `signoff/pending`. The top's half of the clean-build run was brought up to later commits and resumed at its ECO stage, so a single uninterrupted `make signoff` from a clean checkout is still open.
 
-RTL freeze is declared at commit b1ccfe4, the last commit that changed `rtl/`. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. No RTL has changed since. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
+RTL freeze is declared at commit b1ccfe4. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The one change since is the void re-read of design review row DR-11 in the feeder and the row command path, and the routed databases and their figures predate it. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
 Closed:
 - specification, interface specification, design review table and integration notes (`doc/`);
@@ -50,7 +50,7 @@ Open:
 - top utilization is 48.5% against the specification's 54%, which the 5:2 outline, the band, 58% tiles and the north strip rule out together (listed in `signoff/pending`);
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
 - column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early (run record "Top clock tree");
-- a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
+- the bench has no run yet for a write that goes ahead of a void re-read (design review, DR-11);
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
 
 ## Layout of the repository
