@@ -1,14 +1,15 @@
 # Own checks: four-state reset simulation, scan shift through every chain, cell counts and Vt mix,
-# and flat timing across both levels
+# flat timing across both levels, and the testbench at the context counts the build does not use
 
 CHECKS_OUT := build/checks
 SCAN_TILE_DB := build/fre_tile/6_final.odb
 SCAN_TOP_DB := build/fre_top/6_final.odb
 
-.PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat
+.PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts
 .PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
+.PHONY: check-contexts-negative
 
-checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat
+checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts
 
 # Placed cells of every level against the plan, and the SLVT share of the routed levels
 check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile/6_final.odb build/fre_top/6_final.odb
@@ -19,6 +20,11 @@ check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile
 
 check-fourstate:
 	python3 checks/fourstate.py --out $(CHECKS_OUT)/fourstate
+
+# Every bench run at CONTEXTS 1 and 3, set in the package and on the fre_top instance
+CONTEXTS_THREADS := 4
+check-contexts:
+	python3 checks/contexts.py --threads $(CONTEXTS_THREADS) --out $(CHECKS_OUT)/contexts
 
 check-scan-tile: $(SCAN_TILE_DB)
 	python3 checks/scan_shift.py --level fre_tile --db $(SCAN_TILE_DB) --out $(CHECKS_OUT)/scan_fre_tile
@@ -40,7 +46,8 @@ check-flat: $(FLAT_INPUTS)
 
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
-checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
+checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative \
+  check-contexts-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -111,3 +118,17 @@ check-flat-negative: $(FLAT_INPUTS)
 	  > $(FLAT_BAD)/slow.log 2>&1
 	grep -E 'FLAT FAIL clock func_ss: .*latest g_tile\[[15]\]\.u_tile/' $(FLAT_BAD)/slow.log
 	grep -E 'FLAT FAIL lane g_tile\[6\]\.u_tile/0: setup -[0-9]{4,}' $(FLAT_BAD)/slow.log
+
+# The context pointer wraps after context 1 whatever CONTEXTS is, which the built size of 2 cannot show.
+CONTEXTS_BAD := $(CHECKS_OUT)/contexts_negative
+check-contexts-negative:
+	rm -rf $(CONTEXTS_BAD)
+	mkdir -p $(CONTEXTS_BAD)
+	cp -r rtl tb tests design.json $(CONTEXTS_BAD)/
+	sed -i "s/(next_context_q == 2'(CONTEXT_LAST))/(next_context_q == 2'd1)/" $(CONTEXTS_BAD)/rtl/fre_control.sv
+	! diff -q rtl/fre_control.sv $(CONTEXTS_BAD)/rtl/fre_control.sv >/dev/null
+	! python3 checks/contexts.py --root $(CONTEXTS_BAD) --sizing package --threads $(CONTEXTS_THREADS) \
+	  --out $(CONTEXTS_BAD)/run > $(CONTEXTS_BAD)/run.log 2>&1
+	grep 'package 1 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
+	grep 'package 3 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
+	grep 'CONTEXTS FAIL: .* runs failed' $(CONTEXTS_BAD)/run.log

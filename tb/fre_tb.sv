@@ -251,23 +251,21 @@ module fre_tb;
   bit outcome_dropped[RING];
   realtime edge_time[4096];
 
-  // Reads, re-reads and the write register. A read is of a known bank, of none, or unsure for the
-  // rows of failed and dropped vectors, and a write waiting behind an unsure re-read is not judged.
+  // Reads, re-reads and the write register. Only rows sent to the tiles are read, so the rows of a
+  // failed vector from its failing row on, and every row of a dropped one, are skipped.
   localparam int READ_NONE = 0;
   localparam int READ_KNOWN = 1;
-  localparam int READ_UNSURE = 2;
+  localparam int READ_SKIPPED = 2;
   int read_kind;
   int read_bank;
   int next_read_kind;
   int next_read_bank;
   bit frozen_next;
   bit write_pending;
-  bit write_unsure;
   int write_bank;
   int write_vector;
   bit write_last;
   bit write_waits;
-  bit write_waits_known;
 
   // Drain and contexts
   bit drain_valid;
@@ -292,7 +290,6 @@ module fre_tb;
     longint seen_cycle;
     bit reported;
     bit late;
-    bit uncertain;
     int index;
     longint hold_at_last;
   } expected_t;
@@ -303,11 +300,9 @@ module fre_tb;
 
   // Registers
   logic [5:0] model_error;
-  logic [5:0] model_error_unknown;
   logic [2:0] model_flags;
   logic [31:0] model_reductions;
   logic [31:0] model_rows;
-  bit model_rows_known;
   logic [31:0] model_hold_cycles;
   logic [31:0] model_dropped;
 
@@ -326,6 +321,7 @@ module fre_tb;
   int results_seen;
   longint last_ready_low_cycle;
   int latency_misses;
+  int skipped_rereads;
   int latency_histogram[64];
   bit trace;
 
@@ -341,7 +337,6 @@ module fre_tb;
 
   function automatic void set_error(input int bit_index);
     model_error[bit_index] = 1'b1;
-    model_rows_known = 1'b0;
   endfunction
 
   function automatic void reset_model();
@@ -363,10 +358,7 @@ module fre_tb;
     next_read_bank = 0;
     frozen_next = 1'b0;
     write_pending = 1'b0;
-    write_unsure = 1'b0;
     write_waits = 1'b0;
-    write_waits_known = 1'b1;
-    model_error_unknown = '0;
     next_context = 0;
     for (int context_index = 0; context_index < 4; context_index++) begin
       context_used[context_index] = 1'b0;
@@ -380,7 +372,6 @@ module fre_tb;
     model_flags = '0;
     model_reductions = '0;
     model_rows = '0;
-    model_rows_known = 1'b1;
     model_hold_cycles = '0;
     model_dropped = '0;
     hold_total = 0;
@@ -396,11 +387,9 @@ module fre_tb;
   function automatic void clear_model();
     history_push_request = 1'b1;
     model_error = '0;
-    model_error_unknown = '0;
     model_flags = '0;
     model_reductions = '0;
     model_rows = '0;
-    model_rows_known = 1'b1;
     model_hold_cycles = '0;
     model_dropped = '0;
   endfunction
@@ -437,11 +426,9 @@ module fre_tb;
     state.status = {4'(expected.size()), bank_b, bank_a, vector_open};
     state.bank_known = {known_b, known_a};
     state.error = model_error;
-    state.error_unknown = model_error_unknown;
     state.flags = model_flags;
     state.reductions = model_reductions;
     state.rows = model_rows;
-    state.rows_known = model_rows_known;
     state.hold_cycles = model_hold_cycles;
     state.dropped = model_dropped;
     return state;
@@ -528,7 +515,6 @@ module fre_tb;
 
   function automatic void take_command(input int outstanding);
     bit late_write;
-    bit late_unsure;
     bit early;
     bit beyond;
     bit context_busy;
@@ -551,15 +537,10 @@ module fre_tb;
       open_context = -1;
       // The last row of W n may still wait behind a re-read after a command under hold
       late_write = write_pending && write_vector == open_index && write_last && write_waits;
-      late_unsure = write_pending && write_vector == open_index && write_last && !write_waits_known;
       early = written_count <= open_index || late_write;
       context_busy = !context_free(next_context);
       drain_broken = cmd_last && !drain_rule_met();
       if (early) set_error(ERROR_EARLY);
-      if (late_unsure) begin
-        model_error_unknown[ERROR_EARLY] = 1'b1;
-        model_rows_known = 1'b0;
-      end
       if (hold) set_error(ERROR_HOLD);
       if (context_busy || drain_broken) set_error(ERROR_DRAIN);
       if (outstanding >= QUEUE_DEPTH) begin
@@ -584,7 +565,6 @@ module fre_tb;
         entry.seen_cycle = 0;
         entry.reported = 1'b0;
         entry.late = 1'b0;
-        entry.uncertain = late_unsure && !open_failed;
         entry.index = open_index;
         entry.hold_at_last = 0;
         expected.push_back(entry);
@@ -618,7 +598,7 @@ module fre_tb;
       open_row++;
     end
     if (!hold) begin
-      next_read_kind = open_dropped || open_failed ? READ_UNSURE : READ_KNOWN;
+      next_read_kind = open_dropped || open_failed ? READ_SKIPPED : READ_KNOWN;
       next_read_bank = open_index % 2;
     end
     if (cmd_last) close_vector();
@@ -641,7 +621,7 @@ module fre_tb;
 
   // The timing of a drained vector's result is known when nothing is ahead of it and res_ready stays high
   function automatic bit latency_applies();
-    return expected[0].closed && !expected[0].failed && !expected[0].uncertain
+    return expected[0].closed && !expected[0].failed
            && last_ready_low_cycle < expected[0].last_cycle
            && expected[0].head_cycle <= expected[0].last_cycle + RESULT_SAMPLE - 4;
   endfunction
@@ -673,7 +653,7 @@ module fre_tb;
     if (!expected[0].seen) begin
       expected[0].seen = 1'b1;
       expected[0].seen_cycle = cycle;
-      if (!expected[0].closed && !expected[0].failed && !expected[0].uncertain) begin
+      if (!expected[0].closed && !expected[0].failed) begin
         fail($sformatf("tag %02h: result before its last row", expected[0].tag));
       end else begin
         if (latency_applies()) begin
@@ -688,12 +668,6 @@ module fre_tb;
           end
         end
       end
-    end
-    // A vector whose first row met an unsure write may have failed
-    if (expected[0].uncertain && res_tag == expected[0].tag && res_data == CANONICAL_NAN && res_flags == FLAG_INVALID) begin
-      expected[0].failed = 1'b1;
-      expected[0].data = CANONICAL_NAN;
-      expected[0].flags = FLAG_INVALID;
     end
     if (!expected[0].reported && (res_tag != expected[0].tag || res_data != expected[0].data
                                   || res_flags != expected[0].flags)) begin
@@ -753,14 +727,14 @@ module fre_tb;
       read_kind = next_read_kind;
       read_bank = next_read_bank;
     end
-    write_waits_known = !write_unsure && !(write_pending && frozen_next && read_kind == READ_UNSURE);
     write_waits = write_pending && frozen_next && read_kind == READ_KNOWN && read_bank == write_bank;
+    if (write_pending && frozen_next && read_kind == READ_SKIPPED && read_bank == write_bank) skipped_rereads++;
 
     // Outputs
-    ready_expected = write_ready_expected() && !(write_waits_known && write_waits);
+    ready_expected = write_ready_expected() && !write_waits;
     if ($isunknown(wr_ready) || $isunknown(res_valid)) fail("wr_ready or res_valid unknown");
     if (wr_ready && !write_ready_expected()) fail($sformatf("wr_ready high while W%0d has no free bank", written_count));
-    if (write_waits_known && wr_ready != ready_expected)
+    if (wr_ready != ready_expected)
       fail($sformatf("wr_ready %0b, expected %0b for W%0d row %0d%s", wr_ready, ready_expected, written_count, written_row,
                      write_waits ? " behind a re-read" : ""));
     if (ready_expected && !wr_ready) ready_stuck++;
@@ -788,12 +762,9 @@ module fre_tb;
     // Row commands, then writes, so a write that ends W n in this cycle is late for a first row here
     next_read_kind = READ_NONE;
     if (cmd_valid) take_command(outstanding);
-    if (!write_waits_known && write_pending) write_unsure = 1'b1;
-    else if (!write_waits) write_pending = 1'b0;
-    if (!frozen_next) write_unsure = 1'b0;
+    if (!write_waits) write_pending = 1'b0;
     if (wr_valid && wr_ready) begin
       write_pending = 1'b1;
-      write_unsure = 1'b0;
       write_bank = written_count % 2;
       write_vector = written_count;
       write_last = wr_last || written_row == 255;
@@ -1061,10 +1032,10 @@ module fre_tb;
         if (state.bank_known[1] && value[5:4] != state.status[4:3]) return 1'b0;
         return 1'b1;
       end
-      ADDR_ERROR: return value[31:6] == 0 && (value[5:0] & ~state.error_unknown) == (state.error & ~state.error_unknown);
+      ADDR_ERROR: return value == {26'h0, state.error};
       ADDR_FLAGS: return value == {29'h0, state.flags};
       ADDR_REDUCTIONS: return value == state.reductions;
-      ADDR_ROWS: return !state.rows_known || value == state.rows;
+      ADDR_ROWS: return value == state.rows;
       ADDR_HOLD_CYCLES: return value == state.hold_cycles;
       ADDR_DROPPED: return value == state.dropped;
       default: return 1'b0;
@@ -1077,7 +1048,7 @@ module fre_tb;
       ADDR_ERROR: return $sformatf("%02h", state.error);
       ADDR_FLAGS: return $sformatf("%01h", state.flags);
       ADDR_REDUCTIONS: return $sformatf("%0d", state.reductions);
-      ADDR_ROWS: return state.rows_known ? $sformatf("%0d", state.rows) : "any";
+      ADDR_ROWS: return $sformatf("%0d", state.rows);
       ADDR_HOLD_CYCLES: return $sformatf("%0d", state.hold_cycles);
       ADDR_DROPPED: return $sformatf("%0d", state.dropped);
       default: return "?";
@@ -1578,6 +1549,7 @@ module fre_tb;
     if (value[1:0] == 2'd0 || value[7:4] != 4'd7 || value[31:8] != 0 || value[3:2] != 0 || error)
       fail($sformatf("CONFIG reads %08h", value));
     if (value[1:0] != 2'd0) contexts = int'(value[1:0]);
+    $display("CONFIG contexts %0d", contexts);
     if (first_count > 1) fail("CONFIG read after the second vector opened");
     next_context = first_count % contexts;
   endtask
@@ -1753,6 +1725,43 @@ module fre_tb;
     check_all_registers();
     apb_clear();
     check_all_registers();
+    if (errors) failed_rows_at_switch();
+  endtask
+
+  // Failed vectors with a hold around their last command while the writer waits to refill their
+  // bank. Their rows from the failing one on are never read, so no write may wait behind a re-read
+  // of them, and ROWS counts only the rows before the failure.
+  task automatic failed_rows_at_switch();
+    plan_t vector;
+    int lengths[4];
+    lengths = '{1, 2, 3, 5};
+    writer_gap_rate = 0;
+    row_gap_rate = 0;
+    vector_gap_rate = 0;
+    apb_background = 1'b1;
+    foreach (lengths[length_index]) begin
+      for (int offset = -1; offset <= 3; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          vector = random_vector(test_random, lengths[length_index]);
+          vector.hold_offset = offset;
+          vector.hold_length = 1 + int'(below(test_random, 2));
+          case (kind)
+            0: vector.hold_row = int'(below(test_random, vector.rows));
+            1: vector.command_rows = vector.rows + 1;
+            default: begin
+              vector.early = 1'b1;
+              vector.early_rows = int'(below(test_random, vector.rows));
+            end
+          endcase
+          push_vector(vector);
+          push_vector(random_vector(test_random, lengths[length_index]));
+        end
+      end
+    end
+    run_plan(40000, "failed vectors at the bank switch");
+    $display("failed vectors at the bank switch: %0d writes met a held row that was not read", skipped_rereads);
+    if (skipped_rereads == 0) fail("no write met a held row of a failed vector");
+    check_all_registers();
   endtask
 
   // Back-to-back vectors of one length at the fastest legal rate
@@ -1807,6 +1816,7 @@ module fre_tb;
     longint first;
     longint last;
     int elements_per_kcycle;
+    int expected_per_kcycle;
     count = 14;
     ready_mode = READY_HIGH;
     for (int index = 0; index < count; index++) begin
@@ -1828,8 +1838,11 @@ module fre_tb;
       elements_per_kcycle = int'((longint'(count - 3) * 8192 * 1000) / (last - first));
       $display("FIGURE elements_per_kcycle %0d", elements_per_kcycle);
       $display("FIGURE latency_cycles %0d", latency_max);
-      if (contexts > 1 && elements_per_kcycle < 32000)
-        fail($sformatf("workload: %0d elements per 1,000 cycles, expected 32,000", elements_per_kcycle));
+      // One context makes each 256-row vector wait four cycles for the drain
+      expected_per_kcycle = contexts == 1 ? 8192 * 1000 / 260 : 32000;
+      if (elements_per_kcycle < expected_per_kcycle)
+        fail($sformatf("workload: %0d elements per 1,000 cycles, expected %0d", elements_per_kcycle,
+                       expected_per_kcycle));
       if (latency_count < count - 1)
         fail($sformatf("workload: latency measured on %0d of %0d vectors", latency_count, count));
     end
@@ -2755,6 +2768,7 @@ module fre_tb;
     latency_max = 0;
     latency_count = 0;
     latency_misses = 0;
+    skipped_rereads = 0;
     for (int cycles = 0; cycles < 64; cycles++) latency_histogram[cycles] = 0;
     results_seen = 0;
     reset_model();

@@ -54,11 +54,9 @@ package fre_tb_pkg;
     logic [8:0] status;        // STATUS[9:1]
     logic [1:0] bank_known;    // STATUS bank A and bank B fields are defined
     logic [5:0] error;
-    logic [5:0] error_unknown;
     logic [2:0] flags;
     logic [31:0] reductions;
     logic [31:0] rows;
-    logic rows_known;
     logic [31:0] hold_cycles;
     logic [31:0] dropped;
   } register_state_t;
