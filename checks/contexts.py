@@ -94,6 +94,7 @@ def main():
     args = parser.parse_args()
 
     root = args.root.resolve()
+    args.out = args.out.resolve()
     design = json.loads((root / "design.json").read_text())
     plusargs = design["bench"]["plusargs"]
     period = design["clocks"][0]["period_ns"]

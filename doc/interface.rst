@@ -184,6 +184,8 @@ A broken rule never hangs the engine and, except for the one case marked in the 
      - The command is ignored
      - 5 ``orphan``
 
+A vector's rows are sent to the tiles and read from its bank up to the row at which the vector fails. The row that fails it and every later row are not sent. They read nothing from the SRAM and are never re-read after a hold, so they never make a write wait. The rows sent before the failure are added into the vector's context, which is never sent to the drain and is overwritten by the next vector that takes it. No row of a dropped vector is sent, and no orphan command. ROWS counts the rows sent, so a five-row vector whose third row comes under ``hold`` adds two to ROWS, and a vector that fails at its first row adds nothing.
+
 A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. The pairing count saturates when first rows run 512 written vectors ahead of the writer. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
 
 Hold
@@ -257,7 +259,7 @@ The registers are on APB4 in the ``pclk`` domain. Every transfer completes with 
    * - 0x01C
      - ROWS
      - RO
-     - Row commands sent to the tiles
+     - Row commands sent to the tiles, which leaves out the rows of a failed vector from its failing row on and the rows of a dropped vector (see "Broken rules")
    * - 0x020
      - HOLD_CYCLES
      - RO

@@ -41,7 +41,7 @@ Closed:
 - the top's global route with no overflow, after the write-data pins were spread over each tile's width and the feeder channel mouths kept free (DR-6, DR-7);
 - at the top: hold at every corner, IR drop, equivalence with the netlist and the RTL, the port skew, DRC and LVS, and its figures in `runs/signoff.csv` (top-route-2);
 - through both levels: hold, clock insertion and skew, and every lane's next-cycle paths (flat timing, top-route-2);
-- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases (all 17 chains of the top and both of the tile pass), flat timing across both levels, placed cells against the plan and the SLVT share.
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases (all 17 chains of the top and both of the tile pass), flat timing across both levels, placed cells against the plan and the SLVT share, and the twelve bench runs at `CONTEXTS` 1 and 3, which all pass with the size set in the package (the specification, section "Verification").
 
 Open:
 - the top's sign-off misses listed in `signoff/pending`: setup on 3 write-port inputs, 3 clock pins over 60 ps of slew at TT, and 252 slew misses on nets from the north strip (run record "Second routed top and the clean build");
@@ -51,7 +51,7 @@ Open:
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
 - column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early (run record "Top clock tree");
 - a command under `hold` right after a bank switch can fail the next vector as `early` (the interface specification, section "Broken rules");
-- the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
+- `CONTEXTS` given to the `fre_top` instance alone does not reach the tiles, so at 3 every bench run fails (`make check-contexts`, listed in `tb/pending`). Set in the package, 1 and 3 pass every run.
 
 ## Layout of the repository
 
@@ -62,7 +62,7 @@ Open:
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
-| `checks/` | four-state, scan shift and flat timing checks |
+| `checks/` | four-state, scan shift, flat timing and context count checks |
 | `scripts/` | floorplan and cell count checks, layout pictures and the congestion map |
 | `signoff/` | sign-off configuration of each level, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
