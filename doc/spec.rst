@@ -670,4 +670,4 @@ The testbench reads the context count from CONFIG and follows it, so the same tw
 
 With one context every 256-row vector takes 260 cycles, as derived in "Contexts and the tile drain", and the bench truncates 8,192,000 / 260 to 31,507. That misses the specification's 27 G elements/s, so the build keeps two contexts. A third context runs at the same 32,000.
 
-Given to the ``fre_top`` instance alone, ``CONTEXTS`` reaches the row command path and the registers but not the tiles, because ``fre_top`` instantiates ``fre_tile`` without the parameter. At 1 the tiles keep a second context that is never selected, and every run passes. At 3 a row sent to context 2 selects no context in a two-context tile, so every third vector comes out wrong and every run fails. The hardened tile is built from the package in any case, so the package is where the size is set. The miss is listed among the open items in ``signoff/pending``.
+Given to the ``fre_top`` instance alone, ``CONTEXTS`` reaches the row command path and the registers but not the tiles, because ``fre_top`` instantiates ``fre_tile`` without the parameter. At 1 the tiles keep a second context that is never selected, and every run passes. At 3 a row sent to context 2 selects no context in a two-context tile, so the vectors that take context 2 come out wrong and every run fails. The hardened tile is built from the package in any case, so the package is where the size is set. The miss is listed among the open items in ``signoff/pending``.
