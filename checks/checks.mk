@@ -127,8 +127,8 @@ check-contexts-negative:
 	cp -r rtl tb tests design.json $(CONTEXTS_BAD)/
 	sed -i "s/(next_context_q == 2'(CONTEXT_LAST))/(next_context_q == 2'd1)/" $(CONTEXTS_BAD)/rtl/fre_control.sv
 	! diff -q rtl/fre_control.sv $(CONTEXTS_BAD)/rtl/fre_control.sv >/dev/null
-	! python3 checks/contexts.py --root $(CONTEXTS_BAD) --sizing package --threads $(CONTEXTS_THREADS) \
+	! python3 checks/contexts.py --root $(CONTEXTS_BAD) --threads $(CONTEXTS_THREADS) \
 	  --out $(CONTEXTS_BAD)/run > $(CONTEXTS_BAD)/run.log 2>&1
-	grep 'package 1 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
-	grep 'package 3 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
+	grep 'contexts 1 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
+	grep 'contexts 3 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
 	grep 'CONTEXTS FAIL: .* runs failed' $(CONTEXTS_BAD)/run.log

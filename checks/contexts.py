@@ -29,8 +29,7 @@ def run(command, log, cwd, timeout):
             return f"timed out after {timeout} s"
 
 
-# The package sets the size of every level. The parameter of fre_top is how an integrator would
-# set it on the instance, so the bench copy passes it there and leaves the package alone.
+# The package sets the size of every level.
 def sized_copy(source, pattern, replacement, out):
     sized, count = re.subn(pattern, replacement, source.read_text(), flags=re.M)
     if count != 1:
@@ -40,19 +39,14 @@ def sized_copy(source, pattern, replacement, out):
     return path
 
 
-def build(root, design, sizing, contexts, out, threads):
+def build(root, design, contexts, out, threads):
     out.mkdir(parents=True, exist_ok=True)
     cell_models = out / "models.v"
     models.write_rtl_models(cell_models)
     bench = design["bench"]
     replaced = {}
-    if sizing == "package":
-        replaced["rtl/fre_pkg.sv"] = sized_copy(root / "rtl/fre_pkg.sv", r"(localparam\s+int\s+CONTEXTS\s*=\s*)\d+\s*;",
-                                                rf"\g<1>{contexts};", out)
-    else:
-        top = bench["files"][-1]
-        replaced[top] = sized_copy(root / top, rf"^(\s*){design['top']}\s+dut\s*\(",
-                                   rf"\g<1>{design['top']} #(.CONTEXTS({contexts})) dut (", out)
+    replaced["rtl/fre_pkg.sv"] = sized_copy(root / "rtl/fre_pkg.sv", r"(localparam\s+int\s+CONTEXTS\s*=\s*)\d+\s*;",
+                                            rf"\g<1>{contexts};", out)
     sources = [replaced.get(name, root / name) for name in design["files"] + bench["files"]]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
@@ -89,7 +83,6 @@ def main():
     parser.add_argument("--root", type=Path, default=CHECKS.parent, help="tree holding design.json, rtl/ and tb/")
     parser.add_argument("--out", type=Path, default=CHECKS.parent / "build/checks/contexts")
     parser.add_argument("--contexts", type=int, nargs="+", default=[1, 3])
-    parser.add_argument("--sizing", nargs="+", choices=["package", "parameter"], default=["package", "parameter"])
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -106,42 +99,40 @@ def main():
 
     # Build each size, then run every bench run of every size
     jobs = []
-    for sizing in args.sizing:
-        for contexts in args.contexts:
-            folder = args.out / f"{sizing}_{contexts}"
-            binary = build(root, design, sizing, contexts, folder, args.threads)
-            for entry in plusargs:
-                name = entry.replace("+", "").replace(" ", ",")
-                command = [str(binary), "+verilator+seed+1", *entry.split(), f"+period_ns={period}"]
-                jobs.append((sizing, contexts, name, command, folder / f"run.{name}.log"))
+    for contexts in args.contexts:
+        folder = args.out / f"contexts_{contexts}"
+        binary = build(root, design, contexts, folder, args.threads)
+        for entry in plusargs:
+            name = entry.replace("+", "").replace(" ", ",")
+            command = [str(binary), "+verilator+seed+1", *entry.split(), f"+period_ns={period}"]
+            jobs.append((contexts, name, command, folder / f"run.{name}.log"))
 
     def one(job):
-        sizing, contexts, name, command, log = job
+        contexts, name, command, log = job
         start = time.monotonic()
         status = run(command, log, root, RUN_TIMEOUT_S)
         seconds = time.monotonic() - start
         problem = judge(log, contexts)
         if status != 0 and problem is None:
             problem = f"exit status {status}"
-        return sizing, contexts, name, seconds, problem, log
+        return contexts, name, seconds, problem, log
 
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
         results = list(pool.map(one, jobs))
 
     # Results and the one-context throughput
     failures = 0
-    for sizing, contexts, name, seconds, problem, log in results:
+    for contexts, name, seconds, problem, log in results:
         text = log.read_text(errors="replace")
         figures = " ".join(f"{key} {value}" for key, value in
                            re.findall(r"^FIGURE (\w+) (\d+)", text, re.M))
         verdict = "pass" if problem is None else f"FAIL, {problem}"
-        print(f"{sizing} {contexts} {name}: {verdict} ({seconds:.1f} s){', ' + figures if figures else ''}")
+        print(f"contexts {contexts} {name}: {verdict} ({seconds:.1f} s){', ' + figures if figures else ''}")
         if problem is not None:
             failures += 1
     if failures:
         fail(f"{failures} of {len(results)} runs failed, logs in {args.out}")
-    print(f"CONTEXTS PASS: {len(results)} runs at CONTEXTS {' and '.join(map(str, args.contexts))}, "
-          f"set by {' and '.join(args.sizing)}")
+    print(f"CONTEXTS PASS: {len(results)} runs at CONTEXTS {' and '.join(map(str, args.contexts))}")
 
 
 if __name__ == "__main__":

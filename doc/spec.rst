@@ -653,42 +653,28 @@ Verification
 
 A Python reference model computes the exact sum with integers and rounds it once. The self-checking top testbench is written from the FRE interface specification and this document, and it checks every tile where it stands. Its runs and the findings that each one covers are listed in the FRE design review. The sustained workload prints the latency and throughput figures above and gives the activity for power.
 
-The testbench reads the context count from CONFIG and follows it, so the same twelve runs check every size from 1 to 3. The sign-off bench runs only the built size of 2. Our own check (``make check-contexts``) runs all twelve at 1 and 3, once with ``CONTEXTS`` set in the package, which sizes the top and the tiles alike, and once with it given to the ``fre_top`` instance alone. The table gives its results for the bench of commit fc5671a and the RTL of commit b1ccfe4, and for size 2 the bench sign-off run of the same commit.
+The testbench reads the context count from CONFIG and follows it, so the same twelve runs check every size from 1 to 3. The size is set once, by ``CONTEXTS`` in the package, for the top and the tiles alike. The sign-off bench runs only the built size of 2, and our own check (``make check-contexts``) runs all twelve at 1 and 3. The table gives its results for the bench of commit fc5671a and the RTL of commit b1ccfe4, and for size 2 the bench sign-off run of the same commit.
 
 .. list-table:: Bench runs at each context count
    :header-rows: 1
 
    * - ``CONTEXTS``
-     - Set in
      - Runs passed
      - Back-to-back 256-row vectors (elements per 1,000 cycles)
      - Latency (cycles)
    * - 1
-     - package
      - 12 of 12
      - 31,507
      - 16
-   * - 1
-     - ``fre_top`` instance
-     - 12 of 12
-     - 31,507
-     - 16
-   * - 2
-     - package (the build)
+   * - 2 (the build)
      - 12 of 12
      - 32,000
      - 16
    * - 3
-     - package
      - 12 of 12
      - 32,000
-     - 16
-   * - 3
-     - ``fre_top`` instance
-     - 0 of 12
-     - 32,000, with wrong sums
      - 16
 
 With one context every 256-row vector takes 260 cycles, as derived in "Contexts and the tile drain", and the bench truncates 8,192,000 / 260 to 31,507. That misses the specification's 27 G elements/s, so the build keeps two contexts. A third context runs at the same 32,000.
 
-Given to the ``fre_top`` instance alone, ``CONTEXTS`` reaches the row command path and the registers but not the tiles, because ``fre_top`` instantiates ``fre_tile`` without the parameter. At 1 the tiles keep a second context that is never selected, and every run passes. At 3 a row sent to context 2 selects no context in a two-context tile, so the vectors that take context 2 come out wrong and every run fails. The hardened tile is built from the package in any case, so the package is where the size is set. The miss is listed among the open items in ``signoff/pending``.
+``fre_top`` had its own ``CONTEXTS`` parameter at first, which reached the row command path and the registers but not the tiles. Given to the instance alone, a size of 3 failed every run, because a row sent to context 2 selected no context in a two-context tile. The hardened tile is built at the package's size in any case, so ``fre_top`` now takes the size from the package as well (run record "Outline, write port and clock of the third top").

@@ -1,8 +1,6 @@
 // FRE top level: reset synchronizers, feeder, row command path, eight tiles, merge, round, result
 // queue and registers.
-module fre_top #(
-  parameter int CONTEXTS = fre_pkg::CONTEXTS
-) (
+module fre_top (
   input  logic          clk,
   input  logic          rst_n,
   // write port (valid/ready), north edge
@@ -42,6 +40,9 @@ module fre_top #(
   input  logic [16:0]   scan_in,
   output logic [16:0]   scan_out
 );
+
+  // The tiles are hardened at the package's size, so the size is set there for every level.
+  localparam int CONTEXTS = fre_pkg::CONTEXTS;
 
   logic                clk_running;
   logic                rst;

@@ -51,7 +51,6 @@ Open:
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
 - column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early (run record "Top clock tree");
 - the bench has no run yet for a write that goes ahead of a void re-read (design review, DR-11);
-- `CONTEXTS` given to the `fre_top` instance alone does not reach the tiles, so at 3 every bench run fails (`make check-contexts`, listed in `signoff/pending`). Set in the package, 1 and 3 pass every run.
 
 ## Layout of the repository
 
