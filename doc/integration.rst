@@ -93,11 +93,11 @@ Every view is built by the Makefile from a clean checkout, for the tile and for 
    * - Netlist
      - ``write_verilog`` on the routed database, after scan insertion and every ECO
    * - SS and FF Liberty
-     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode. Each corner is written in a session of its own, because with both loaded the fast model got the slow clock-to-output, and from the SDC without driving cells, which the command would otherwise count into every arc
+     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode. Each corner is written in a session of its own, because with both loaded the fast model got the slow clock-to-output, and from the SDC without driving cells, which the command would otherwise count into every arc. The tile also has a TT model. The command sets the SDC's derates aside, so the engine's arcs hold no on-chip variation of its own paths (run record "Engine Liberty against its routed timing")
    * - SPEF
-     - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``. The kit has one set of rules, so one SPEF serves every corner
+     - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``. The kit's rules hold one corner, so the same parasitics are handed off as ``fre_tile_ss.spef`` and ``fre_tile_ff.spef`` (and likewise for ``fre_top``)
    * - SDC
-     - The ``func`` and ``shift`` constraints of each level, exactly as used at sign-off
+     - One file for each level and mode (``fre_top_func.sdc``, ``fre_top_shift.sdc``, ``fre_tile_func.sdc``, ``fre_tile_shift.sdc``). Each is the level's constraints read on the routed database with ``SIGNOFF_MODE`` set and both corners loaded, then written by ``write_sdc``, so the port budgets carry their measured reference pin and the file needs neither the environment nor the sign-off helper procedures
 
 The tile views are the ones the top is built from (``fre_tile.lef``, ``fre_tile_ss.lib``, ``fre_tile_ff.lib`` and its GDS), and the top views follow the same naming.
 

@@ -251,9 +251,10 @@ $(TOP)/4_groute_trial.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/global_route_trial
 .PHONY: top-groute
 top-groute: $(TOP)/4_groute_trial.odb
 
-# Hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF of each corner and SDC of each mode
 VIEWS := build/views
-VIEW_FILES := $(foreach level,fre_tile fre_top,$(addprefix $(VIEWS)/$(level),.gds .lef _ss.lib _ff.lib .v .spef .sdc))
+VIEW_FILES := $(foreach level,fre_tile fre_top,$(addprefix $(VIEWS)/$(level), \
+  .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)) $(VIEWS)/fre_tile_tt.lib
 
 $(VIEWS)/%.gds: build/%/6_final.gds
 	@mkdir -p $(@D)
@@ -273,12 +274,22 @@ $(VIEWS)/fre_top_%.lib: $(TOP)/fre_top_%.lib
 $(VIEWS)/%.v: build/%/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/%.spef: build/%/6_final.spef
+# The kit's extraction rules hold a single corner (model 0 of rcx_patterns.rules), so final.tcl
+# extracts once, and the SS and FF views carry the same parasitics under both names.
+$(VIEWS)/%_ss.spef $(VIEWS)/%_ff.spef: build/%/6_final.spef
 	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
+	cp $< $(VIEWS)/$*_ss.spef
+	cp $< $(VIEWS)/$*_ff.spef
+# Each mode in a session of its own. Both corners are loaded, so that every port budget refers
+# to the register nearest the mean clock arrival at SS and at FF; the top reads the tile's models.
+view_sdc = $(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath flow/$1/config.mk) \
+  BUILD_DIR=$(abspath build/$1) NUM_CORES=$(FLOW_THREADS) SCRIPT=scripts/view_sdc.tcl \
+  LOG=build/$1/logs/view_sdc_$2.log LIB_CORNERS='SS FF' SIGNOFF_MODE=$2 VIEW_SDC=$(abspath $(VIEWS)/$1_$2.sdc)
+$(VIEWS)/%_func.sdc $(VIEWS)/%_shift.sdc: build/%/6_final.odb build/%/6_final.spef constraints/%.sdc \
+  scripts/view_sdc.tcl $(FLOW_COMMON) $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_ff.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call view_sdc,$*,func)
+	$(call view_sdc,$*,shift)
 
 .PHONY: views
 views: $(VIEW_FILES)

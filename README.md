@@ -77,7 +77,7 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
     make flow-place        # both levels through placement, with reports
     make tile-final-report # the tile from placement through clock tree, routing and fill to GDS, with SS and FF reports
     make top-final-report  # the same for the top, against the routed tile's views, with the ECO stage after routing
-    make views             # GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in build/views
+    make views             # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode, both levels, in build/views
     make -k signoff        # both levels from a clean checkout to GDS, signoff at each level, and our own checks
     make checks            # four-state, scan shift, flat timing and cell count checks
     make checks-negative   # the same checks on planted faults, which must fail
