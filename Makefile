@@ -78,6 +78,6 @@ signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds tile-final-report
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds top-final-report signoff-tile
 	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/fre_top
 
-own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-cells check-floorplan check-contexts
+own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-cells check-floorplan check-contexts check-liberty
 
 signoff: views signoff-top own-checks checks-negative

@@ -1,15 +1,16 @@
 # Own checks: four-state reset simulation, scan shift through every chain, cell counts and Vt mix,
-# flat timing across both levels, and the testbench at the context counts the build does not use
+# flat timing across both levels, the testbench at the context counts the build does not use,
+# and the engine's Liberty against its routed timing
 
 CHECKS_OUT := build/checks
 SCAN_TILE_DB := build/fre_tile/6_final.odb
 SCAN_TOP_DB := build/fre_top/6_final.odb
 
-.PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts
+.PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 .PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
-.PHONY: check-contexts-negative
+.PHONY: check-contexts-negative check-liberty-negative
 
-checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts
+checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 
 # Placed cells of every level against the plan, and the SLVT share of the routed levels
 check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile/6_final.odb build/fre_top/6_final.odb
@@ -44,10 +45,18 @@ check-flat: $(FLAT_INPUTS)
 	python3 checks/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(CHECKS_OUT)/flat
 
+# The engine's SS and FF Liberty against the routed top's own timing at every port group
+LIBERTY_INPUTS := build/fre_top/fre_top_ss.lib build/fre_top/fre_top_ff.lib build/fre_top/6_final.v \
+  build/fre_top/6_final.spef build/fre_tile/fre_tile_ss.lib build/fre_tile/fre_tile_ff.lib
+LIBERTY_THREADS := 3
+
+check-liberty: $(LIBERTY_INPUTS)
+	python3 checks/liberty_compare.py --threads $(LIBERTY_THREADS) --out $(CHECKS_OUT)/liberty
+
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
 checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative \
-  check-contexts-negative
+  check-contexts-negative check-liberty-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -132,3 +141,15 @@ check-contexts-negative:
 	grep 'package 1 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
 	grep 'package 3 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
 	grep 'CONTEXTS FAIL: .* runs failed' $(CONTEXTS_BAD)/run.log
+
+# The hold input's setup arc at SS made 50 ps more optimistic in a copy of the Liberty. The
+# check must name that arc, at least 40 ps off, whatever the other arcs read.
+LIBERTY_BAD := $(CHECKS_OUT)/liberty_negative
+check-liberty-negative: $(LIBERTY_INPUTS)
+	rm -rf $(LIBERTY_BAD)
+	mkdir -p $(LIBERTY_BAD)
+	python3 checks/liberty_negative.py --liberty build/fre_top/fre_top_ss.lib --pin hold --arc setup_rising \
+	  --shift -50 --out $(LIBERTY_BAD)/fre_top_ss.lib
+	! python3 checks/liberty_compare.py --threads $(LIBERTY_THREADS) --liberty-ss $(LIBERTY_BAD)/fre_top_ss.lib \
+	  --out $(LIBERTY_BAD)/run > $(LIBERTY_BAD)/run.log 2>&1
+	grep -E 'LIBERTY FAIL hold SS: .* worst setup hold rise against clk: .*difference -([4-9][0-9]|[1-9][0-9]{2,})\.' $(LIBERTY_BAD)/run.log
