@@ -97,7 +97,7 @@ Every view is built by the Makefile from a clean checkout, for the tile and for 
    * - SPEF
      - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``. The kit's rules hold one corner, so the same parasitics are handed off as ``fre_tile_ss.spef`` and ``fre_tile_ff.spef`` (and likewise for ``fre_top``)
    * - SDC
-     - One file for each level and mode (``fre_top_func.sdc``, ``fre_top_shift.sdc``, ``fre_tile_func.sdc``, ``fre_tile_shift.sdc``). Each is the level's constraints read on the routed database with ``SIGNOFF_MODE`` set and both corners loaded, then written by ``write_sdc``, so the port budgets carry their measured reference pin and the file needs neither the environment nor the sign-off helper procedures
+     - One file for each level and mode (``fre_top_func.sdc``, ``fre_top_shift.sdc``, ``fre_tile_func.sdc``, ``fre_tile_shift.sdc``). Each is the level's constraints read on the routed database at SS with ``SIGNOFF_MODE`` set, then written by ``write_sdc``, so the port budgets carry the reference register measured at SS and the file needs neither the environment nor the sign-off helper procedures. Read back on top-route-2 in the ``func`` mode, they give sign-off's worst slacks at SS and hold at FF, while the top's setup at FF reads 230.6 ps against 236.5 ps, because a session at FF measures another reference register
 
 The tile views are the ones the top is built from (``fre_tile.lef``, ``fre_tile_ss.lib``, ``fre_tile_ff.lib`` and its GDS), and the top views follow the same naming.
 

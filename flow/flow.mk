@@ -280,13 +280,14 @@ $(VIEWS)/%_ss.spef $(VIEWS)/%_ff.spef: build/%/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $(VIEWS)/$*_ss.spef
 	cp $< $(VIEWS)/$*_ff.spef
-# Each mode in a session of its own. Both corners are loaded, so that every port budget refers
-# to the register nearest the mean clock arrival at SS and at FF; the top reads the tile's models.
+# Each mode in a session of its own at SS, so that the port budgets refer to the register that the
+# slow corner measures nearest the mean clock arrival (a session at FF may pick another one).
+# The top reads the tile's model.
 view_sdc = $(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$(abspath flow/$1/config.mk) \
   BUILD_DIR=$(abspath build/$1) NUM_CORES=$(FLOW_THREADS) SCRIPT=scripts/view_sdc.tcl \
-  LOG=build/$1/logs/view_sdc_$2.log LIB_CORNERS='SS FF' SIGNOFF_MODE=$2 VIEW_SDC=$(abspath $(VIEWS)/$1_$2.sdc)
-$(VIEWS)/%_func.sdc $(VIEWS)/%_shift.sdc: build/%/6_final.odb build/%/6_final.spef constraints/%.sdc \
-  scripts/view_sdc.tcl $(FLOW_COMMON) $(TILE)/fre_tile_ss.lib $(TILE)/fre_tile_ff.lib
+  LOG=build/$1/logs/view_sdc_$2.log SIGNOFF_MODE=$2 VIEW_SDC=$(abspath $(VIEWS)/$1_$2.sdc)
+$(VIEWS)/%_func.sdc $(VIEWS)/%_shift.sdc: build/%/6_final.odb build/%/6_final.spef constraints/%.sdc flow/%/config.mk \
+  scripts/view_sdc.tcl flow/stage.mk $(TILE)/fre_tile_ss.lib
 	@mkdir -p $(@D)
 	$(call view_sdc,$*,func)
 	$(call view_sdc,$*,shift)
