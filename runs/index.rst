@@ -143,3 +143,5 @@ The flow scripts of the placement runs above are those committed in 3afbf20, exc
 Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page. The tile's come from the sign-off run on tile-route-2.
 
 Run top-route-2 built the tile in a clean clone with the flow of commit 4f1d2b1, whose tile inputs equal those of tile-route-2, and the top there with the flow of commit 6ce815f; its record says how the top's half was resumed.
+
+The engine's Liberty models were compared with the routed timing of top-route-2 by ``make check-liberty``, which has no row here (record "Engine Liberty against its routed timing").

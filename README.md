@@ -46,6 +46,7 @@ Closed:
 Open:
 - the top's sign-off misses listed in `signoff/pending`: setup on 3 write-port inputs, 3 clock pins over 60 ps of slew at TT, and 252 slew misses on nets from the north strip (run record "Second routed top and the clean build");
 - setup through both levels on 5 write-port inputs (flat timing);
+- the engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing, and `make check-liberty` fails in every port group (run record "Engine Liberty against its routed timing");
 - a single uninterrupted `make signoff` from a clean checkout;
 - top utilization is 48.5% against the specification's 54%, which the 5:2 outline, the band, 58% tiles and the north strip rule out together (listed in `signoff/pending`);
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
@@ -62,7 +63,7 @@ Open:
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
-| `checks/` | four-state, scan shift, flat timing and context count checks |
+| `checks/` | four-state, scan shift, flat timing, context count and Liberty checks |
 | `scripts/` | floorplan and cell count checks, layout pictures and the congestion map |
 | `signoff/` | sign-off configuration of each level, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
@@ -79,7 +80,7 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
     make top-final-report  # the same for the top, against the routed tile's views, with the ECO stage after routing
     make views             # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode, both levels, in build/views
     make -k signoff        # both levels from a clean checkout to GDS, signoff at each level, and our own checks
-    make checks            # four-state, scan shift, flat timing and cell count checks
+    make checks            # four-state, scan shift, flat timing, cell count and Liberty checks
     make checks-negative   # the same checks on planted faults, which must fail
     make pictures          # layout pictures of the placed levels under doc/
     make picture-routed    # the routed top's picture under doc/
