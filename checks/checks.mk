@@ -143,7 +143,7 @@ check-contexts-negative:
 	grep 'CONTEXTS FAIL: .* runs failed' $(CONTEXTS_BAD)/run.log
 
 # The hold input's setup arc at SS made 50 ps more optimistic in a copy of the Liberty. The
-# check must name that arc, at least 40 ps off, whatever the other arcs read.
+# check must name that arc at least 40 ps optimistic, even while the other arcs fail too.
 LIBERTY_BAD := $(CHECKS_OUT)/liberty_negative
 check-liberty-negative: $(LIBERTY_INPUTS)
 	rm -rf $(LIBERTY_BAD)

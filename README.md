@@ -46,7 +46,7 @@ Closed:
 Open:
 - the top's sign-off misses listed in `signoff/pending`: setup on 3 write-port inputs, 3 clock pins over 60 ps of slew at TT, and 252 slew misses on nets from the north strip (run record "Second routed top and the clean build");
 - setup through both levels on 5 write-port inputs (flat timing);
-- the engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing, and `make check-liberty` fails in every port group (run record "Engine Liberty against its routed timing");
+- the engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing, and `make check-liberty` fails in every port group (run record "Engine Liberty against its routed timing", listed in `signoff/pending`);
 - a single uninterrupted `make signoff` from a clean checkout;
 - top utilization is 48.5% against the specification's 54%, which the 5:2 outline, the band, 58% tiles and the north strip rule out together (listed in `signoff/pending`);
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
