@@ -253,6 +253,8 @@ module fre_tb;
 
   // Reads, re-reads and the write register. A read is of a known bank, of none, or unsure for the
   // rows of failed and dropped vectors, and a write waiting behind an unsure re-read is not judged.
+  // A known row becomes void once a later command has failed its vector, and a void re-read at
+  // edge n holds no write when that command came in cycle n-2 or earlier.
   localparam int READ_NONE = 0;
   localparam int READ_KNOWN = 1;
   localparam int READ_UNSURE = 2;
@@ -260,6 +262,9 @@ module fre_tb;
   int read_bank;
   int next_read_kind;
   int next_read_bank;
+  int read_vector;
+  int next_read_vector;
+  longint fail_cycle[RING];
   bit frozen_next;
   bit write_pending;
   bit write_unsure;
@@ -325,6 +330,7 @@ module fre_tb;
   logic [2:0] handshake_flags[$];
   int results_seen;
   longint last_ready_low_cycle;
+  bit wr_ready_sampled;
   int latency_misses;
   int latency_histogram[64];
   bit trace;
@@ -361,6 +367,8 @@ module fre_tb;
     read_bank = 0;
     next_read_kind = READ_NONE;
     next_read_bank = 0;
+    read_vector = 0;
+    next_read_vector = 0;
     frozen_next = 1'b0;
     write_pending = 1'b0;
     write_unsure = 1'b0;
@@ -521,6 +529,7 @@ module fre_tb;
   // A vector can fail before its last row, and its error result may then come before the row
   function automatic void mark_open_failed();
     int position;
+    if (!open_failed) fail_cycle[open_index % RING] = cycle;
     open_failed = 1'b1;
     position = entry_position(open_serial);
     if (open_has_entry && position >= 0 && position < expected.size()) expected[position].failed = 1'b1;
@@ -569,6 +578,7 @@ module fre_tb;
         outcome_dropped[open_index % RING] = 1'b1;
       end else begin
         open_failed = early || hold || context_busy || drain_broken;
+        fail_cycle[open_index % RING] = open_failed ? cycle : 64'h7FFF_FFFF_FFFF_FFFF;
         open_has_entry = 1'b1;
         open_serial = next_serial;
         next_serial++;
@@ -620,6 +630,7 @@ module fre_tb;
     if (!hold) begin
       next_read_kind = open_dropped || open_failed ? READ_UNSURE : READ_KNOWN;
       next_read_bank = open_index % 2;
+      next_read_vector = open_index;
     end
     if (cmd_last) close_vector();
   endfunction
@@ -717,6 +728,7 @@ module fre_tb;
   function automatic void model_step();
     bit in_reset;
     bit ready_expected;
+    bit read_void;
     int outstanding;
     cycle++;
     edge_time[cycle % 4096] = $realtime;
@@ -748,17 +760,20 @@ module fre_tb;
     end
 
     // A frozen edge re-reads the row that the frozen input register takes next, and a write of the
-    // same bank waits behind it with wr_ready low
+    // same bank waits behind it with wr_ready low unless the row is void
     if (!frozen_next) begin
       read_kind = next_read_kind;
       read_bank = next_read_bank;
+      read_vector = next_read_vector;
     end
+    read_void = read_kind == READ_KNOWN && fail_cycle[read_vector % RING] <= cycle - 2;
     write_waits_known = !write_unsure && !(write_pending && frozen_next && read_kind == READ_UNSURE);
-    write_waits = write_pending && frozen_next && read_kind == READ_KNOWN && read_bank == write_bank;
+    write_waits = write_pending && frozen_next && read_kind == READ_KNOWN && !read_void && read_bank == write_bank;
 
     // Outputs
     ready_expected = write_ready_expected() && !(write_waits_known && write_waits);
     if ($isunknown(wr_ready) || $isunknown(res_valid)) fail("wr_ready or res_valid unknown");
+    wr_ready_sampled = wr_ready;
     if (wr_ready && !write_ready_expected()) fail($sformatf("wr_ready high while W%0d has no free bank", written_count));
     if (write_waits_known && wr_ready != ready_expected)
       fail($sformatf("wr_ready %0b, expected %0b for W%0d row %0d%s", wr_ready, ready_expected, written_count, written_row,
@@ -1881,6 +1896,18 @@ module fre_tb;
   // Broken issue rules
   // ------------------------------------------------------------------
 
+  // Called at the falling edge before cycle m+2 (taken low) or m+3 (taken high) of a void re-read
+  // case. The refill's one row must be taken in cycle m+2, and wr_ready must be high in cycle m+3
+  // although the row path is frozen at that edge.
+  task automatic expect_refill(input int base, input bit taken, input string what);
+    if (written_count != base + (taken ? 3 : 2))
+      fail($sformatf("%s: W%0d %s in cycle %0d", what, base + 2, taken ? "not taken" : "already taken", cycle));
+    if (!taken) return;
+    @(posedge clk);
+    #0.01;
+    if (!wr_ready_sampled) fail($sformatf("%s: wr_ready low in cycle %0d behind a void re-read", what, cycle));
+  endtask
+
   task automatic close_scenario(input logic [5:0] wanted, input string what);
     quiet_cycles(30);
     legal_vectors(2, 3);
@@ -2107,6 +2134,38 @@ module fre_tb;
     command_cycle(1'b1, 1'b1, plan[base + 2].tag, 1'b0);
     close_scenario(6'b001011, "first row while its write waits behind two re-reads");
     expect_outcomes(base, "-FF--", "first row while its write waits behind two re-reads");
+
+    // A void re-read. The last row of a two-row vector fails under hold and releases its bank, and
+    // the next vector comes under hold in the cycle that takes the refill's one row. The re-read at
+    // the next edge is of the failed vector's first row, so the write goes ahead of it and the
+    // refill's own vector is exact.
+    base = plan.size();
+    push_rows(2, 1);
+    push_rows(1, 2);
+    wait_written(base + 2);
+    command_cycle(1'b1, 1'b0, plan[base].tag, 1'b0);
+    command_cycle(1'b0, 1'b1, plan[base].tag, 1'b1);
+    command_cycle(1'b1, 1'b1, plan[base + 1].tag, 1'b1);
+    expect_refill(base, 1'b0, "void re-read after a last row under hold");
+    command_cycle(1'b1, 1'b1, plan[base + 2].tag, 1'b0);
+    expect_refill(base, 1'b1, "void re-read after a last row under hold");
+    close_scenario(6'b001000, "void re-read after a last row under hold");
+    expect_outcomes(base, "FF---", "void re-read after a last row under hold");
+
+    // The same with the vector closed as open by a first row under hold, and two held cycles
+    base = plan.size();
+    push_rows(2, 1);
+    push_rows(1, 2);
+    wait_written(base + 2);
+    command_cycle(1'b1, 1'b0, plan[base].tag, 1'b0);
+    command_cycle(1'b1, 1'b1, plan[base + 1].tag, 1'b1);
+    hold_cycles(1);
+    expect_refill(base, 1'b0, "void re-read after a first row while open");
+    hold_cycles(1);
+    expect_refill(base, 1'b1, "void re-read after a first row while open");
+    command_cycle(1'b1, 1'b1, plan[base + 2].tag, 1'b0);
+    close_scenario(6'b011000, "void re-read after a first row while open");
+    expect_outcomes(base, "FF---", "void re-read after a first row while open");
 
     // Commands while hold is high: on a first row, a middle row and a last row
     base = plan.size();
