@@ -50,7 +50,6 @@ Open:
 - top utilization is 48.5% against the specification's 54%, which the 5:2 outline, the band, 58% tiles and the north strip rule out together (listed in `signoff/pending`);
 - the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
 - column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early (run record "Top clock tree");
-- the bench has no run yet for a write that goes ahead of a void re-read (design review, DR-11);
 - the testbench cannot vary `CONTEXTS`, so only the built value of 2 is simulated.
 
 ## Layout of the repository
