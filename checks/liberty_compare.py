@@ -217,18 +217,21 @@ def compare(corner, pins, liberty, routed):
             report(False, subject, f"{len(wrong_clock)} arcs against another clock than {'/'.join(sorted(clocks))}, "
                    f"first {' '.join(wrong_clock[0])}")
             continue
-        differences = {key: liberty[key] - routed[key][0] for key in keys_liberty}
+        # The model is written without the SDC's derates, as timing models are: the integrator
+        # applies its own on-chip variation to the model's arcs. So it is judged against the
+        # routed timing without derates, and the derated figure is printed beside it.
+        differences = {key: liberty[key] - routed[key][1] for key in keys_liberty}
         worst = max(sorted(differences), key=lambda key: abs(differences[key]))
-        plain = max(abs(liberty[key] - routed[key][1]) for key in keys_liberty)
+        derated = min(liberty[key] - routed[key][0] for key in keys_liberty)
         kinds = sorted({key[0] for key in keys_liberty})
         ports = len({key[1] for key in keys_liberty})
         ports = f"{ports} port{'s' if ports != 1 else ''}"
         kind, port, clock, edge = worst
         report(abs(differences[worst]) <= TOLERANCE_PS, subject,
                f"{len(keys_liberty)} arcs ({', '.join(kinds)}) on {ports}, worst {kind} {port} {edge} against "
-               f"{clock}: Liberty {liberty[worst]:.1f} ps, routed {routed[worst][0]:.1f} ps, difference "
-               f"{differences[worst]:+.1f} ps (tolerance {TOLERANCE_PS:.0f}); without the derates at most "
-               f"{plain:.1f} ps apart")
+               f"{clock}: Liberty {liberty[worst]:.1f} ps, routed without derates {routed[worst][1]:.1f} ps, "
+               f"difference {differences[worst]:+.1f} ps (tolerance {TOLERANCE_PS:.0f}); against the derated "
+               f"timing down to {derated:+.1f} ps")
 
 
 def main():
