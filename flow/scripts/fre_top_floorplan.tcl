@@ -99,6 +99,7 @@ foreach entry $tiles {
 # so that both pin edges face the feeder channel between them. The pair for the north
 # tile takes the outer place. Columns 0 and 1 fill from the west, 2 and 3 from the east.
 set feeder $::env(FEEDER_CHANNEL)
+set pair_west {}
 set pair_width [expr {2 * $sram_width + $feeder}]
 set pair_gap [expr {2 * $::env(MACRO_HALO)}]
 set sram_y [expr {$band_bottom + $::env(MACRO_HALO)}]
@@ -115,6 +116,7 @@ foreach entry $srams {
   } else {
     set pair_x [expr {$west + $tile_width - $::env(SRAM_END_GAP) - $pair_width - $slot * ($pair_width + $pair_gap)}]
   }
+  dict set pair_west $index $pair_x
   set x [expr {$bank eq "a" ? $pair_x : $pair_x + $sram_width + $feeder}]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation [orientation $name]
 }
@@ -169,12 +171,13 @@ foreach entry $srams {
 puts "floorplan: $mouths soft blockages at the feeder channel mouths"
 
 # Pins
-# Write data for tiles k and k+4 enters above column k, spread over the tile's width, and
-# crosses tile k on M7 straight down. Commands and the write handshake enter in the channel
-# between T1 and T2, which leads straight down to the band, the result port and hold at the
-# south centre, APB, scan and rst_n on the west edge of the band. clk enters at the
-# southwest corner. (In the first trial route, write data squeezed beside the command pins
-# jogged along the north edge and overflowed there.)
+# Write data for tile k enters right above the SRAM pair of tile k, so that the pin buffers, the
+# write-data registers in the strip and the SRAMs stand in one vertical line and every data wire
+# can cross the north tile straight down on M7. With the pins spread over the tile's width, the
+# third top's global route over the north tiles did not converge in 50 congestion iterations.
+# Commands and the write handshake enter around the channel between T1 and T2, the result port
+# and hold at the south centre, APB, scan and rst_n on the west edge of the band. clk enters at
+# the southwest corner.
 proc port_names {pattern} {
   global block
   set names {}
@@ -191,21 +194,15 @@ proc span {edge from to} {
 
 set centre [expr {$die_width / 2}]
 set command_half $::env(COMMAND_PIN_HALF_SPAN)
-for {set column 0} {$column < 4} {incr column} {
-  set west [expr {$edge_x + $column * ($tile_width + $channel)}]
+for {set tile 0} {$tile < 8} {incr tile} {
   set bits {}
-  foreach tile [list $column [expr {$column + 4}]] {
-    for {set bit [expr {128 * $tile}]} {$bit < 128 * ($tile + 1)} {incr bit} {
-      lappend bits "wr_data\[$bit\]"
-    }
+  for {set bit [expr {128 * $tile}]} {$bit < 128 * ($tile + 1)} {incr bit} {
+    lappend bits "wr_data\[$bit\]"
   }
-  set from [expr {max($west + 2, $centre + $command_half + 1)}]
-  if {$column < 2} {
-    set from [expr {$west + 2}]
-  }
-  set to [expr {$west + $tile_width - 2}]
-  if {$column < 2} {
-    set to [expr {min($to, $centre - $command_half - 1)}]
+  set from [dict get $pair_west $tile]
+  set to [expr {$from + $pair_width}]
+  if {$to > $centre - $command_half && $from < $centre + $command_half} {
+    error "floorplan: write data of tile $tile would meet the command pins"
   }
   set_io_pin_constraint -group -order -pin_names $bits -region [span top $from $to]
 }
