@@ -3,6 +3,8 @@ FRE integration notes
 
 Each vector core carries one FRE. The engine takes vectors from the core's vector register file over a 1,024-bit write port on its north edge, takes row commands from the core's sequencer on the same edge, and returns one FP32 result per vector on a valid/ready port on its south edge. The hold input on the south edge lets the core pipeline stall the engine's row path. APB4 registers, scan and the resets are on the west edge, and ``clk`` enters at the southwest corner. The ports and registers are specified in the FRE interface specification, and the design behind them in the FRE specification.
 
+Figures that were measured name their run. Most come from run top-route-2, the last routed build of both levels, and they will change with the next build.
+
 Issuing work
 ------------
 
@@ -17,64 +19,400 @@ A broken rule never hangs the engine or changes another vector's result. The fai
 
 With two contexts and back-to-back 256-row vectors, the engine takes one row of 32 elements every cycle. The cycle in which each result appears is given in section "Results and timing".
 
-Port budgets
-------------
+Pins
+----
 
-The budgets below are the specification's. An input delay is the time after the clock edge at which the core delivers a signal at the pin, and an output delay is the time the core needs between the pin and its capturing edge.
+Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge, at a pitch of 0.128 um (two M7 tracks). The placer puts each group somewhere inside its span, so the spans below are the bounds and the LEF abstract gives the exact positions. Positions are measured from the die's southwest corner.
 
-.. list-table::
+The spans are computed from the floorplan script and the pin settings of commit 82bc586, for the current die of 517.644 x 218.16 um with 127.224 um tiles, 2.16 um channels and a 1.08 um edge. Run top-route-2 was built on the earlier outline of 539.03 x 221.94 um, so its abstract has other positions.
+
+.. list-table:: Pins by edge
    :header-rows: 1
+   :widths: 10 44 10 16 20
 
-   * - Ports
-     - Edge
-     - Budget
-   * - ``wr_valid``, ``wr_last``, ``wr_data[1023:0]``
-     - north
-     - input 530 ps
-   * - ``wr_ready``
-     - north
-     - output 530 ps
-   * - ``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_mask[31:0]``, ``cmd_tag[7:0]``, ``cmd_seed[31:0]``
-     - north
-     - input 530 ps
-   * - ``hold``, ``res_ready``
-     - south
-     - input 470 ps
-   * - ``res_valid``, ``res_data[31:0]``, ``res_tag[7:0]``, ``res_flags[2:0]``
-     - south
-     - output 640 ps
-   * - APB4 inputs and outputs
-     - west
-     - 50% of the ``pclk`` period
-   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
-     - west
-     - 40% of the shift period
-   * - ``rst_n``, ``presetn``
-     - west
-     - asynchronous, synchronized inside
-   * - ``clk``
-     - southwest corner
-     -
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - ``wr_data[127:0]``, ``wr_data[639:512]`` (tiles 0 and 4)
+     - 256
+     - M7
+     - x 3.080 to 126.304
+   * - north
+     - ``wr_data[255:128]``, ``wr_data[767:640]`` (tiles 1 and 5)
+     - 256
+     - M7
+     - x 132.464 to 250.822
+   * - north
+     - ``wr_valid``, ``wr_last``, ``wr_ready``, ``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_tag[7:0]``, ``cmd_mask[31:0]``, ``cmd_seed[31:0]``
+     - 78
+     - M7
+     - x 251.822 to 265.822
+   * - north
+     - ``wr_data[383:256]``, ``wr_data[895:768]`` (tiles 2 and 6)
+     - 256
+     - M7
+     - x 266.822 to 385.072
+   * - north
+     - ``wr_data[511:384]``, ``wr_data[1023:896]`` (tiles 3 and 7)
+     - 256
+     - M7
+     - x 391.232 to 514.456
+   * - south
+     - ``hold``, ``res_ready``, ``res_valid``, ``res_flags[2:0]``, ``res_tag[7:0]``, ``res_data[31:0]``
+     - 46
+     - M7
+     - x 238.822 to 278.822
+   * - south
+     - ``clk``
+     - 1
+     - M7
+     - x 1.0
+   * - west
+     - ``rst_n``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``, ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pprot[2:0]``, ``pstrb[3:0]``, ``paddr[11:0]``, ``pwdata[31:0]``, ``pready``, ``pslverr``, ``prdata[31:0]``
+     - 126
+     - M4 or M6
+     - y 64.10 to 148.12
 
-Every port is modelled as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, and the minimum port delays are 0. The write bits of tiles k and k+4 sit above column k, and the valid, ready, last and command pins sit at the centre of the north edge. The result, ``res_ready`` and ``hold`` pins sit at the centre of the south edge. The LEF abstract gives the exact pin positions.
+The write data of tiles k and k+4 enters above column k and crosses tile k on M7 straight down to the band, so each column's span is that tile's width less 2 um at each end. The spans of columns 1 and 2 stop 1 um short of the command span, which is centred on the die (x = 258.822 um) over the channel between T1 and T2. The result span is centred on the die as well, and the west span covers the west end of the SRAM band less 2 um at each end. The west pins may take M4 or M6, and in top-route-2 all of them took M6. ``clk`` is a 0.064 x 0.4 um M7 pin placed on the south edge 1.0 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
+
+A 256-pin group takes 32.6 um of its span, the command group 9.9 um and the west group 16.0 um.
 
 Clock
 -----
 
-``clk`` enters at the southwest corner, where the core cluster's spine taps it, and the engine's own tree carries it to the die centre and out to every register. The budget for that insertion delay and the skew limit are in the FRE specification, section "Clock tree". The core must balance its own launch and capture registers for these ports against that insertion, so that the engine's registers and the core's see the edge at the same time. The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. The measured insertion and skew are entered in the FRE specification, section "Sizes", once the clock tree is built.
+``clk`` enters at the southwest corner, where the core cluster's spine taps it. A trunk of five ``BUFx12f`` buffers carries it up the band's west end and along its middle to the die centre, and from there a balanced tree reaches the eight tile clock pins, the SRAMs and the top's own registers (FRE specification, section "Clock tree"). The core should expect the insertion and skew below, measured by our flat timing check from the ``clk`` pin to every register of both levels, against the specification's limits in that section.
+
+.. list-table:: Clock at the engine's pins (run top-route-2)
+   :header-rows: 1
+
+   * - Figure
+     - SS (0.63 V, 100 C)
+     - FF (0.77 V, 0 C)
+     - Source
+   * - ``clk`` insertion to the 32,752 registers of both levels
+     - 469.1 to 529.0 ps
+     - 290.6 to 340.6 ps
+     - flat timing
+   * - ``clk`` skew over the same registers
+     - 59.9 ps
+     - 50.0 ps
+     - flat timing
+   * - ``clk`` insertion in the engine's model (``max_clock_tree_path``, rise)
+     - 520.9 ps
+     - 344.5 ps
+     - ``fre_top_ss.lib``, ``fre_top_ff.lib``
+   * - ``clk`` pin capacitance in the model
+     - 8.20 fF
+     - 8.66 fF
+     - ``fre_top_ss.lib``, ``fre_top_ff.lib``
+   * - ``pclk`` insertion in the model (``max_clock_tree_path``, rise)
+     - 153.8 ps
+     - 98.7 ps
+     - ``fre_top_ss.lib``, ``fre_top_ff.lib``
+   * - ``pclk`` pin capacitance in the model
+     - 18.5 fF
+     - 19.4 fF
+     - ``fre_top_ss.lib``, ``fre_top_ff.lib``
+
+The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. Their insertion arcs have not been compared with the routed timing (run record "Engine Liberty against its routed timing"). The core must balance its own launch and capture registers for these ports against the insertion, so that the engine's registers and the core's see the edge at the same time, because every port budget below counts from the edge at the engine's registers.
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing against it.
+
+Port budgets
+------------
+
+The budgets are the specification's. An input delay is the time after the clock edge at which the core delivers a signal at the pin, and an output delay is the time the core needs between the pin and its capturing edge. That clock edge is the one at the engine's registers, not at the ``clk`` pin. The SDC takes it from a helper of the sign-off tool that sets each port delay against the mean clock arrival at the engine's registers, with an ideal clock before the tree is built and a reference register of that mean arrival at every corner after it.
+
+For example, ``wr_data`` must reach its pin at most 530 ps after the edge reaches the engine's registers, and the edge reaches them about one insertion delay (table above) after it reaches the ``clk`` pin. If the core clocks its launch registers at that same moment, its path from those registers to the pin has 530 ps, and the engine takes the rest of the cycle less the 35 ps setup uncertainty. Every minimum delay is 0, so the core's data may change at the edge at the engine's registers but not before it, and the engine's outputs hold their value until that edge.
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1,176 ps (850 MHz)
+     - 10,000 ps (100 MHz)
+   * - ``pclk``
+     - 5,000 ps (200 MHz)
+     - 10,000 ps (100 MHz)
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 34 8 8 25 25
+
+   * - Ports
+     - Edge
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``wr_valid``, ``wr_last``, ``wr_data[1023:0]``, ``cmd_*``
+     - north
+     - ``clk``
+     - input 530 ps
+     - input 4,000 ps (40%)
+   * - ``wr_ready``
+     - north
+     - ``clk``
+     - output 530 ps
+     - output 4,000 ps (40%)
+   * - ``hold``, ``res_ready``
+     - south
+     - ``clk``
+     - input 470 ps
+     - input 4,000 ps (40%)
+   * - ``res_valid``, ``res_data[31:0]``, ``res_tag[7:0]``, ``res_flags[2:0]``
+     - south
+     - ``clk``
+     - output 640 ps
+     - output 4,000 ps (40%)
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
+     - west
+     - ``pclk``
+     - input 2,500 ps (50%)
+     - input 4,000 ps (40%)
+   * - ``prdata``, ``pready``, ``pslverr``
+     - west
+     - ``pclk``
+     - output 2,500 ps (50%)
+     - output 4,000 ps (40%)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - ``clk``
+     - 470.4 ps (40%)
+     - 4,000 ps (40%)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - west
+     - ``pclk``
+     - 2,000 ps (40%)
+     - 4,000 ps (40%)
+   * - ``scan_en``
+     - west
+     -
+     - held at 0, not timed
+     - held at 1, not timed
+   * - ``rst_n``, ``presetn``
+     - west
+     -
+     - asynchronous
+     - asynchronous
+
+Both clocks take a setup uncertainty of 35 ps and a hold uncertainty of 8 ps in both modes. On-chip variation is 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical model. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, so the core should drive each input with at least that buffer's strength close to the pin. ``rst_n`` and ``presetn`` have no port delay. Each reaches only the first flop of its synchronizer, within a bound of 1,176 ps from the pin and with no hold check.
+
+Two misses of top-route-2 concern these budgets. Three write-port inputs into column 3's write-data registers missed setup by 17.3 ps at SS, and in flat timing five inputs of columns 0 and 3 missed by 27.4 ps (run record "Second routed top and the clean build"). The engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing (run record "Engine Liberty against its routed timing"). Until the models carry the variation, the core should keep that margin on the engine's ports.
+
+Power grid
+----------
+
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 82bc586. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-2).
+
+.. list-table:: Straps of the top
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018
+     -
+     - 0.27
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 3.4
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.8
+     - 4.088
+   * - M8
+     - horizontal
+     - 1.6
+     - 0.4
+     - 21.6
+     - 4.0
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - 0.4
+     - 21.6
+     - 4.0
+
+On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 + 21.6k um and ``VDD`` at x = 7.08 + 21.6k um for k = 0 to 23, each over the core's height (y = 1.08 to 217.08 um). The ten M8 pairs lie at y = 5.08 + 21.6k (``VSS``) and 7.08 + 21.6k (``VDD``) for k = 0 to 9. The abstract obstructs every metal layer up to M9 over the whole outline, so the core's grid connects only on these M9 straps, by running its own M9 straps on the same positions across the engine. Its M8 straps must stop at the engine's edge.
+
+The specification's 3% static drop per rail, with each SRAM counted at 5 mW, applies to the engine measured from its ``VDD`` and ``VSS`` pins. The drops of the two levels add, so the 3% is shared as 1.5% in a tile and 1.5% at the top (FRE specification, section "Floorplan"). The engine uses the whole 3% between its levels, and the core may add nothing to it. Any drop in the core's grid up to the engine's M9 pins comes on top of the engine's own and must be carried by the core's budget.
+
+.. list-table:: Static drop by level (run top-route-2, estimates)
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Measured
+   * - Tile, from its M6 pins
+     - 1.5%
+     - 0.24% (1.66 mV)
+   * - Top, from its M9 pins
+     - 1.5%
+     - 1.17% (8.16 mV)
+   * - Core's grid, up to the engine's M9 pins
+     - none
+     -
+
+The measured drops rest on 5 mW for each SRAM and on the grid and outline of top-route-2, whose M6 offset and die have since changed. They are estimates, and the margin they show is not a share for the core.
+
+Halo around the engine
+----------------------
+
+The engine keeps its own cells and straps inside a 1.08 um edge (four rows), and its pins lie on the outline. We ask the core to keep a placement halo of 2 um around the outline, the same halo that the engine keeps around its own tiles and SRAMs, whose pins also lie on their edges. The halo gives the core's router room to turn each wire off the pin layer, which the dense groups need because the write-data pins stand on every second M7 track across the whole of each group. The core's driving buffers, which the budgets assume at the pins, then stand just outside the halo. The halo holds no M8 strap of the core, as the grid section says, and the core's M9 straps cross it only on the engine's pin positions.
 
 Reset sequence
 --------------
 
-Both resets are synchronized inside the engine and act synchronously, so ``clk`` and ``pclk`` must run while they are asserted. A full reset is:
+Both resets are synchronized by two flops in their own domains and then act synchronously, so ``clk`` and ``pclk`` must run while they are asserted. The minimum lengths are those of the FRE interface specification, section "Clocks and resets", where the behaviour of each reset is specified.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum time low
+   * - ``rst_n``
+     - ``clk``, and each tile through one pipeline register
+     - 40 ``clk`` cycles and 8 ``pclk`` cycles
+   * - ``presetn``
+     - ``pclk``
+     - 8 ``pclk`` cycles
+
+A full reset is:
 
 1. Assert ``rst_n`` and ``presetn``, in any order.
-2. Keep each low for at least its minimum length, given in the FRE interface specification, section "Clocks and resets".
+2. Keep each low for at least its minimum length.
 3. Release them. Send no row command before the ``clk`` domain has left reset as that section states. ``wr_ready`` low and STATUS.clk_reset show the reset while it lasts.
 
 A reset of ``rst_n`` alone loses every vector in flight without a result and frees both banks, so the core must drop its own count of outstanding results and written vectors at the same time. A reset of ``presetn`` alone leaves the engine running and its counters and sticky bits untouched.
+
+Scan and test
+-------------
+
+The engine has two modes, ``func`` with ``scan_en`` low and ``shift`` with ``scan_en`` high, and both are signed off at SS and FF. There is no separate capture mode, so a capture cycle has ``scan_en`` low and is timed by the ``func`` constraints. ``scan_en`` selects the scan input of every flop and opens every clock gate through its test enable, so every gated flop shifts. Its change between shift and capture is not timed by the engine's constraints, so the test program must leave it time to settle.
+
+Every flop is an ``SDFHx*`` scan flop, which has only the inverted output QN, so every stage of a chain inverts. A flop at position p from the scan input holds the shifted-in bit inverted p - 1 times, and the value that it captures reaches the scan output inverted L - p + 1 times in a chain of L flops. The pattern tool must therefore take each flop's polarity from the netlist. Every chain of top-route-2 has an even length, so a pattern leaves each chain as it went in. Our scan shift check (``make check-scan-top``) shifts a random pattern through every chain of the routed netlists, with both resets held low, and expects it at the scan output after exactly the chain's length.
+
+Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-2.
+
+.. list-table:: Scan chains (run top-route-2)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Tile flops
+     - Top flops
+     - Length
+   * - 0
+     - ``clk``
+     - 1,848 (tile 0)
+     - 198
+     - 2,046
+   * - 1
+     - ``clk``
+     - 1,849 (tile 0)
+     - 199
+     - 2,048
+   * - 2
+     - ``clk``
+     - 1,848 (tile 1)
+     - 198
+     - 2,046
+   * - 3
+     - ``clk``
+     - 1,849 (tile 1)
+     - 199
+     - 2,048
+   * - 4
+     - ``clk``
+     - 1,848 (tile 2)
+     - 198
+     - 2,046
+   * - 5
+     - ``clk``
+     - 1,849 (tile 2)
+     - 199
+     - 2,048
+   * - 6
+     - ``clk``
+     - 1,848 (tile 3)
+     - 198
+     - 2,046
+   * - 7
+     - ``clk``
+     - 1,849 (tile 3)
+     - 199
+     - 2,048
+   * - 8
+     - ``clk``
+     - 1,848 (tile 4)
+     - 198
+     - 2,046
+   * - 9
+     - ``clk``
+     - 1,849 (tile 4)
+     - 199
+     - 2,048
+   * - 10
+     - ``clk``
+     - 1,848 (tile 5)
+     - 198
+     - 2,046
+   * - 11
+     - ``clk``
+     - 1,849 (tile 5)
+     - 199
+     - 2,048
+   * - 12
+     - ``clk``
+     - 1,848 (tile 6)
+     - 198
+     - 2,046
+   * - 13
+     - ``clk``
+     - 1,849 (tile 6)
+     - 199
+     - 2,048
+   * - 14
+     - ``clk``
+     - 1,848 (tile 7)
+     - 198
+     - 2,046
+   * - 15
+     - ``clk``
+     - 1,849 (tile 7)
+     - 199
+     - 2,048
+   * - 16
+     - ``pclk``
+     -
+     - 190
+     - 190
+
+The tile's chain lengths follow from its frozen RTL. The top's flops predate the one RTL change after the freeze, so their counts can move in the next build.
 
 Hand-off views
 --------------
@@ -106,4 +444,4 @@ What the SRAM-based figures rest on
 
 The sixteen SRAMs are the kit's ``fakeram_256x128``. Its LEF is an abstract of 16.72 x 84 um with every signal pin on M4 along one long edge and M1 to M4 blocked. Its Liberty model has one typical corner (0.7 V, 25 C), so the same 218 ps clock-to-output and 50 ps setup are used at SS and at FF. The kit has no layout for it, so the SRAMs are empty cells in the top GDS, and DRC and LVS see only their abstracts.
 
-Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area and the band height, the top utilization and die size, the timing of the paths into and out of the SRAMs at both corners, the SRAM arcs inside the top's Liberty models, and the static IR drop, which counts each SRAM at 5 mW. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
+Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 178.7 mW in top-route-2 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
