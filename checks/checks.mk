@@ -27,16 +27,19 @@ check-scan-top: $(SCAN_TOP_DB) $(SCAN_TILE_DB)
 	python3 checks/scan_shift.py --level fre_top --db $(SCAN_TOP_DB) --block fre_tile=$(SCAN_TILE_DB) \
 	  --out $(CHECKS_OUT)/scan_fre_top
 
-# Setup, hold, lanes reached by hold_q and the row command, and the clock through both levels
+# Setup, hold, lanes reached by hold_q and the row command, the clock through both levels, and
+# the tile's port budgets met by the top
 FLAT_TOP_NETLIST := build/fre_top/6_final.v
 FLAT_TOP_SPEF := build/fre_top/6_final.spef
 FLAT_TILE_NETLIST := build/fre_tile/6_final.v
 FLAT_TILE_SPEF := build/fre_tile/6_final.spef
+FLAT_TILE_SDC := constraints/fre_tile.sdc
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
 check-flat: $(FLAT_INPUTS)
 	python3 checks/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
-	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(CHECKS_OUT)/flat
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_TILE_SDC) \
+	  --out $(CHECKS_OUT)/flat
 
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
@@ -89,10 +92,11 @@ check-cells-negative: build/fre_tile/6_final.odb build/fre_top/6_final.odb
 # cut: lane 1 of every tile loses hold at its input gate, and tile 3 loses hold at its port.
 # slow: the top's clock net into tile 5 and hold net into tile 6 get 10,000 times their resistance.
 # Column 1's clock net feeds tiles 1 and 5 alike, so the latest register may be in either.
+# budget: a copy of the tile SDC gives row_data no delays and the row command 400 ps, not 600 ps.
 FLAT_BAD := $(CHECKS_OUT)/flat_negative
 check-flat-negative: $(FLAT_INPUTS)
 	rm -rf $(FLAT_BAD)
-	mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/slow
+	mkdir -p $(FLAT_BAD)/cut $(FLAT_BAD)/slow $(FLAT_BAD)/budget
 	python3 checks/flat_negative.py tie --netlist $(FLAT_TILE_NETLIST) \
 	  --instance 'lanes[1].lane_unit.aligner.input_gate.gate' --pin ENA --out $(FLAT_BAD)/cut/fre_tile.v
 	python3 checks/flat_negative.py tie --netlist $(FLAT_TOP_NETLIST) \
@@ -111,3 +115,13 @@ check-flat-negative: $(FLAT_INPUTS)
 	  > $(FLAT_BAD)/slow.log 2>&1
 	grep -E 'FLAT FAIL clock func_ss: .*latest g_tile\[[15]\]\.u_tile/' $(FLAT_BAD)/slow.log
 	grep -E 'FLAT FAIL lane g_tile\[6\]\.u_tile/0: setup -[0-9]{4,}' $(FLAT_BAD)/slow.log
+	grep -E 'FLAT BUDGET commands func SS: arrival [0-9]{4,}\.[0-9] ps, budget 600\.0 ps, FAIL, worst g_tile\[6\]\.u_tile/hold,' \
+	  $(FLAT_BAD)/slow.log
+	sed -e '/row_data/d' -e 's/-max 600 \$$commands/-max 400 $$commands/' $(FLAT_TILE_SDC) > $(FLAT_BAD)/budget/fre_tile.sdc
+	grep -c -- '-max 400 $$commands' $(FLAT_BAD)/budget/fre_tile.sdc
+	! grep row_data $(FLAT_BAD)/budget/fre_tile.sdc
+	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_BAD)/budget/fre_tile.sdc \
+	  --out $(FLAT_BAD)/budget/run > $(FLAT_BAD)/budget.log 2>&1
+	grep 'FLAT FAIL budget row_data func_ss: no -max delay in the tile SDC' $(FLAT_BAD)/budget.log
+	grep -E 'FLAT BUDGET commands func SS: arrival [0-9.]+ ps, budget 400\.0 ps, FAIL,' $(FLAT_BAD)/budget.log

@@ -14,32 +14,7 @@ set out_dir [setting FLAT_OUT $root/build/checks/flat]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
-# Cell libraries of the corner
-# OpenSTA passes no rising edge through a clock gate that scan_en holds open, because the
-# condition on its falling arc also disables its default arc, and shift mode would then leave
-# every gated register unclocked. We read a copy of each sequential library without that
-# condition, as sign-off does.
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    set lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
-    if {$group eq "SEQ"} {
-      set in [open $lib]
-      set text [read $in]
-      close $in
-      set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-      if {[regsub -all $pattern $text {\1} text] == 0} {
-        error "flat_timing: no clock gate arc to mend in $lib"
-      }
-      set lib $out_dir/[file tail $lib]
-      set copy [open $lib w]
-      puts -nonewline $copy $text
-      close $copy
-    }
-    read_liberty $lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file dirname [info script]]/flat_common.tcl
 
 # Netlists
 set top_spef [setting FLAT_TOP_SPEF $root/build/fre_top/6_final.spef]
@@ -244,6 +219,27 @@ foreach cell [get_cells *] {
     puts $report "sram [get_full_name $pin] -"
   }
 }
+
+# Tile ports for the budget check
+# The tile session lists the cells on every port's net and the registers its delays refer to,
+# and each is timed here in every copy of the tile.
+set stream [open $::env(FLAT_BOUNDARY)]
+set listed [split [string trim [read $stream]] \n]
+close $stream
+foreach tile $tiles {
+  foreach line $listed {
+    lassign $line kind role name
+    set pin [sta::find_pin $tile/$name]
+    if {$pin eq "NULL"} {
+      puts $report "missing $tile/$name"
+    } elseif {$kind eq "reference"} {
+      puts $report "reference $tile $name [reference_arrival $pin $role]"
+    } else {
+      puts $report "boundary $tile $name [boundary_times $pin $role]"
+    }
+  }
+}
+
 puts $report end
 close $report
 
