@@ -34,10 +34,11 @@ FLAT_TOP_SPEF := build/fre_top/6_final.spef
 FLAT_TILE_NETLIST := build/fre_tile/6_final.v
 FLAT_TILE_SPEF := build/fre_tile/6_final.spef
 FLAT_TILE_SDC := constraints/fre_tile.sdc
+FLAT_THREADS := 4
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
 check-flat: $(FLAT_INPUTS)
-	python3 checks/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	python3 checks/flat_timing.py --threads $(FLAT_THREADS) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_TILE_SDC) \
 	  --out $(CHECKS_OUT)/flat
 
@@ -101,7 +102,7 @@ check-flat-negative: $(FLAT_INPUTS)
 	  --instance 'lanes[1].lane_unit.aligner.input_gate.gate' --pin ENA --out $(FLAT_BAD)/cut/fre_tile.v
 	python3 checks/flat_negative.py tie --netlist $(FLAT_TOP_NETLIST) \
 	  --instance 'g_tile[3].u_tile' --pin hold --value "1'b0" --out $(FLAT_BAD)/cut/fre_top.v
-	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_BAD)/cut/fre_top.v --top-spef $(FLAT_TOP_SPEF) \
+	! python3 checks/flat_timing.py --threads $(FLAT_THREADS) --views func_ss --top-netlist $(FLAT_BAD)/cut/fre_top.v --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_BAD)/cut/fre_tile.v --tile-spef $(FLAT_TILE_SPEF) --out $(FLAT_BAD)/cut/run \
 	  > $(FLAT_BAD)/cut.log 2>&1
 	grep 'FLAT FAIL lane g_tile\[0\]\.u_tile/1: .*hold_q reaches 12 of 13 clock gates' $(FLAT_BAD)/cut.log
@@ -110,7 +111,7 @@ check-flat-negative: $(FLAT_INPUTS)
 	  --instance 'g_tile[5].u_tile' --pin clk --factor 10000 --out $(FLAT_BAD)/slow/clock.spef
 	python3 checks/flat_negative.py scale --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_BAD)/slow/clock.spef \
 	  --instance 'g_tile[6].u_tile' --pin hold --factor 10000 --out $(FLAT_BAD)/slow/fre_top.spef
-	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_BAD)/slow/fre_top.spef \
+	! python3 checks/flat_timing.py --threads $(FLAT_THREADS) --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_BAD)/slow/fre_top.spef \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(FLAT_BAD)/slow/run \
 	  > $(FLAT_BAD)/slow.log 2>&1
 	grep -E 'FLAT FAIL clock func_ss: .*latest g_tile\[[15]\]\.u_tile/' $(FLAT_BAD)/slow.log
@@ -120,7 +121,7 @@ check-flat-negative: $(FLAT_INPUTS)
 	sed -e '/row_data/d' -e 's/-max 600 \$$commands/-max 400 $$commands/' $(FLAT_TILE_SDC) > $(FLAT_BAD)/budget/fre_tile.sdc
 	grep -c -- '-max 400 $$commands' $(FLAT_BAD)/budget/fre_tile.sdc
 	! grep row_data $(FLAT_BAD)/budget/fre_tile.sdc
-	! python3 checks/flat_timing.py --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	! python3 checks/flat_timing.py --threads $(FLAT_THREADS) --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_BAD)/budget/fre_tile.sdc \
 	  --out $(FLAT_BAD)/budget/run > $(FLAT_BAD)/budget.log 2>&1
 	grep 'FLAT FAIL budget row_data func_ss: no -max delay in the tile SDC' $(FLAT_BAD)/budget.log

@@ -551,10 +551,14 @@ def judge_budgets(view, tile, groups):
         if len({family(port) for port in ports}) > 1:
             for part in sorted({family(port) for port in ports}):
                 chosen = [entry for entry in figures if family(entry[4].split("/", 1)[1]) == part]
+                bounds = [entry[0] for entry in limits if family(entry[4]) == part]
                 if chosen:
                     margin, figure, budget, direction, place = min(chosen)[:5]
+                    bound = f", tile limit {(min if side == 'max' else max)(bounds):.1f} ps" if bounds else ""
+                    if bounds and direction == "output" and side == "min":
+                        bound = f", tile limit {0.0 - max(bounds):.1f} ps"
                     print(f"FLAT NOTE budget {name}/{part} {mode} {corner}: "
-                          f"{budget_text(direction, side, figure, budget)}, worst {place}", flush=True)
+                          f"{budget_text(direction, side, figure, budget)}{bound}, worst {place}", flush=True)
         if limits:
             limit, tile_slack, budget, direction, port = (min if side == "max" else max)(limits)
             print(f"FLAT NOTE tile {name} {mode} {corner}: {check} slack {tile_slack:.1f} ps at the budget, "
