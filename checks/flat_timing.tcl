@@ -228,6 +228,9 @@ set listed [split [string trim [read $stream]] \n]
 close $stream
 foreach tile $tiles {
   foreach line $listed {
+    if {$line eq ""} {
+      continue
+    }
     lassign $line kind role name
     set pin [sta::find_pin $tile/$name]
     if {$pin eq "NULL"} {
