@@ -54,8 +54,10 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Row interface from the top
+# Row data arrived 577 ps after the reference register's clock in the second routed top, against
+# a first budget of 550 ps, and the tile meets setup up to 893 ps.
 if {$mode eq "func"} {
-  set_input_delay {*}$outside -max 550 [get_ports {row_data[*]}]
+  set_input_delay {*}$outside -max 650 [get_ports {row_data[*]}]
   set_input_delay {*}$outside -max 600 $commands
 } else {
   set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {row_data[*]}]
@@ -65,15 +67,20 @@ set_input_delay {*}$outside -min 0 [get_ports {row_data[*]}]
 set_input_delay {*}$outside -min 0 $commands
 
 # Partial to the top merge
+# The merge needed the partials 708 ps before the edge in the second routed top, against a first
+# budget of 500 ps, and the tile can deliver them up to 944 ps before it.
 if {$mode eq "func"} {
-  set_output_delay {*}$outside -max 500 $partial
+  set_output_delay {*}$outside -max 760 $partial
 } else {
   set_output_delay {*}$outside -max [expr {0.4 * $period}] $partial
 }
 set_output_delay {*}$outside -min 0 $partial
 
 # Scan chains
-set_input_delay {*}$outside -max [expr {0.4 * $period}] $scan_inputs
+# The top's last flop before a tile stands up to 300 um away, so scan data arrived 800 ps after
+# the clock in the second routed top (4,330 ps in shift mode). The next chain piece of the top
+# takes scan_out up to 35 ps after the edge at the fast corner, so the tile holds it 40 ps.
+set_input_delay {*}$outside -max [expr {0.8 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.4 * $period}] $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min -40 $scan_outputs

@@ -49,6 +49,9 @@ export COMMAND_PIN_HALF_SPAN = 7
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# An empty layer above M7 for the global router, so that M7 over the tiles keeps its capacity
+# (global_route.tcl)
+export GRT_CEILING_LAYER = M8
 export MAX_SUPPLY_LAYER = M9
 # As in the tile, M2 and M3 give up capacity so that long nets move up; over the tiles only M7
 # is free, and the trial route with the flat 0.25 used M7 at 4% only.

@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The global router counts no capacity on the top routing layer over a block whose
+# obstructions reach the layer below: with M7 on top, its M7 resources were 1.12 M and every wire
+# across a north tile overflowed on M3 and M5 over the tile. With an empty ceiling layer above
+# the range they are 1.59 M and the wires cross on M7. The detailed router keeps to M7.
+if {[info exists ::env(GRT_CEILING_LAYER)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER)
+  set_global_routing_layer_adjustment $::env(GRT_CEILING_LAYER) 1.0
+}
 global_route -start_incremental
 
 # Clock leaves
@@ -173,6 +182,8 @@ foreach net [$block getNets] {
 puts "eco: wires of $destroyed nets removed"
 check_placement -verbose
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $build/5_3_eco.odb
 

@@ -10,6 +10,16 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The global router counts no capacity on the top routing layer over a block whose
+# obstructions reach the layer below: with M7 on top, its M7 resources were 1.12 M and every wire
+# across a north tile overflowed on M3 and M5 over the tile. With an empty ceiling layer above
+# the range they are 1.59 M and the wires cross on M7. The detailed router keeps to M7.
+if {[info exists ::env(GRT_CEILING_LAYER)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER)
+  set_global_routing_layer_adjustment $::env(GRT_CEILING_LAYER) 1.0
+}
+
 # Route
 # Without -allow_congestion, any overflow left after the congestion iterations stops the stage.
 file mkdir $build/reports
