@@ -558,7 +558,7 @@ Tile ports and budgets
      - Synchronous reset, active high, from the top's reset pipeline register
    * - ``row_data[127:0]``
      - in
-     - arrives 550 ps after the clock
+     - arrives 650 ps after the clock
      - Elements 4j to 4j+3 of the row, element 4j+i at [32i+31:32i]
    * - ``row_valid``, ``row_mask[3:0]``, ``row_first``, ``row_last``, ``row_context[1:0]``
      - in
@@ -570,12 +570,14 @@ Tile ports and budgets
      - ``hold_q``. Freezes the row path at the edge that ends the cycle
    * - ``part_valid``, ``part_first``, ``part_data[63:0]``, ``part_flags[4:0]``
      - out
-     - required 500 ps before the next edge
+     - required 760 ps before the next edge
      - One segment a cycle, ``part_first`` with segment 0
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      -
-     - shift mode
+     - inputs arrive 0.8 of the period after the clock, outputs required 0.4 of it before the next edge and held 40 ps after it
      - Two scan chains
+
+The first budgets (row data 550 ps, partials 500 ps, scan 0.4 of the period) were estimates. The flat timing check measures each group in the routed top and in the tile alone, and in the second routed top (top-route-2) row data arrived at 577 ps, the merge needed the partials 708 ps before the edge, scan data into a tile arrived at 800 ps, and the next piece of a chain took a tile's scan output up to 35 ps after the edge. The tile alone still met setup with row data up to 893 ps and partials required up to 944 ps before the edge, and hold with its scan output held 48 ps. The budgets above lie between the two, with at least 50 ps for the top and 180 ps for the tile on the data groups, and the tile is closed at them. The check fails wherever the routed top breaks one.
 
 These budgets are our own and are not locked. They split each boundary path of 1,176 ps between the two levels. Both levels count from the clock edge at their registers, the tile's share pays the 35 ps setup uncertainty, and skew between the levels comes out of the margins. The path figures are rough SS estimates from the kit's tables (a DFF clock-to-output of about 70 ps and about 1 ps per um of repeated wire), and the first placement replaces them. The SRAM figure comes from its typical-only model, so it is an estimate too.
 
