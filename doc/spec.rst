@@ -590,9 +590,9 @@ These budgets are our own and are not locked. They split each boundary path of 1
      - Tile share
      - Tile path (estimate)
    * - SRAM to tile input register (``row_data``)
-     - 550 ps
+     - 650 ps
      - SRAM clock-to-output 218, bank multiplexer and driver 60, up to 90 um across the band 90, total about 370 ps
-     - 1,176 - 550 - 35 = 591 ps
+     - 1,176 - 650 - 35 = 491 ps
      - input buffering and setup, about 80 ps
    * - ``cmd_q`` and ``hold_q`` to every lane (row command, ``hold``)
      - 600 ps
@@ -600,9 +600,9 @@ These budgets are our own and are not locked. They split each boundary path of 1
      - 1,176 - 600 - 35 = 541 ps
      - up to 60 um and the spread to about 60 clock-gate enables, about 200 ps, and the ICG enable setup of about 45 ps
    * - Drain register to merge (``part_*``)
-     - 500 ps
+     - 760 ps
      - about 180 um from the tile pin to the merge root 180, then the nine-operand 64-bit add
-     - 1,176 - 500 - 35 = 641 ps
+     - 1,176 - 760 - 35 = 381 ps
      - drain register clock-to-output and output buffer, about 120 ps
 
 The top's margin on ``row_data`` (about 180 ps) and on the command (about 240 ps) covers the 100 ps of skew. The tight path is the merge. The tile's ``part_*`` outputs come straight from the drain register, so in the flat timing the top sees them about 120 ps after the clock rather than 641 ps, and the add has several hundred picoseconds. If it still does not fit, the segments are registered at the merge root, which takes one of the six spare cycles. The project's own flat timing check across the hierarchy must show that ``hold_q`` and ``cmd_q`` reach every lane in the following cycle.
