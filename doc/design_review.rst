@@ -1,7 +1,7 @@
 FRE design review
 =================
 
-Before any design work, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found DR-9 and DR-10. DR-11 is the exception that the broken-rule table of the FRE interface specification listed at RTL freeze, and it is the reason for the one RTL change after the freeze. The bench runs are named by their ``test`` argument.
+Before any design work, the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found DR-9 and DR-10. DR-11 is the exception that the broken-rule table of the FRE interface specification listed at RTL freeze, and it is the reason for one of the two RTL changes after the freeze (run record "RTL changes after the freeze"). The bench runs are named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
