@@ -147,12 +147,16 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 
 # Only new and resized cells move in legalization.
+# The tiles are LOCKED already and stay so: set PLACED with the rest, the south tiles on the
+# core's edge failed the placement check's padding test.
 set moved {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend moved $inst
@@ -160,10 +164,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $moved] new or resized cells"
 legalize
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Routing again
