@@ -3,7 +3,7 @@ FRE integration notes
 
 Each vector core carries one FRE. The engine takes vectors from the core's vector register file over a 1,024-bit write port on its north edge, takes row commands from the core's sequencer on the same edge, and returns one FP32 result per vector on a valid/ready port on its south edge. The hold input on the south edge lets the core pipeline stall the engine's row path. APB4 registers, scan and the resets are on the west edge, and ``clk`` enters at the southwest corner. The ports and registers are specified in the FRE interface specification, and the design behind them in the FRE specification.
 
-Figures that were measured name their run. Most come from run top-route-2, the last routed build of both levels, and they will change with the next build.
+Figures that were measured name their run. They come from run top-route-3, the clean build of both levels, unless another run is named.
 
 Issuing work
 ------------
@@ -22,9 +22,7 @@ With two contexts and back-to-back 256-row vectors, the engine takes one row of 
 Pins
 ----
 
-Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge, at a pitch of 0.128 um (two M7 tracks). The placer puts each group somewhere inside its span, so the spans below are the bounds and the LEF abstract gives the exact positions. Positions are measured from the die's southwest corner.
-
-The spans are computed from the floorplan script and the pin settings of commit 82bc586, for the current die of 517.644 x 218.16 um with 127.224 um tiles, 2.16 um channels and a 1.08 um edge. Run top-route-2 was built on the earlier outline of 539.03 x 221.94 um, so its abstract has other positions.
+Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge, at a pitch of 0.128 um (two M7 tracks). Positions are measured from the die's southwest corner, on the die of 517.644 x 218.16 um, and are those of the placed and routed top of run top-route-3. The LEF abstract gives every pin exactly.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -34,51 +32,69 @@ The spans are computed from the floorplan script and the pin settings of commit 
      - Ports, in order
      - Pins
      - Layer
-     - Span (um)
+     - Position (um)
    * - north
-     - ``wr_data[127:0]``, ``wr_data[639:512]`` (tiles 0 and 4)
-     - 256
+     - ``wr_data[127:0]`` (tile 0)
+     - 128
      - M7
-     - x 3.080 to 126.304
+     - x 40.144 to 56.400
    * - north
-     - ``wr_data[255:128]``, ``wr_data[767:640]`` (tiles 1 and 5)
-     - 256
+     - ``wr_data[639:512]`` (tile 4)
+     - 128
      - M7
-     - x 132.464 to 250.822
+     - x 87.632 to 103.888
+   * - north
+     - ``wr_data[255:128]`` (tile 1)
+     - 128
+     - M7
+     - x 169.552 to 185.808
+   * - north
+     - ``wr_data[767:640]`` (tile 5)
+     - 128
+     - M7
+     - x 217.040 to 233.296
    * - north
      - ``wr_valid``, ``wr_last``, ``wr_ready``, ``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_tag[7:0]``, ``cmd_mask[31:0]``, ``cmd_seed[31:0]``
      - 78
      - M7
-     - x 251.822 to 265.822
+     - x 255.952 to 265.808
    * - north
-     - ``wr_data[383:256]``, ``wr_data[895:768]`` (tiles 2 and 6)
-     - 256
+     - ``wr_data[895:768]`` (tile 6)
+     - 128
      - M7
-     - x 266.822 to 385.072
+     - x 285.776 to 302.032
    * - north
-     - ``wr_data[511:384]``, ``wr_data[1023:896]`` (tiles 3 and 7)
-     - 256
+     - ``wr_data[383:256]`` (tile 2)
+     - 128
      - M7
-     - x 391.232 to 514.456
+     - x 333.136 to 349.392
+   * - north
+     - ``wr_data[1023:896]`` (tile 7)
+     - 128
+     - M7
+     - x 415.056 to 431.312
+   * - north
+     - ``wr_data[511:384]`` (tile 3)
+     - 128
+     - M7
+     - x 462.544 to 478.800
    * - south
      - ``hold``, ``res_ready``, ``res_valid``, ``res_flags[2:0]``, ``res_tag[7:0]``, ``res_data[31:0]``
      - 46
      - M7
-     - x 238.822 to 278.822
+     - x 256.592 to 262.352
    * - south
      - ``clk``
      - 1
      - M7
-     - x 1.0
+     - x 0.976
    * - west
      - ``rst_n``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``, ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pprot[2:0]``, ``pstrb[3:0]``, ``paddr[11:0]``, ``pwdata[31:0]``, ``pready``, ``pslverr``, ``prdata[31:0]``
      - 126
-     - M4 or M6
-     - y 64.10 to 148.12
+     - M6
+     - y 106.448 to 122.448
 
-The write data of tiles k and k+4 enters above column k and crosses tile k on M7 straight down to the band, so each column's span is that tile's width less 2 um at each end. The spans of columns 1 and 2 stop 1 um short of the command span, which is centred on the die (x = 258.822 um) over the channel between T1 and T2. The result span is centred on the die as well, and the west span covers the west end of the SRAM band less 2 um at each end. The west pins may take M4 or M6, and in top-route-2 all of them took M6. ``clk`` is a 0.064 x 0.4 um M7 pin placed on the south edge 1.0 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
-
-A 256-pin group takes 32.6 um of its span, the command group 9.9 um and the west group 16.0 um.
+The write data of tile k enters right above the SRAM pair that holds tile k's rows, and its pin buffers and data registers stand in the strip of rows under the pins, so each bit crosses the north tile in its column on M7 straight down to its SRAMs. The floorplan script gives each tile's 128 pins the 43.44 um span of its SRAM pair and the command pins 7 um either side of the die's centre (x = 258.822 um). The result group is placed within 20 um of the centre on the south edge, and the west group on the west end of the SRAM band. ``clk`` is a 0.064 x 0.4 um M7 pin on the south edge about 1 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
 
 Clock
 -----
@@ -203,7 +219,7 @@ For example, ``wr_data`` must reach its pin at most 530 ps after the edge reache
 
 Both clocks take a setup uncertainty of 35 ps and a hold uncertainty of 8 ps in both modes. On-chip variation is 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical model. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, so the core should drive each input with at least that buffer's strength close to the pin. ``rst_n`` and ``presetn`` have no port delay. Each reaches only the first flop of its synchronizer, within a bound of 1,176 ps from the pin and with no hold check.
 
-Two misses of top-route-2 concern these budgets. Three write-port inputs into column 3's write-data registers missed setup by 17.3 ps at SS, and in flat timing five inputs of columns 0 and 3 missed by 27.4 ps (run record "Second routed top and the clean build"). The engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing (run record "Engine Liberty against its routed timing"). Until the models carry the variation, the core should keep that margin on the engine's ports.
+The engine's Liberty models are written, as timing models are, without the SDC's on-chip variation, and the core applies its own derates to their arcs. Our Liberty check (``make check-liberty``) holds every setup, hold and clock-to-output arc within 10 ps of the routed engine's own timing without derates. With the engine's 5% derates the routed timing is up to 51 ps slower at SS and 32 ps at FF than the bare arcs (run top-route-2), so the core must derate the models' arcs as it derates its own cells (run record "Engine Liberty against its routed timing").
 
 Power grid
 ----------
