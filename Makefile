@@ -68,16 +68,25 @@ picture-routed: $(TOP)/6_final.odb
 
 # Sign-off: both levels from their sources to GDS and the hand-off views, the command at the
 # tile and then at the top (whose levels check reads the tile's run), and our own checks.
-# Run it with -k so that a failing level still leaves the other's reports.
+# Each level's run goes ahead whatever the other's verdict, since a failed tile run still leaves
+# the report that the top's run reads. The verdicts are judged at the end, so run it with -k.
 SIGNOFF_RUN := build/signoff
 .PHONY: signoff signoff-tile signoff-top own-checks
 
-signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds tile-final-report
-	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/fre_tile
+$(SIGNOFF_RUN)/fre_tile/verdict: $(TILE)/6_final.odb $(TILE)/6_final.gds tile-final-report
+	mkdir -p $(@D)
+	signoff run signoff/fre_tile.toml -j $(SIGNOFF_THREADS) --out $(@D); echo $$? > $@
 
-signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds top-final-report signoff-tile
-	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUN)/fre_top
+$(SIGNOFF_RUN)/fre_top/verdict: $(TOP)/6_final.odb $(TOP)/6_final.gds top-final-report $(SIGNOFF_RUN)/fre_tile/verdict
+	mkdir -p $(@D)
+	signoff run signoff/fre_top.toml -j $(SIGNOFF_THREADS) --out $(@D); echo $$? > $@
+
+signoff-tile: $(SIGNOFF_RUN)/fre_tile/verdict
+	test "$$(cat $<)" = 0
+
+signoff-top: $(SIGNOFF_RUN)/fre_top/verdict
+	test "$$(cat $<)" = 0
 
 own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-cells check-floorplan check-contexts check-liberty
 
-signoff: views signoff-top own-checks checks-negative
+signoff: views signoff-tile signoff-top own-checks checks-negative
