@@ -219,7 +219,7 @@ For example, ``wr_data`` must reach its pin at most 530 ps after the edge reache
 
 Both clocks take a setup uncertainty of 35 ps and a hold uncertainty of 8 ps in both modes. On-chip variation is 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical model. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, so the core should drive each input with at least that buffer's strength close to the pin. ``rst_n`` and ``presetn`` have no port delay. Each reaches only the first flop of its synchronizer, within a bound of 1,176 ps from the pin and with no hold check.
 
-The engine's Liberty models are written, as timing models are, without the SDC's on-chip variation, and the core applies its own derates to their arcs. Our Liberty check (``make check-liberty``) holds every setup, hold and clock-to-output arc within 10 ps of the routed engine's own timing without derates. With the engine's 5% derates the routed timing is up to 51 ps slower at SS and 32 ps at FF than the bare arcs (run top-route-2), so the core must derate the models' arcs as it derates its own cells (run record "Engine Liberty against its routed timing").
+The engine's Liberty models are written, as timing models are, without the SDC's on-chip variation. Our Liberty check (``make check-liberty``) holds every setup, hold and clock-to-output arc within 10 ps of the routed engine's own timing without derates. With the engine's 5% derates the routed timing is up to 48.5 ps slower at SS and 34.1 ps at FF than the bare arcs (run top-route-3). The core's late derate on cell delays covers the clock-to-output arcs, but not the setup and hold arcs of the inputs, so the core must keep that margin on the engine's inputs or derate the model's check arcs as well (run record "Engine Liberty against its routed timing").
 
 Power grid
 ----------
