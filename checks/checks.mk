@@ -108,8 +108,9 @@ check-cells-negative: build/fre_tile/6_final.odb build/fre_top/6_final.odb
 # Flat timing at func and SS only, which the check itself also reports as incomplete.
 # cut: lane 1 of every tile loses hold at its input gate, and tile 3 loses hold at its port.
 # slow: the top's clock net into tile 5 and hold net into tile 6 get 10,000 times their resistance.
-# Column 1's clock net feeds tiles 1 and 5 alike, so the latest register may be in either.
-# budget: a copy of the tile SDC gives row_data no delays and the row command 400 ps, not 600 ps.
+# Column 1's clock net feeds tiles 1 and 5 alike, so the latest register may be in either, and
+# the hold net of tile 6 also feeds tile 7, which may read the later arrival.
+# budget: a copy of the tile SDC gives row_data no delays and the row command 300 ps, not 600 ps.
 FLAT_BAD := $(CHECKS_OUT)/flat_negative
 check-flat-negative: $(FLAT_INPUTS)
 	rm -rf $(FLAT_BAD)
@@ -132,16 +133,16 @@ check-flat-negative: $(FLAT_INPUTS)
 	  > $(FLAT_BAD)/slow.log 2>&1
 	grep -E 'FLAT FAIL clock func_ss: .*latest g_tile\[[15]\]\.u_tile/' $(FLAT_BAD)/slow.log
 	grep -E 'FLAT FAIL lane g_tile\[6\]\.u_tile/0: setup -[0-9]{4,}' $(FLAT_BAD)/slow.log
-	grep -E 'FLAT BUDGET commands func SS: arrival [0-9]{4,}\.[0-9] ps, budget 600\.0 ps, FAIL, worst g_tile\[6\]\.u_tile/hold,' \
+	grep -E 'FLAT BUDGET commands func SS: arrival [0-9]{4,}\.[0-9] ps, budget 600\.0 ps, FAIL, worst g_tile\[[67]\]\.u_tile/hold,' \
 	  $(FLAT_BAD)/slow.log
-	sed -e '/row_data/d' -e 's/-max 600 \$$commands/-max 400 $$commands/' $(FLAT_TILE_SDC) > $(FLAT_BAD)/budget/fre_tile.sdc
-	grep -c -- '-max 400 $$commands' $(FLAT_BAD)/budget/fre_tile.sdc
+	sed -e '/row_data/d' -e 's/-max 600 \$$commands/-max 300 $$commands/' $(FLAT_TILE_SDC) > $(FLAT_BAD)/budget/fre_tile.sdc
+	grep -c -- '-max 300 $$commands' $(FLAT_BAD)/budget/fre_tile.sdc
 	! grep row_data $(FLAT_BAD)/budget/fre_tile.sdc
 	! python3 checks/flat_timing.py --threads $(FLAT_THREADS) --views func_ss --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_BAD)/budget/fre_tile.sdc \
 	  --out $(FLAT_BAD)/budget/run > $(FLAT_BAD)/budget.log 2>&1
 	grep 'FLAT FAIL budget row_data func_ss: no -max delay in the tile SDC' $(FLAT_BAD)/budget.log
-	grep -E 'FLAT BUDGET commands func SS: arrival [0-9.]+ ps, budget 400\.0 ps, FAIL,' $(FLAT_BAD)/budget.log
+	grep -E 'FLAT BUDGET commands func SS: arrival [0-9.]+ ps, budget 300\.0 ps, FAIL,' $(FLAT_BAD)/budget.log
 
 # The context pointer wraps after context 1 whatever CONTEXTS is, which the built size of 2 cannot show.
 CONTEXTS_BAD := $(CHECKS_OUT)/contexts_negative

@@ -101,36 +101,36 @@ Clock
 
 ``clk`` enters at the southwest corner, where the core cluster's spine taps it. A trunk of five ``BUFx12f`` buffers carries it up the band's west end and along its middle to the die centre, and from there a balanced tree reaches the eight tile clock pins, the SRAMs and the top's own registers (FRE specification, section "Clock tree"). The core should expect the insertion and skew below, measured by our flat timing check from the ``clk`` pin to every register of both levels, against the specification's limits in that section.
 
-.. list-table:: Clock at the engine's pins (run top-route-2)
+.. list-table:: Clock at the engine's pins (run top-route-3)
    :header-rows: 1
 
    * - Figure
      - SS (0.63 V, 100 C)
      - FF (0.77 V, 0 C)
      - Source
-   * - ``clk`` insertion to the 32,752 registers of both levels
-     - 469.1 to 529.0 ps
-     - 290.6 to 340.6 ps
+   * - ``clk`` insertion to the 32,755 registers of both levels
+     - 428.3 to 515.8 ps
+     - 270.5 to 329.7 ps
      - flat timing
    * - ``clk`` skew over the same registers
-     - 59.9 ps
-     - 50.0 ps
+     - 87.5 ps
+     - 59.2 ps
      - flat timing
    * - ``clk`` insertion in the engine's model (``max_clock_tree_path``, rise)
-     - 520.9 ps
-     - 344.5 ps
+     - 493.9 ps
+     - 327.1 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``clk`` pin capacitance in the model
-     - 8.20 fF
-     - 8.66 fF
+     - 8.11 fF
+     - 8.56 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` insertion in the model (``max_clock_tree_path``, rise)
-     - 153.8 ps
-     - 98.7 ps
+     - 152.1 ps
+     - 99.4 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` pin capacitance in the model
-     - 18.5 fF
-     - 19.4 fF
+     - 9.95 fF
+     - 10.86 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
 
 The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. Their insertion arcs have not been compared with the routed timing (run record "Engine Liberty against its routed timing"). The core must balance its own launch and capture registers for these ports against the insertion, so that the engine's registers and the core's see the edge at the same time, because every port budget below counts from the edge at the engine's registers.
@@ -330,11 +330,11 @@ Scan and test
 
 The engine has two modes, ``func`` with ``scan_en`` low and ``shift`` with ``scan_en`` high, and both are signed off at SS and FF. There is no separate capture mode, so a capture cycle has ``scan_en`` low and is timed by the ``func`` constraints. ``scan_en`` selects the scan input of every flop and opens every clock gate through its test enable, so every gated flop shifts. Its change between shift and capture is not timed by the engine's constraints, so the test program must leave it time to settle.
 
-Every flop is an ``SDFHx*`` scan flop, which has only the inverted output QN, so every stage of a chain inverts. A flop at position p from the scan input holds the shifted-in bit inverted p - 1 times, and the value that it captures reaches the scan output inverted L - p + 1 times in a chain of L flops. The pattern tool must therefore take each flop's polarity from the netlist. Every chain of top-route-2 has an even length, so a pattern leaves each chain as it went in. Our scan shift check (``make check-scan-top``) shifts a random pattern through every chain of the routed netlists, with both resets held low, and expects it at the scan output after exactly the chain's length.
+Every flop is an ``SDFHx*`` scan flop, which has only the inverted output QN, so every stage of a chain inverts. A flop at position p from the scan input holds the shifted-in bit inverted p - 1 times, and the value that it captures reaches the scan output inverted L - p + 1 times in a chain of L flops. The pattern tool must therefore take each flop's polarity from the netlist. Chains of odd length invert the pattern they shift, so the pattern tool must take each chain's parity from its length. Our scan shift check (``make check-scan-top``) shifts a random pattern through every chain of the routed netlists, with both resets held low, and expects it at the scan output after exactly the chain's length.
 
-Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-2.
+Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-3.
 
-.. list-table:: Scan chains (run top-route-2)
+.. list-table:: Scan chains (run top-route-3)
    :header-rows: 1
 
    * - Chain
@@ -355,8 +355,8 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
    * - 2
      - ``clk``
      - 1,848 (tile 1)
-     - 198
-     - 2,046
+     - 199
+     - 2,047
    * - 3
      - ``clk``
      - 1,849 (tile 1)
@@ -365,13 +365,13 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
    * - 4
      - ``clk``
      - 1,848 (tile 2)
-     - 198
-     - 2,046
+     - 199
+     - 2,047
    * - 5
      - ``clk``
      - 1,849 (tile 2)
-     - 199
-     - 2,048
+     - 198
+     - 2,047
    * - 6
      - ``clk``
      - 1,848 (tile 3)
@@ -385,13 +385,13 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
    * - 8
      - ``clk``
      - 1,848 (tile 4)
-     - 198
-     - 2,046
+     - 199
+     - 2,047
    * - 9
      - ``clk``
      - 1,849 (tile 4)
-     - 199
-     - 2,048
+     - 198
+     - 2,047
    * - 10
      - ``clk``
      - 1,848 (tile 5)
@@ -405,8 +405,8 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
    * - 12
      - ``clk``
      - 1,848 (tile 6)
-     - 198
-     - 2,046
+     - 199
+     - 2,047
    * - 13
      - ``clk``
      - 1,849 (tile 6)
@@ -415,8 +415,8 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
    * - 14
      - ``clk``
      - 1,848 (tile 7)
-     - 198
-     - 2,046
+     - 199
+     - 2,047
    * - 15
      - ``clk``
      - 1,849 (tile 7)
@@ -424,7 +424,7 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
      - 2,048
    * - 16
      - ``pclk``
-     -
+     - 
      - 190
      - 190
 

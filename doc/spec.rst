@@ -481,7 +481,7 @@ with the tile's outline Wt x Ht, the channel c between tiles, the band b, the no
 - The edge carries no cells or straps of its own, so e = 1.08 um (four rows).
 - The tile keeps the outline of its first derivation. A taller tile makes the die smaller but no longer 5:2: at 110.9 x 70 um the die would be 452 x 236 um (1.9:1).
 
-That gives a die of 517.644 x 218.16 um (112,929 um2, 2.37:1) against the limit of 113,000 um2, and the top's cells and SRAMs fill 50.7% of the core outside the tiles. The 54% target would need channels of -2.4 um here, so with 58% tiles, the SRAM band and the north strip, 5:2 and 54% cannot both hold, and we keep the outline.
+That gives a die of 517.644 x 218.16 um (112,929 um2, 2.37:1) against the limit of 113,000 um2, and the top's cells and SRAMs fill 50.8% of the core outside the tiles at synthesis (51.9% placed, run top-route-3). The 54% target would need channels of -2.4 um here, so with 58% tiles, the SRAM band and the north strip, 5:2 and 54% cannot both hold, and we keep the outline.
 
 ::
 
@@ -620,25 +620,25 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - Measured (run)
    * - Tile placed cells
      - 28,000, about 3,700 flops
-     - 29,542 with 3,697 scan flops (tile-place-2)
+     - 29,734 with 3,697 scan flops (top-route-3)
    * - Top placed cells
      - 19,000, about 5,000 flops
-     - 18,658 with 3,366 scan flops (top-place-2)
+     - 19,733 with 3,369 scan flops (top-route-3)
    * - All levels, placed cells
      - about 243,000
-     - 254,994 (tile-place-2, top-place-2)
+     - 257,605 (top-route-3)
    * - Tile footprint
      - about 114 x 52 um at 58%
-     - 127.22 x 61.02 um at 58.4% (tile-place-2)
+     - 127.224 x 61.02 um at 58.6% (top-route-3)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 539.03 x 216.54 um, 116,720 um2 (top-place-2)
+     - 517.644 x 218.16 um, 112,929 um2 (top-route-3)
    * - Top utilization
      - 54%
-     - 51.2%, pending (top-place-2)
+     - 51.9%, pending (top-route-3)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
-     - not yet measured
+     - 428.3 to 515.8 ps, skew 87.5 ps at SS (top-route-3, flat timing)
    * - Latency (bench figure ``latency_cycles``)
      - 16 cycles
      - 16 (bench run ``test=workload``)
@@ -646,7 +646,7 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - 32,000
      - 32,000 (bench run ``test=workload``)
 
-The tile came out 31% larger in footprint than planned, so the die grew while the band kept the same SRAMs, and the top's utilization fell to 51.2%. The run record "Top floorplan and placement" gives the arithmetic.
+The tile came out 31% larger in footprint than planned, so the die grew while the band kept the same SRAMs. The outline was then derived again from the frozen areas (section "Outline from the frozen areas").
 
 ``CONTEXTS`` is set at the first synthesis to the value that brings the tile nearest 28,000 cells, within 1 to 3. The throughput goal needs two, as derived in "Contexts and the tile drain".
 

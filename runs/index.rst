@@ -138,10 +138,23 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 19,034 placed, 22,587 routed
      - 
      - Second routed top and the clean build
+   * - top-route-3
+     - 2d45600
+     - fre_tile and fre_top, clean clone
+     - GDS, whole sign-off run at both levels
+     - tile 12.7, top 37.2
+     - 0
+     - tile 11.1, top 5.4 at FF
+     - 0
+     - tile 3 routing markers, top 0
+     - tile 29,734 placed, 33,936 routed; top 19,733 placed, 23,904 routed
+     - tile 4,699
+     - Outline, write port and clock of the third top
+
 The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here.
 
-Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page. The tile's come from the sign-off run on tile-route-2.
+Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page, from the sign-off runs of top-route-3.
 
 Run top-route-2 built the tile in a clean clone with the flow of commit 4f1d2b1, whose tile inputs equal those of tile-route-2, and the top there with the flow of commit 6ce815f; its record says how the top's half was resumed.
 
-The engine's Liberty models were compared with the routed timing of top-route-2 by ``make check-liberty``, which has no row here (record "Engine Liberty against its routed timing").
+The engine's Liberty models were compared with the routed timing of top-route-2 and of top-route-3 by ``make check-liberty``, which has no row here (record "Engine Liberty against its routed timing").

@@ -2,55 +2,87 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-2): four tiles north and four south of the SRAM band, the strip of port buffers along the north edge](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-3): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+
+**Release 1.0 is not signed off.** The tile fails sign-off on three routing markers at one place, and the top's `signoff run` is open on 26 slew misses at the slow corner; every other check of both levels passes. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.5 ps; top -17.3 ps (3 write-port inputs); flat through both levels -27.4 ps (5 write-port inputs) | tile-route-2, top-route-2 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.2 ps; top +2.3 ps; flat +2.3 ps | tile-route-2, top-route-2 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 203 to 411 ps, hold 57 to 167 ps | top-route-2, flat timing |
-| Clock insertion through both levels | at most 595 ps | 529.0 ps at SS | top-route-2, flat timing |
-| Clock skew through both levels | at most 100 ps | 59.9 ps at SS, 50.0 ps at FF | top-route-2, flat timing |
-| Static IR drop at the top | at most 1.5% (the top's share of 3%) | 1.17% | top-route-2 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also in a clean clone of 4f1d2b1 | tile-route-2, top-route-2 |
-| Top sign-off | SIGNOFF PASS | not yet: slack, clocks and electrical open in `signoff/pending`, 26 checks passed | top-route-2 |
-| Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 | bench `test=workload` |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.7 ps; top +37.2 ps; flat through both levels +12.2 ps | top-route-3 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.4 ps; flat +5.4 ps | top-route-3 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 260.9 to 468.0 ps, hold 33.2 to 142.5 ps | top-route-3, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 489.5 ps against 650 ps | top-route-3, flat timing |
+| Clock insertion through both levels | at most 595 ps | 515.8 ps at SS | top-route-3, flat timing |
+| Clock skew through both levels | at most 100 ps | 87.5 ps at SS, 59.2 ps at FF | top-route-3, flat timing |
+| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 58.5 ps | top-route-3 |
+| Slew at SS | at most 320 ps | tile passes; top 26 pins over, worst 379.5 ps (open) | top-route-3 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.28% (VDD), 1.14% (VSS) | top-route-3 |
+| Tile sign-off | SIGNOFF PASS | not yet: 3 routing markers at one place (open), 26 other checks pass | top-route-3 |
+| Top sign-off | SIGNOFF PASS | not yet: 26 slew misses at SS (open), and the levels check fails with the tile's run; every other check passes | top-route-3 |
+| Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,542 | tile-place-2 |
-| Top size | about 19,000 placed cells | 19,034 | top-route-2 |
-| All levels | about 243,000 placed cells | 255,370 | tile-place-2, top-route-2 |
-| Tile utilization | 58% | 58.4% | tile-place-2 |
-| Top utilization | 54% | 48.5% (pending) | top-route-2 |
-| SLVT share | at most 25% of cells | tile 10.0%, top 9.4%, all levels 9.9% (routed) | tile-route-2, top-route-2 |
-| Outline | about 5:2 | 539.03 x 221.94 um, 2.43:1 | top-route-2 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-3 |
+| Top size | about 19,000 placed cells | 19,733 | top-route-3 |
+| All levels | about 243,000 placed cells | 257,605 | top-route-3 |
+| Tile utilization | 58% | 58.6% | top-route-3 |
+| Top utilization | 54% | 51.9% (open) | top-route-3 |
+| SLVT share | at most 25% of cells | tile 10.1%, top 9.4%, all levels 10.1% (routed) | top-route-3 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-3 |
 
-Figures come from commit b1ccfe4 (RTL) with the flow of commit 3afbf20 for the tile's placement, of commit 22ae7e3 for the routed tile, and of commit 6ce815f for the routed top, which was built in a clean clone together with the tile (run top-route-2); the runs are listed in the table of runs under `runs/`. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-3, one `make -k signoff` in a clean clone of commit 2d45600 (the release commit, see "Release 1.0"), unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Outline, write port and clock of the third top" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Both levels reach routed GDS, and both were built in a clean clone of the repository (run record "Second routed top and the clean build"). The tile gives SIGNOFF PASS in a whole `signoff run`, from tile-route-2 and again from the clean clone of commit 4f1d2b1, with its figures recorded in `runs/signoff.csv`. The second routed top (top-route-2) has a north strip of rows for the write port's buffers, a denser power grid, tiles at the head of their scan chains, repeaters to lifted clock gates and an ECO stage on the routed database. Its whole `signoff run` with `--record` passed 26 checks, among them DRC, LVS, equivalence with the netlist and the RTL, IR drop, the crossings, the levels and the goals, and wrote the top's figures to `runs/signoff.csv`; setup at SS (-17.3 ps on 3 write-port inputs), clock-pin slew at TT (63.5 ps on 3 pins) and 252 slew misses stay open in `signoff/pending`. The top's half of the clean-build run was brought up to later commits and resumed at its ECO stage, so a single uninterrupted `make signoff` from a clean checkout is still open.
+Both levels were built from their sources to GDS in one `make -k signoff` in a clean clone (run top-route-3, run record "Outline, write port and clock of the third top"), which also built the hand-off views and ran our own checks and their negative tests. The clone was advanced by one flow fix before the stage that reads it, and the top's `signoff run` was started by hand after the failed tile run held it back, so a single uninterrupted `make signoff` of one commit is still open (`clean_build` in `signoff/pending`).
 
-RTL freeze is declared at commit b1ccfe4. From here, an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The one change since is the void re-read of design review row DR-11 in the feeder and the row command path, and the routed databases and their figures predate it. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
+The third top has a die of 517.644 x 218.16 um within the outline goal, its write-data registers in a strip of rows beside their pins, SRAMs clocked 40 ps ahead of the registers, smaller clock leaves, and a global route that uses M7 over the tiles. Against top-route-2, setup at SS went from -17.3 ps to +37.2 ps, the slew misses from 252 to 26, the clock pins over 60 ps at TT from 3 to none, and flat setup through both levels from -27.4 ps to +12.2 ps. The tile was closed again at port budgets derived from the measured arrivals, and flat timing now checks every budget group.
+
+RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
 Closed:
-- specification, interface specification, design review table and integration notes (`doc/`);
-- reference model with its generated cases, and the self-checking top testbench with twelve runs (`model/`, `tests/cases/`, `tb/`);
-- RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`), frozen at b1ccfe4;
-- constraints by mode, and our own flow stages from synthesis to GDS at both levels, with the top's ECO stage and the hand-off views (`make views`);
-- the tile: routed, extracted, SIGNOFF PASS (tile-route-2, and again in the clean clone);
-- the top's global route with no overflow, after the write-data pins were spread over each tile's width and the feeder channel mouths kept free (DR-6, DR-7);
-- at the top: hold at every corner, IR drop, equivalence with the netlist and the RTL, the port skew, DRC and LVS, and its figures in `runs/signoff.csv` (top-route-2);
-- through both levels: hold, clock insertion and skew, and every lane's next-cycle paths (flat timing, top-route-2);
-- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain on the routed databases (all 17 chains of the top and both of the tile pass), flat timing across both levels, placed cells against the plan and the SLVT share, and the twelve bench runs at `CONTEXTS` 1 and 3, which all pass with the size set in the package (the specification, section "Verification").
+- specification, interface specification, design review table, integration notes and release notes (`doc/`, this file);
+- reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
+- RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
+- constraints by mode, our own flow stages from synthesis to GDS at both levels with the top's ECO stage, and the hand-off views (`make views`);
+- at the top: setup and hold at every corner, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, DRC routing and LVS, the outline goal (top-route-3);
+- through both levels: setup, hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-3);
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
-Open:
-- the top's sign-off misses listed in `signoff/pending`: setup on 3 write-port inputs, 3 clock pins over 60 ps of slew at TT, and 252 slew misses on nets from the north strip (run record "Second routed top and the clean build");
-- setup through both levels on 5 write-port inputs (flat timing);
-- the engine's Liberty models are written without on-chip variation, so every setup, hold and clock-to-output arc is 13 to 51 ps optimistic at SS and 7 to 32 ps at FF against the routed timing, and `make check-liberty` fails in every port group (run record "Engine Liberty against its routed timing", listed in `signoff/pending`);
-- a single uninterrupted `make signoff` from a clean checkout;
-- top utilization is 48.5% against the specification's 54%, which the 5:2 outline, the band, 58% tiles and the north strip rule out together (listed in `signoff/pending`);
-- the tile's clock insertion is about 211 ps against its planned share of about 150 ps;
-- column 3's write gate takes its enable from `wr_valid`, whose 530 ps input budget leaves the gate too little time to be clocked early (run record "Top clock tree");
+Open, each in `signoff/pending` with its figure:
+- the tile's three routing markers at one place, which sign-off's routing check finds and the detailed router's last pass did not (`fre_tile:routing`);
+- 26 slew misses at SS at the top, worst 379.5 ps against 320 ps, 13 of them on write-data registers whose SDFH drivers the ECO does not grow (`fre_top:electrical`);
+- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together (`top_utilization`);
+- the single uninterrupted `make signoff` of one commit (`clean_build`);
+- the locked planned cell counts, which are twice the specification's (`planned_cells`).
+
+Weak points that are not misses:
+- the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs, and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
+- the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
+- the bench reaches the void re-read only in its two directed cases.
+
+## Release 1.0
+
+Release 1.0 is the build of run top-route-3 from commit 2d45600. Later commits change only documents, run records, the pending list and how `make signoff` orders the two sign-off runs.
+
+| Level | Verdict | Open |
+|---|---|---|
+| `fre_tile` | SIGNOFF FAIL | routing: 3 markers at one place; every other check passes |
+| `fre_top` | SIGNOFF FAIL | electrical: 26 slew misses at SS (open); levels: the tile's run failed; every other check passes |
+
+The design is not signed off, so `signoff run --release` was not run, and the release goes ahead from these databases.
+
+`make views` builds the hand-off views in `build/views`:
+
+| View | Files |
+|---|---|
+| GDS, the top with the tile merged | `fre_tile.gds`, `fre_top.gds` |
+| LEF abstracts with pins, obstructions by layer and power pins | `fre_tile.lef`, `fre_top.lef` |
+| Netlists with the scan chains, the top with the tile as a cell | `fre_tile.v`, `fre_top.v` |
+| Liberty, one corner a session, without the clock port's driving cell | `fre_top_ss.lib`, `fre_top_ff.lib`, `fre_tile_ss.lib`, `fre_tile_tt.lib`, `fre_tile_ff.lib` |
+| SPEF at SS and FF (the kit's extraction rules have one corner, so both hold the same parasitics) | `fre_tile_ss.spef`, `fre_tile_ff.spef`, `fre_top_ss.spef`, `fre_top_ff.spef` |
+| SDC of each mode | `fre_tile_func.sdc`, `fre_tile_shift.sdc`, `fre_top_func.sdc`, `fre_top_shift.sdc` |
+
+The FRE integration notes give the pins, the clock entry, the power grid, the port budgets by mode, the scan chains, the resets and the halo, and which figures rest on the SRAM's typical-only model.
 
 ## Layout of the repository
 
