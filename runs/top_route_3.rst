@@ -98,7 +98,13 @@ All ran inside the same ``make``:
 
 The tile's floorplan check passes (58.6% of 7,361 um2). The top's utilization stays under its target for the reason given in the specification, section "Outline from the frozen areas", and stays open in ``signoff/pending``.
 
-@@NEGATIVES@@
+``make checks-negative`` then ran in the same ``make``. Every planted fault failed its check: an unreset result valid (``FOURSTATE FAIL: res_valid is x``), a crossed, a short and a missing scan chain, an all-SLVT tile and a netlist without the top, a cut ``hold`` and slowed clock and hold nets in flat timing, the context pointer wrapping after context 1 (3 of 24 runs fail) and a Liberty arc made 50 ps optimistic (``LIBERTY FAIL hold SS ... difference -50.0 ps``). The flat test's own expectation did not hold on the new layout, since the slowed hold net now feeds tiles 6 and 7 and the later arrival was tile 7's, and the command budget of its planted SDC (400 ps) lay above the new arrival of 399.7 ps. Both were corrected (the expected tile may be 6 or 7, the planted budget is 300 ps), and ``make check-flat-negative`` then passed on the same build:
+
+.. code-block:: text
+
+   FLAT BUDGET commands func SS: arrival 705035.3 ps, budget 600.0 ps, FAIL, worst g_tile[7].u_tile/hold, ...
+   FLAT FAIL budget row_data func_ss: no -max delay in the tile SDC
+   FLAT BUDGET commands func SS: arrival 399.7 ps, budget 300.0 ps, FAIL, worst g_tile[3].u_tile/rst, ...
 
 Before and after
 ----------------

@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-3): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 is not signed off.** The tile fails sign-off on three routing markers at one place, and the top's `signoff run` is open on 26 slew misses at the slow corner; every other check of both levels passes. The open items stand in `signoff/pending` with their figures.
+**Release 1.0 is not signed off.** The tile fails sign-off on three routing markers at one place, and the top's `signoff run` is open on 26 slew misses at the slow corner; every other sign-off check of both levels passes. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the top's ECO stage, and the hand-off views (`make views`);
-- at the top: setup and hold at every corner, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, DRC routing and LVS, the outline goal (top-route-3);
+- at the top: setup and hold at every corner, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, DRC, routing and LVS, the outline goal (top-route-3);
 - through both levels: setup, hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-3);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
@@ -62,7 +62,7 @@ Weak points that are not misses:
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-3 from commit 2d45600. Later commits change only documents, run records, the pending list and how `make signoff` orders the two sign-off runs.
+Release 1.0 is the build of run top-route-3 from commit 2d45600. Later commits change only documents, run records, the recorded sign-off figures, the pending list, one line that a negative test expects, and how `make signoff` orders the two sign-off runs.
 
 | Level | Verdict | Open |
 |---|---|---|
