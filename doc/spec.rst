@@ -655,7 +655,7 @@ Verification
 
 A Python reference model computes the exact sum with integers and rounds it once. The self-checking top testbench is written from the FRE interface specification and this document, and it checks every tile where it stands. Its runs and the findings that each one covers are listed in the FRE design review. The sustained workload prints the latency and throughput figures above and gives the activity for power.
 
-The testbench reads the context count from CONFIG and follows it, so the same twelve runs check every size from 1 to 3. The size is set once, by ``CONTEXTS`` in the package, for the top and the tiles alike. The sign-off bench runs only the built size of 2, and our own check (``make check-contexts``) runs all twelve at 1 and 3. The table gives its results for the bench of commit fc5671a and the RTL of commit b1ccfe4, and for size 2 the bench sign-off run of the same commit.
+The testbench reads the context count from CONFIG and follows it, so the same twelve runs check every size from 1 to 3. The size is set once, by ``CONTEXTS`` in the package, for the top and the tiles alike. The sign-off bench runs only the built size of 2, and our own check (``make check-contexts``) runs all twelve at 1 and 3. The table gives its results in the clean build of commit 2d45600 (run top-route-3), and for size 2 the bench sign-off run of the same build.
 
 .. list-table:: Bench runs at each context count
    :header-rows: 1
