@@ -224,7 +224,7 @@ The engine's Liberty models are written, as timing models are, without the SDC's
 Power grid
 ----------
 
-The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 82bc586. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-2).
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 2d45600. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-3).
 
 .. list-table:: Straps of the top
    :header-rows: 1
@@ -276,7 +276,7 @@ On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 
 
 The specification's 3% static drop per rail, with each SRAM counted at 5 mW, applies to the engine measured from its ``VDD`` and ``VSS`` pins. The drops of the two levels add, so the 3% is shared as 1.5% in a tile and 1.5% at the top (FRE specification, section "Floorplan"). The engine uses the whole 3% between its levels, and the core may add nothing to it. Any drop in the core's grid up to the engine's M9 pins comes on top of the engine's own and must be carried by the core's budget.
 
-.. list-table:: Static drop by level (run top-route-2, estimates)
+.. list-table:: Static drop by level (run top-route-3, estimates)
    :header-rows: 1
 
    * - Level
@@ -284,15 +284,15 @@ The specification's 3% static drop per rail, with each SRAM counted at 5 mW, app
      - Measured
    * - Tile, from its M6 pins
      - 1.5%
-     - 0.24% (1.66 mV)
+     - 0.23% (1.59 mV)
    * - Top, from its M9 pins
      - 1.5%
-     - 1.17% (8.16 mV)
+     - 1.28% (8.99 mV) on VDD, 1.14% (8.01 mV) on VSS
    * - Core's grid, up to the engine's M9 pins
      - none
      -
 
-The measured drops rest on 5 mW for each SRAM and on the grid and outline of top-route-2, whose M6 offset and die have since changed. They are estimates, and the margin they show is not a share for the core.
+The measured drops rest on 5 mW for each SRAM. They are estimates, and the margin they show is not a share for the core.
 
 Halo around the engine
 ----------------------
@@ -460,4 +460,4 @@ What the SRAM-based figures rest on
 
 The sixteen SRAMs are the kit's ``fakeram_256x128``. Its LEF is an abstract of 16.72 x 84 um with every signal pin on M4 along one long edge and M1 to M4 blocked. Its Liberty model has one typical corner (0.7 V, 25 C), so the same 218 ps clock-to-output and 50 ps setup are used at SS and at FF. The kit has no layout for it, so the SRAMs are empty cells in the top GDS, and DRC and LVS see only their abstracts.
 
-Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 178.7 mW in top-route-2 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
+Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 177.4 mW in top-route-3 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
