@@ -1,14 +1,14 @@
 Outline, write port and clock of the third top
 ===============================================
 
-Run top-route-3 is one ``make -k signoff`` in a clean clone of the repository, with ``build/`` linked to an empty folder, 8 threads for each flow stage and 6 for each sign-off run. It started at commit 3565853 at 23:48 and built the tile to its views in 44 minutes and the top to its detailed route by 01:12.
+Run top-route-3 is one ``make -k signoff`` in a clean clone of the repository, with ``build/`` linked to an empty folder, 8 threads for each flow stage and 6 for each sign-off run. It started at commit 3565853 at 23:48 and built the tile to its views in 44 minutes and the top through its detailed route by 01:15.
 
 Two things break the claim of one uninterrupted build of one commit, and both are stated here:
 
-- The ECO stage, tried first on a work build of the same flow, stopped at its placement check (DPL-0033): the stage set every locked cell back to PLACED after legalization, the tiles too, and the south tiles on the core's edge then failed the padding test. The fix (``eco.tcl``, commit 2d45600) was pulled into the clone at 01:00, while the top's detailed route ran and before any stage had read ``eco.tcl``. The other commits in between changed two documents, so the databases are those that a clean build of 2d45600 makes.
+- The ECO stage, tried first on a work build of the same flow, stopped at its placement check (DPL-0033): the stage set every locked cell back to PLACED after legalization, the tiles too, and the south tiles on the core's edge then failed the padding test. The fix (``eco.tcl``, commit 2d45600) was pulled into the clone at 01:00, while the top's detailed route ran and before any stage had read ``eco.tcl``. The other commits in between added a run record and changed one document, so the databases are those that a clean build of 2d45600 makes.
 - The tile's ``signoff run`` failed on three routing markers, and ``make`` then held back the top's run, which depended on the tile's. The top's ``signoff run`` was started by hand in the same clone right after (02:08), on the same build. The Makefile now runs each level's sign-off whatever the other's verdict and judges both at the end.
 
-The own checks and their negative tests ran inside the same ``make``.
+The own checks and their negative tests ran inside the same ``make``, and one negative test was run again after its expectation was corrected (see below).
 
 What changed against top-route-2
 --------------------------------
