@@ -68,6 +68,10 @@ export MAX_PLACED_UTILIZATION = 62
 # Repair buffers on the write port's nets may be placed far from the nearest free row, beyond
 # the 27 um that the repair commands' own legalization reaches (repair_with_reach in load.tcl).
 export MAX_DISPLACEMENT = 1000 400
+# Nets that cross a tile (the north tiles are 61 um tall) or run along the band: their
+# drivers take three times the unit drive before the repair (repair.tcl)
+export CROSSING_SPAN_UM = 60
+export CROSSING_DRIVE = 3
 # No electrical repair on the global routes (see global_route.tcl)
 export GRT_REPAIR_DESIGN = 0
 
@@ -114,5 +118,9 @@ export ECO_SETUP_MARGIN = 25
 # the three pins over 60 ps at the typical corner hung on BUFx12f drivers that could not grow.
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# Buffers whose loads read more than this grow before the repair, against the 320 ps limit
+# Drivers whose loads read more than this grow before the repair, against the 320 ps limit.
+# Those left over 305 ps on the ECO's new wires take the SLVT twin of their cell, if their
+# output has 15 ps of hold slack (the flow's hold margin).
 export ECO_SLEW_PS = 290
+export ECO_ROUTED_SLEW_PS = 305
+export ECO_ROUTED_HOLD_PS = 15

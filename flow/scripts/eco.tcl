@@ -92,10 +92,34 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
 # Slow drivers
 # A buffer in the north strip drives up to 110 um of wire across a tile to the band, where no
 # repeater can stand: the repair below put its repeaters back into the strip, and 592 load pins
-# stayed over the slew limit in the second top's first ECO. So a buffer whose load pin reads
-# more than ECO_SLEW_PS, on the extracted wires, first grows two sizes at a time.
+# stayed over the slew limit in the second top's first ECO. So a driver whose load pin reads
+# more than ECO_SLEW_PS, on the extracted wires, first grows two sizes at a time in its own
+# family and threshold voltage. In top-route-3 only buffers grew, and 26 pins stayed over the
+# limit at SS after the ECO: write-data registers (SDFHx1) whose output crosses a north tile,
+# and inverters that drive row_mask or an SRAM's write data 80 to 180 um. repair_design buffers
+# such a net on wire-load estimates (the routed wires are read from SPEF, EST-0027), so its new
+# buffers were judged on no wire and the rerouted nets stayed slow; a larger driver keeps the net
+# and its route. Cells that the flow keeps from use (FLOW_DONT_USE) are not taken.
+proc drive_ladder {family vt} {
+  set sizes {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_$vt\$" $name -> size f]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(FLOW_DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend sizes [list $size $name]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 -unique $sizes] { lindex $pair 1 }]
+}
 proc upsize_slow_drivers {limit} {
-  set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
   set total 0
   for {set round 1} {$round <= 4} {incr round} {
     set drivers {}
@@ -113,18 +137,20 @@ proc upsize_slow_drivers {limit} {
     puts "eco: round $round, $slow load pins over $limit ps"
     set grown 0
     dict for {name inst} $drivers {
-      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [get_property $inst ref_name] -> size vt]} {
+      set master [get_property $inst ref_name]
+      if {![regexp {^([A-Z][A-Za-z0-9]*)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} {
         continue
       }
       if {[string match clk* $name]} {
         continue
       }
-      set index [lsearch -exact $ladder $size]
+      set ladder [drive_ladder $family $vt]
+      set index [lsearch -exact $ladder $master]
       if {$index < 0 || $index == [llength $ladder] - 1} {
         continue
       }
       set next [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
-      replace_cell $inst ${next}_$vt
+      replace_cell $inst $next
       incr grown
     }
     puts "eco: round $round, $grown drivers grown"
@@ -196,6 +222,49 @@ puts "eco: $markers markers"
 if {$markers > 0} {
   file rename -force $build/5_3_eco.odb $build/5_3_eco_failed.odb
   error "eco: $markers markers in $build/reports/eco_drc.rpt"
+}
+
+# Slow drivers after the new route
+# The detailed router routes every net of the level again, and a net that crosses a north tile
+# takes a different detour each time: the same write-data net read 170 ps at a load pin before
+# the ECO and 407 ps after it, and the set of nets over the limit changed with every ECO. A
+# driver that still leaves a pin over ECO_ROUTED_SLEW_PS on the new wires takes the SLVT cell
+# of the same size, whose layout and pins are those of its LVT and RVT twins, so no wire moves.
+# A driver whose output has less than ECO_ROUTED_HOLD_PS of hold slack keeps its cell.
+# The fillers come after, so each gap still takes its neighbours' implant.
+proc swap_slow_drivers {limit hold} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver
+    }
+  }
+  set swapped 0
+  dict for {name driver} $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
+      continue
+    }
+    set slack [get_property $driver slack_min]
+    if {$slack < $hold} {
+      puts [format "eco: %s (%s) kept, %.1f ps of hold slack" $name $master $slack]
+      continue
+    }
+    replace_cell $inst ${stem}SL
+    incr swapped
+  }
+  puts "eco: [dict size $drivers] drivers of pins over $limit ps on the new wires, $swapped took SLVT"
+}
+if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
+  extract 5_3_eco_routed
+  eco_report "new route"
+  swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
+  write_db $build/5_3_eco.odb
 }
 
 # Fillers, as in fill.tcl

@@ -1,7 +1,7 @@
 # Filler cells in every free site
 
 source [file dirname [info script]]/load.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_route.odb
 
 # Plain fillers only, since decap cells placed after routing can break spacing to the
 # wires. Each gap takes the implant of its neighbours, so every Vt has its own.
