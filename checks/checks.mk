@@ -75,7 +75,7 @@ check-fourstate-negative:
 
 # Chain 0 crossed onto scan_in[1], chain 1 listed one flop short, and no chain list at all
 SCAN_BAD := $(CHECKS_OUT)/scan_negative
-check-scan-negative:
+check-scan-negative: build/fre_tile/3_2_scan_stitch.odb
 	rm -rf $(SCAN_BAD)
 	mkdir -p $(SCAN_BAD)/crossed $(SCAN_BAD)/short $(SCAN_BAD)/missing
 	CHECK_DB=build/fre_tile/3_2_scan_stitch.odb CHECK_COPY=$(SCAN_BAD)/crossed/3_2_scan_stitch.odb \

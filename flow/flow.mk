@@ -207,7 +207,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TOP_
 
 # ECO on the routed top: clock leaves, slew, hold and setup on extracted parasitics, then the
 # guides of the changed nets again and a new detailed route; the stage places the fillers too.
-$(TOP)/5_3_eco.odb $(TOP)/6_1_fill.odb &: $(TOP)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl $(TOP_TIMING)
+$(TOP)/5_3_eco.odb $(TOP)/6_1_fill.odb &: $(TOP)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,eco,LIB_CORNERS='SS FF')
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_1_fill.odb \

@@ -260,8 +260,18 @@ proc swap_slow_drivers {limit hold} {
   }
   puts "eco: [dict size $drivers] drivers of pins over $limit ps on the new wires, $swapped took SLVT"
 }
+# extract_parasitics drops the detailed router's patches from the wires in memory, and a
+# database written after it loses them: in top-route-4 the top's sign-off found 14,960 M2
+# minimum-area faults and corner spacing faults around them. So the new route is extracted in
+# a session of its own (eco_extract.tcl, on 5_3_eco.odb as written above), and this session only
+# reads the parasitics, which leaves its wires as they are.
 if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
-  extract 5_3_eco_routed
+  set script [file join [file dirname [info script]] eco_extract.tcl]
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    -log $build/logs/eco_extract.log $script >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_3_eco_routed.spef
+  }
   eco_report "new route"
   swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
   write_db $build/5_3_eco.odb
