@@ -150,10 +150,22 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - tile 29,734 placed, 33,936 routed; top 19,733 placed, 23,904 routed
      - tile 4,699
      - Outline, write port and clock of the third top
+   * - top-route-4
+     - eff6071
+     - fre_tile and fre_top, clean clone
+     - GDS, whole sign-off run at both levels
+     - tile 12.3, top 20.0
+     - 0
+     - tile 11.1, top 10.8 at FF
+     - 0
+     - tile 0, top about 20,000 (patches lost after the ECO's extraction)
+     - tile 29,734 placed, 33,936 routed; top 19,702 placed, 23,138 routed
+     - tile 4,699
+     - Route recheck, crossing drivers and the fourth clean build
 
 The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here.
 
-Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page, from the sign-off runs of top-route-3.
+Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page, from the sign-off runs of top-route-3; the sign-off runs of top-route-4 lie within 2% of them (record check passed at both levels).
 
 Run top-route-2 built the tile in a clean clone with the flow of commit 4f1d2b1, whose tile inputs equal those of tile-route-2, and the top there with the flow of commit 6ce815f; its record says how the top's half was resumed.
 

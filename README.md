@@ -2,40 +2,40 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-3): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-4): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 is not signed off.** The tile fails sign-off on three routing markers at one place, and the top's `signoff run` is open on 26 slew misses at the slow corner; every other sign-off check of both levels passes. The open items stand in `signoff/pending` with their figures.
+**Release 1.0 is not signed off.** In run top-route-4, one uninterrupted `make -k -j3 signoff` of commit eff6071 in a clean clone, the tile's `signoff run` gives SIGNOFF PASS. The top's run fails on routing and DRC: the ECO stage wrote the routed top after extracting it, which drops the detailed router's patches, so sign-off finds about 20,000 minimum-area, enclosure and spacing faults that the router itself had closed. The flow is fixed (the extraction now runs in a session of its own) but not yet rebuilt. The other 28 checks of the top pass, slew and the record among them. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.7 ps; top +37.2 ps; flat through both levels +12.2 ps | top-route-3 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.4 ps; flat +5.4 ps | top-route-3 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 260.9 to 468.0 ps, hold 33.2 to 142.5 ps | top-route-3, flat timing |
-| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 489.5 ps against 650 ps | top-route-3, flat timing |
-| Clock insertion through both levels | at most 595 ps | 515.8 ps at SS | top-route-3, flat timing |
-| Clock skew through both levels | at most 100 ps | 87.5 ps at SS, 59.2 ps at FF | top-route-3, flat timing |
-| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 58.5 ps | top-route-3 |
-| Slew at SS | at most 320 ps | tile passes; top 26 pins over, worst 379.5 ps (open) | top-route-3 |
-| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.28% (VDD), 1.14% (VSS) | top-route-3 |
-| Tile sign-off | SIGNOFF PASS | not yet: 3 routing markers at one place (open), 26 other checks pass | top-route-3 |
-| Top sign-off | SIGNOFF PASS | not yet: 26 slew misses at SS (open), and the levels check fails with the tile's run; every other check passes | top-route-3 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +20.0 ps; flat through both levels -1.4 ps at one endpoint (open) | top-route-4 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +10.8 ps; flat +10.8 ps | top-route-4 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 200.3 to 464.7 ps, hold 37.0 to 147.5 ps | top-route-4, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 474.1 ps against 650 ps | top-route-4, flat timing |
+| Clock insertion through both levels | at most 595 ps | 513.7 ps at SS | top-route-4, flat timing |
+| Clock skew through both levels | at most 100 ps | 77.8 ps at SS, 60.7 ps at FF | top-route-4, flat timing |
+| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 50.7 ps | top-route-4 |
+| Slew at SS | at most 320 ps | tile and top pass (26 pins over at the top in top-route-3) | top-route-4 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.19% (VDD), 1.35% (VSS) | top-route-4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | top-route-4 |
+| Top sign-off | SIGNOFF PASS | not yet: routing fails on the lost patches (open), and DRC with it (V1 enclosure, corner spacing); 28 other checks pass | top-route-4 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,734 | top-route-3 |
-| Top size | about 19,000 placed cells | 19,733 | top-route-3 |
-| All levels | about 243,000 placed cells | 257,605 | top-route-3 |
-| Tile utilization | 58% | 58.6% | top-route-3 |
-| Top utilization | 54% | 51.9% (open) | top-route-3 |
-| SLVT share | at most 25% of cells | tile 10.1%, top 9.4%, all levels 10.1% (routed) | top-route-3 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-3 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-4 |
+| Top size | about 19,000 placed cells | 19,702 | top-route-4 |
+| All levels | about 243,000 placed cells | 257,574 | top-route-4 |
+| Tile utilization | 58% | 58.6% | top-route-4 |
+| Top utilization | 54% | 51.9% (open) | top-route-4 |
+| SLVT share | at most 25% of cells | tile 10.1%, top 9.7%, all levels 10.1% (routed) | top-route-4 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-4 |
 
-Every figure comes from run top-route-3, one `make -k signoff` in a clean clone of commit 2d45600 (the release commit, see "Release 1.0"), unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Outline, write port and clock of the third top" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-4, one `make -k -j3 signoff` in a clean clone of commit eff6071, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Route recheck, crossing drivers and the fourth clean build" gives the before-and-after figures. The integration notes keep the figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Both levels were built from their sources to GDS in one `make -k signoff` in a clean clone (run top-route-3, run record "Outline, write port and clock of the third top"), which also built the hand-off views and ran our own checks and their negative tests. The clone was advanced by one flow fix before the stage that reads it, and the top's `signoff run` was started by hand after the failed tile run held it back, so a single uninterrupted `make signoff` of one commit is still open (`clean_build` in `signoff/pending`).
+Run top-route-4 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (eff6071) in a clean clone, from 05:03 to 09:00 (237 minutes). Under `-j3` one negative test (`check-scan-negative`) started before the tile's stitched database existed, since its target lacked that prerequisite; the prerequisite is added, and the test passed when run after the make in the same clone.
 
-The third top has a die of 517.644 x 218.16 um within the outline goal, its write-data registers in a strip of rows beside their pins, SRAMs clocked 40 ps ahead of the registers, smaller clock leaves, and a global route that uses M7 over the tiles. Against top-route-2, setup at SS went from -17.3 ps to +37.2 ps, the slew misses from 252 to 26, the clock pins over 60 ps at TT from 3 to none, and flat setup through both levels from -27.4 ps to +12.2 ps. The tile was closed again at port budgets derived from the measured arrivals, and flat timing now checks every budget group.
+Against top-route-3, the tile's routing markers are gone: a new stage after the tile's detailed route runs the detailed router's rule check over the whole tile and routes every net that it marks again, and the tile then signs off. At the top, every standard cell that drives a net spanning more than 60 um (the write-data registers across a north tile among them) takes three times the unit drive before the repair, which took the slew misses at SS from 26 to none; the ECO grows drivers of every family and gives a driver still slow after its new route the SLVT twin of its cell. The same ECO code extracted the new route before writing the database, and that lost the router's patches (`fre_top:routing`).
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -43,33 +43,35 @@ Closed:
 - specification, interface specification, design review table, integration notes and release notes (`doc/`, this file);
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
-- constraints by mode, our own flow stages from synthesis to GDS at both levels with the top's ECO stage, and the hand-off views (`make views`);
-- at the top: setup and hold at every corner, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, DRC, routing and LVS, the outline goal (top-route-3);
-- through both levels: setup, hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-3);
+- constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
+- the tile: SIGNOFF PASS from the clean build (top-route-4);
+- at the top: setup and hold at every corner, slew and capacitance, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-4);
+- through both levels: hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-4);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
 Open, each in `signoff/pending` with its figure:
-- the tile's three routing markers at one place, which sign-off's routing check finds and the detailed router's last pass did not (`fre_tile:routing`);
-- 26 slew misses at SS at the top, worst 379.5 ps against 320 ps, 13 of them on write-data registers whose SDFH drivers the ECO does not grow (`fre_top:electrical`);
-- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together (`top_utilization`);
-- the single uninterrupted `make signoff` of one commit (`clean_build`);
+- the top's routing at sign-off, broken by the ECO's extraction before its database was written; fixed in the flow, not yet rebuilt (`fre_top:routing`); the top's DRC fails on the same cause, with 19,414 V1 enclosures on M2 and 1,059 corner spacings on M2 and M3 in the 229 windows that the deck ran (`fre_top:drc`);
+- flat setup at SS of -1.4 ps on one endpoint, from `cmd_valid` to `u_control.last_row_q[7]` through an RVT inverter of 107 ps, where the top's own timing passes (`flat_timing`);
+- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 and top-route-4 at 51.9%) (`top_utilization`);
+- a clean build that signs off both levels (`clean_build`);
 - the locked planned cell counts, which are twice the specification's (`planned_cells`).
 
 Weak points that are not misses:
-- the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs, and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
+- the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
-- the bench reaches the void re-read only in its two directed cases.
+- the bench reaches the void re-read only in its two directed cases;
+- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the drive margin taken before routing rather than on the ECO's own measure.
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-3 from commit 2d45600. Later commits change only documents, run records, the recorded sign-off figures, the pending list, one line that a negative test expects, and how `make signoff` orders the two sign-off runs.
+Release 1.0 is the build of run top-route-4 from commit eff6071. Later commits change the ECO's extraction (not yet rebuilt), one prerequisite of a negative test, documents, run records and the pending list.
 
 | Level | Verdict | Open |
 |---|---|---|
-| `fre_tile` | SIGNOFF FAIL | routing: 3 markers at one place; every other check passes |
-| `fre_top` | SIGNOFF FAIL | electrical: 26 slew misses at SS (open); levels: the tile's run failed; every other check passes |
+| `fre_tile` | SIGNOFF PASS | none; 28 checks passed, 6 not applicable |
+| `fre_top` | SIGNOFF FAIL | routing and DRC: the router's patches lost in the ECO's database; 28 other checks pass |
 
-The design is not signed off, so `signoff run --release` was not run, and the release goes ahead from these databases.
+The top is not signed off, so `signoff run --release` was not run, and the release goes ahead from these databases.
 
 `make views` builds the hand-off views in `build/views`:
 
@@ -109,7 +111,7 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
     make tile-final-report # the tile from placement through clock tree, routing and fill to GDS, with SS and FF reports
     make top-final-report  # the same for the top, against the routed tile's views, with the ECO stage after routing
     make views             # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode, both levels, in build/views
-    make -k signoff        # both levels from a clean checkout to GDS, signoff at each level, and our own checks
+    make -k -j3 signoff    # both levels from a clean checkout to GDS, signoff at each level, and our own checks
     make checks            # four-state, scan shift, flat timing, cell count and Liberty checks
     make checks-negative   # the same checks on planted faults, which must fail
     make pictures          # layout pictures of the placed levels under doc/
