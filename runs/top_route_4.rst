@@ -78,7 +78,7 @@ The top's ``signoff run`` passed 28 checks, among them slack (setup +20.0 ps at 
          fail rule/V1.M2.EN.2: 19414 of 'enclosure of V1 by M2 on one side : 5nm' ...
    SIGNOFF FAIL fre_top (not signed off): 28 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, faults
 
-The ECO's detailed route had ended with 0 markers. The new SLVT step of the ECO extracted the new route in the same session before it wrote ``5_3_eco.odb`` and ``6_1_fill.odb``, and ``extract_parasitics`` had dropped the router's patches from the wires in memory. The extraction now runs in a session of its own on the written database (``eco_extract.tcl``, commit 9855580), and the ECO only reads its SPEF. That fix has not been through a build of the top yet.
+The ECO's detailed route had ended with 0 markers. The new SLVT step of the ECO extracted the new route in the same session before it wrote ``5_3_eco.odb`` and ``6_1_fill.odb``, and ``extract_parasitics`` had dropped the router's patches from the wires in memory. The extraction now runs in a session of its own on the written database (``eco_extract.tcl``, commit 9855580), and the ECO only reads its SPEF. After the build, the ECO stage of 9855580 was run again on a copy of this build's routed top (``5_2_route.odb``, 8 threads): the same 5 drivers took their SLVT twin, setup +26.1 ps and hold +7.9 ps as before, and ``signoff run --only routing`` on its final database passed (6 of 6 items, no marker). DRC and the other checks were not run on it, and it is not a clean build.
 
 Own checks
 ----------

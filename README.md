@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-4): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 is not signed off.** In run top-route-4, one uninterrupted `make -k -j3 signoff` of commit eff6071 in a clean clone, the tile's `signoff run` gives SIGNOFF PASS. The top's run fails on routing and DRC: the ECO stage wrote the routed top after extracting it, which drops the detailed router's patches, so sign-off finds about 20,000 minimum-area, enclosure and spacing faults that the router itself had closed. The flow is fixed (the extraction now runs in a session of its own) but not yet rebuilt. The other 28 checks of the top pass, slew and the record among them. The open items stand in `signoff/pending` with their figures.
+**Release 1.0 is not signed off.** In run top-route-4, one uninterrupted `make -k -j3 signoff` of commit eff6071 in a clean clone, the tile's `signoff run` gives SIGNOFF PASS. The top's run fails on routing and DRC: the ECO stage wrote the routed top after extracting it, which drops the detailed router's patches, so sign-off finds about 20,000 minimum-area, enclosure and spacing faults that the router itself had closed. The flow is fixed (the extraction now runs in a session of its own): run again on this build's routed top, the fixed ECO passes sign-off's routing check, but no build with it has been through the whole sign-off yet. The other 28 checks of the top pass, slew and the record among them. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
