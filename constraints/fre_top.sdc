@@ -57,10 +57,17 @@ proc budget {mode func_delay} {
   global clk_period
   return [expr {$mode eq "func" ? $func_delay : 0.4 * $clk_period}]
 }
+# Flat timing counts the budgets from the mean arrival over every register, the tiles' own
+# registers included, which the top's flow sees only as timing views: in top-route-4 that
+# mean lay 21.4 ps after the top's own, and cmd_valid reached u_control.last_row_q[7] with
+# +20.0 ps at the top but -1.4 ps flat. The flow (run without SIGNOFF_MODE) therefore closes
+# the main clock's inputs against budgets 30 ps later; sign-off and the views keep the
+# budgets as specified.
+set input_margin [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 30}]
 
 # Write port and row commands
 set write_inputs [get_ports {wr_valid wr_last wr_data[*] cmd_*}]
-set_input_delay {*}$main -max [budget $mode 530] $write_inputs
+set_input_delay {*}$main -max [expr {[budget $mode 530] + $input_margin}] $write_inputs
 set_input_delay {*}$main -min 0 $write_inputs
 set_output_delay {*}$main -max [budget $mode 530] [get_ports wr_ready]
 set_output_delay {*}$main -min 0 [get_ports wr_ready]
@@ -68,7 +75,7 @@ set_output_delay {*}$main -min 0 [get_ports wr_ready]
 # Hold and result port
 set pipeline_inputs [get_ports {hold res_ready}]
 set result_outputs [get_ports {res_valid res_data[*] res_tag[*] res_flags[*]}]
-set_input_delay {*}$main -max [budget $mode 470] $pipeline_inputs
+set_input_delay {*}$main -max [expr {[budget $mode 470] + $input_margin}] $pipeline_inputs
 set_input_delay {*}$main -min 0 $pipeline_inputs
 set_output_delay {*}$main -max [budget $mode 640] $result_outputs
 set_output_delay {*}$main -min 0 $result_outputs

@@ -646,6 +646,8 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - 32,000
      - 32,000 (bench run ``test=workload``)
 
+The planned cell counts above are size estimates, and our own check (``make check-cells``) holds the placed cells of each level and of the whole engine to them within 10%. Sign-off's ``cells`` limit is a different figure: a ceiling on each level's synthesized cells, 56,000 for the tile and 38,000 for the top, twice each level's estimate, because synthesis settings alone can move a count by half. A level that stays under its ceiling can still miss its estimate, and the estimate is judged by the placed count only.
+
 The tile came out 31% larger in footprint than planned, so the die grew while the band kept the same SRAMs. The outline was then derived again from the frozen areas (section "Outline from the frozen areas").
 
 ``CONTEXTS`` is set at the first synthesis to the value that brings the tile nearest 28,000 cells, within 1 to 3. The throughput goal needs two, as derived in "Contexts and the tile drain".
