@@ -2,40 +2,41 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-4): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-5): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 is not signed off.** In run top-route-4, one uninterrupted `make -k -j3 signoff` of commit eff6071 in a clean clone, the tile's `signoff run` gives SIGNOFF PASS. The top's run fails on routing and DRC: the ECO stage wrote the routed top after extracting it, which drops the detailed router's patches, so sign-off finds about 20,000 minimum-area, enclosure and spacing faults that the router itself had closed. The flow is fixed (the extraction now runs in a session of its own): run again on this build's routed top, the fixed ECO passes sign-off's routing check, but no build with it has been through the whole sign-off yet. The other 28 checks of the top pass, slew and the record among them. The open items stand in `signoff/pending` with their figures.
+**Release 1.0 is not signed off.** In run top-route-5, one uninterrupted `make -k -j3 signoff` of commit 7ab424d in a clean clone, the tile's `signoff run` gives SIGNOFF PASS, and so does `signoff run --release` on the same tile. The top's run passes 28 checks, routing, DRC, slack, slew, IR drop and LVS among them, and fails two: clocks, where one port register (`u_clk_reset_sync.q`) arrives 74.0 ps from the mean clock arrival at SS against 58.8 ps, and the record, whose figures had moved for the better and are renewed from this build. Our own flat timing check fails on the same cause: the register tree's west leaves arrive up to 75 ps after the mean, which takes the clock skew through both levels to 109.5 ps at SS against 100 ps. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +20.0 ps; flat through both levels -1.4 ps at one endpoint (open) | top-route-4 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +10.8 ps; flat +10.8 ps | top-route-4 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 200.3 to 464.7 ps, hold 37.0 to 147.5 ps | top-route-4, flat timing |
-| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 474.1 ps against 650 ps | top-route-4, flat timing |
-| Clock insertion through both levels | at most 595 ps | 513.7 ps at SS | top-route-4, flat timing |
-| Clock skew through both levels | at most 100 ps | 77.8 ps at SS, 60.7 ps at FF | top-route-4, flat timing |
-| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 50.7 ps | top-route-4 |
-| Slew at SS | at most 320 ps | tile and top pass (26 pins over at the top in top-route-3) | top-route-4 |
-| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.19% (VDD), 1.35% (VSS) | top-route-4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | top-route-4 |
-| Top sign-off | SIGNOFF PASS | not yet: routing fails on the lost patches (open), and DRC with it (V1 enclosure, corner spacing); 28 other checks pass | top-route-4 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +67.9 ps; flat through both levels +17.1 ps | top-route-5 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.8 ps; flat +5.8 ps | top-route-5 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 263.5 to 450.9 ps, hold 47.3 to 192.2 ps | top-route-5, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 505.3 ps against 650 ps | top-route-5, flat timing |
+| Clock insertion through both levels | at most 595 ps | 545.5 ps at SS | top-route-5, flat timing |
+| Clock skew through both levels | at most 100 ps | 109.5 ps at SS (open), 85.4 ps at FF | top-route-5, flat timing |
+| Port skew, each level | at most 5% of the period (58.8 ps) | tile 19.7 ps; top 74.0 ps at SS on one register (open) | top-route-5 |
+| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 59.7 ps | top-route-5 |
+| Slew at SS | at most 320 ps | tile and top pass (top worst 292.6 ps) | top-route-5 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.48% (VDD), 1.40% (VSS) | top-route-5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; also with `--release` | top-route-5 |
+| Top sign-off | SIGNOFF PASS | not yet: clocks (port skew) fails; the record failed on better figures and is renewed; 28 other checks pass | top-route-5 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,734 | top-route-4 |
-| Top size | about 19,000 placed cells | 19,702 | top-route-4 |
-| All levels | about 243,000 placed cells | 257,574 | top-route-4 |
-| Tile utilization | 58% | 58.6% | top-route-4 |
-| Top utilization | 54% | 51.9% (open) | top-route-4 |
-| SLVT share | at most 25% of cells | tile 10.1%, top 9.7%, all levels 10.1% (routed) | top-route-4 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-4 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-5 |
+| Top size | about 19,000 placed cells | 19,729 | top-route-5 |
+| All levels | about 243,000 placed cells | 257,601 | top-route-5 |
+| Tile utilization | 58% | 58.6% | top-route-5 |
+| Top utilization | 54% | 51.9% (open) | top-route-5 |
+| SLVT share | at most 25% of cells | tile 10.1%, top 9.7%, all levels 10.1% (routed) | top-route-5 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-5 |
 
-Every figure comes from run top-route-4, one `make -k -j3 signoff` in a clean clone of commit eff6071, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Route recheck, crossing drivers and the fourth clean build" gives the before-and-after figures. The integration notes keep the figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-5, one `make -k -j3 signoff` in a clean clone of commit 7ab424d, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Flat input budgets and the fifth clean build" gives the before-and-after figures. The integration notes keep the figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Run top-route-4 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (eff6071) in a clean clone, from 05:03 to 09:00 (237 minutes). Under `-j3` one negative test (`check-scan-negative`) started before the tile's stitched database existed, since its target lacked that prerequisite; the prerequisite is added, and the test passed when run after the make in the same clone.
+Run top-route-5 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (7ab424d) in a clean clone, from 09:36 to 13:16 (220 minutes). Every negative test ran after its database, and each planted fault failed its check.
 
-Against top-route-3, the tile's routing markers are gone: a new stage after the tile's detailed route runs the detailed router's rule check over the whole tile and routes every net that it marks again, and the tile then signs off. At the top, every standard cell that drives a net spanning more than 60 um (the write-data registers across a north tile among them) takes three times the unit drive before the repair, which took the slew misses at SS from 26 to none; the ECO grows drivers of every family and gives a driver still slow after its new route the SLVT twin of its cell. The same ECO code extracted the new route before writing the database, and that lost the router's patches (`fre_top:routing`).
+Against top-route-4, the top's routing and DRC pass: the ECO now extracts its new route in a session of its own, so the detailed router's patches stay in the database. The flat setup miss is gone (-1.4 to +17.1 ps): flat timing counts the port budgets from the mean arrival over every register, the tiles' included, which lies about 21 ps after the top's own, so the top's flow now closes its main-clock inputs 30 ps inside their budgets while sign-off keeps them as specified. The new misses come from the register tree's west leaves, which hang on one buffer 90 to 130 um away: in this build the reset synchronizer's output stage hung on one of them, 45 um away, and the flat clock skew rose from 77.8 to 109.5 ps.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -44,33 +45,34 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean build (top-route-4);
-- at the top: setup and hold at every corner, slew and capacitance, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-4);
-- through both levels: hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-4);
+- the tile: SIGNOFF PASS from the clean build, and with `--release` (top-route-5);
+- at the top: routing and DRC, setup and hold at every corner, slew and capacitance, clock-pin slew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile and the goals (top-route-5);
+- through both levels: setup and hold, clock insertion, every lane's next-cycle paths and every tile port budget (flat timing, top-route-5);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
 Open, each in `signoff/pending` with its figure:
-- the top's routing and DRC at sign-off, broken in top-route-4 by the ECO's extraction before its database was written; fixed in the flow (the routing check passes on that build's top with the fixed ECO), to be confirmed by the next clean build (their rows `fre_top:routing` and `fre_top:drc` are taken out before that build, since sign-off fails a row whose check passes);
-- flat setup at SS of -1.4 ps on one endpoint, from `cmd_valid` to `u_control.last_row_q[7]` through an RVT inverter of 107 ps, where the top's own timing passes: flat timing counts the port budgets from the mean arrival over the tiles' registers too, 21.4 ps after the top's own; the top's flow now closes its main-clock inputs 30 ps inside their budgets, not yet rebuilt (`flat_timing`);
-- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 and top-route-4 at 51.9%) (`top_utilization`);
+- the top's port skew on `clk`: 74.0 ps at SS, 65.5 ps at TT and 60.3 ps at FF against 58.8 ps, on `u_clk_reset_sync.q` alone of 1,282 port registers (`fre_top:clocks`);
+- the clock skew through both levels, 109.5 ps at SS against 100 ps, on the registers of the register tree's west leaves (`flat_timing`);
+- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 to top-route-5 at 51.9%) (`top_utilization`);
 - a clean build that signs off both levels (`clean_build`).
 
 Weak points that are not misses:
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the bench reaches the void re-read only in its two directed cases;
-- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the drive margin taken before routing rather than on the ECO's own measure.
+- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the drive margin taken before routing rather than on the ECO's own measure;
+- the top's clock-pin slew at TT (59.7 ps) and IR drop on VDD (1.48%) pass with little margin against 60 ps and 1.5%.
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-4 from commit eff6071. Later commits change the ECO's extraction (not yet rebuilt), one prerequisite of a negative test, documents, run records and the pending list.
+Release 1.0 is the build of run top-route-5 from commit 7ab424d. Later commits change documents, run records, the recorded sign-off figures and the pending list.
 
 | Level | Verdict | Open |
 |---|---|---|
-| `fre_tile` | SIGNOFF PASS | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF FAIL | routing and DRC: the router's patches lost in the ECO's database; 28 other checks pass |
+| `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
+| `fre_top` | SIGNOFF FAIL | clocks: port skew of one register; the record failed on better figures, renewed since; 28 other checks pass |
 
-The top is not signed off, so `signoff run --release` was not run, and the release goes ahead from these databases.
+The top is not signed off, so `signoff run --release` was not run at the top, and the release goes ahead from these databases.
 
 `make views` builds the hand-off views in `build/views`:
 
