@@ -153,4 +153,4 @@ Not run or left open
 --------------------
 
 - ``signoff run --release`` at the top, since the top is not signed off.
-- A build that answers the late west leaves.
+- A build that answers the late west leaves. An ECO step that moves a port register far from the mean to a timely leaf of its branch passed the clocks check on a copy of this build's routed top, and left the flat clock skew at 111.2 ps (run record "Port registers on a timely leaf").

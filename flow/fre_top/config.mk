@@ -118,6 +118,11 @@ export ECO_SETUP_MARGIN = 25
 # the three pins over 60 ps at the typical corner hung on BUFx12f drivers that could not grow.
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Port skew is held to 5% of the period (58.8 ps) at every corner: a port register more than
+# 45 ps from the mean arrival at SS moves to the nearest leaf of its branch whose registers all
+# lie within 15 ps of the mean.
+export ECO_PORT_SKEW_PS = 45
+export ECO_PORT_SKEW_WINDOW_PS = 15
 # Drivers whose loads read more than this grow before the repair, against the 320 ps limit.
 # Those left over 305 ps on the ECO's new wires take the SLVT twin of their cell, if their
 # output has 15 ps of hold slack (the flow's hold margin).

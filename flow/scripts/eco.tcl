@@ -89,6 +89,133 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
   upsize_clock_leaves $::env(ECO_CLOCK_SLEW_PS)
 }
 
+# Late port registers
+# Sign-off holds each register that times against a port within 5% of the period of the mean
+# clock arrival (port skew). In top-route-5 the register tree's west leaves, behind 90 to 130 um
+# of clock wire from one buffer, came 74 ps after the mean, and u_clk_reset_sync.q, a port
+# register, hung on one of them (74.0 ps against 58.8 ps at SS); in top-route-4 its leaf stood
+# beside it. A port register more than ECO_PORT_SKEW_PS from the mean at the slow corner moves
+# to the nearest leaf of the same clock branch (the same gate or port above it through buffers)
+# whose registers lie within ECO_PORT_SKEW_WINDOW_PS of the mean. The hold repair below then sees
+# its new clock, and the new route takes its new wire.
+proc clock_source {net} {
+  # The first pin above the net that is not a buffer's output: the clock port or a gate.
+  while 1 {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return [get_full_name $net]
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![regexp {^BUF} [get_property $cell ref_name]]} {
+      return [get_full_name [lindex $drivers 0]]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+# Registers that time against a data port in functional mode: the clocks, the resets (bounded
+# by set_max_delay alone) and the scan ports (held or unused in that mode) are left out.
+proc port_registers {} {
+  set skip {clk pclk rst_n presetn scan_en}
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $skip && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set found {}
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  puts "eco: [dict size $found] port registers"
+  return $found
+}
+proc rehang_late_port_registers {limit window} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] name pins means
+  set corner ""
+  dict for {c m} $means {
+    if {$corner eq "" || $m > [dict get $means $corner]} {
+      set corner $c
+    }
+  }
+  set mean [dict get $means $corner]
+  # Each leaf net: its registers' arrivals and its driver's place
+  set leaves {}
+  set register_net {}
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net_name [get_full_name $net]
+    dict lappend leaves $net_name [expr {[dict get $corners $corner] - $mean}]
+    dict set register_net [get_full_name [get_cells -of_objects [get_pins $pin_name]]] [list $net_name $pin_name [dict get $corners $corner]]
+  }
+  set timely {}
+  dict for {net_name offsets} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set max_off [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
+    if {$max_off * 1e12 > $window} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+    dict set timely $net_name [list [clock_source [get_nets $net_name]] [$driver getLocation]]
+  }
+  set moved 0
+  dict for {register _} [port_registers] {
+    if {![dict exists $register_net $register]} {
+      continue
+    }
+    lassign [dict get $register_net $register] net_name pin_name arrival
+    set offset [expr {($arrival - $mean) * 1e12}]
+    if {abs($offset) <= $limit} {
+      continue
+    }
+    set source [clock_source [get_nets $net_name]]
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {candidate info} $timely {
+      lassign $info candidate_source location
+      if {$candidate eq $net_name || $candidate_source ne $source} {
+        continue
+      }
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: port register %s %+.1f ps from the mean, no timely leaf of %s" $register $offset $source]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [get_nets $best]]
+    puts [format "eco: port register %s %+.1f ps from the mean at %s, moved from %s to %s, %.1f um away" \
+            $register $offset $corner $net_name $best [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+  puts "eco: $moved port registers moved to a timely leaf"
+}
+if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
+  rehang_late_port_registers $::env(ECO_PORT_SKEW_PS) $::env(ECO_PORT_SKEW_WINDOW_PS)
+}
+
 # Slow drivers
 # A buffer in the north strip drives up to 110 um of wire across a tile to the band, where no
 # repeater can stand: the repair below put its repeaters back into the strip, and 592 load pins

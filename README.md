@@ -36,7 +36,7 @@ Every figure comes from run top-route-5, one `make -k -j3 signoff` in a clean cl
 
 Run top-route-5 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (7ab424d) in a clean clone, from 09:36 to 13:16 (220 minutes). Every negative test ran after its database, and each planted fault failed its check.
 
-Against top-route-4, the top's routing and DRC pass: the ECO now extracts its new route in a session of its own, so the detailed router's patches stay in the database. The flat setup miss is gone (-1.4 to +17.1 ps): flat timing counts the port budgets from the mean arrival over every register, the tiles' included, which lies about 21 ps after the top's own, so the top's flow now closes its main-clock inputs 30 ps inside their budgets while sign-off keeps them as specified. The new misses come from the register tree's west leaves, which hang on one buffer 90 to 130 um away: in this build the reset synchronizer's output stage hung on one of them, 45 um away, and the flat clock skew rose from 77.8 to 109.5 ps.
+Against top-route-4, the top's routing and DRC pass: the ECO now extracts its new route in a session of its own, so the detailed router's patches stay in the database. The flat setup miss is gone (-1.4 to +17.1 ps): flat timing counts the port budgets from the mean arrival over every register, the tiles' included, which lies about 21 ps after the top's own, so the top's flow now closes its main-clock inputs 30 ps inside their budgets while sign-off keeps them as specified. The new misses come from the register tree's west leaves, which hang on one buffer 90 to 130 um away: in this build the reset synchronizer's output stage hung on one of them, 45 um away, and the flat clock skew rose from 77.8 to 109.5 ps. The ECO stage now moves a port register that lies more than 45 ps from the mean to the nearest timely leaf of its branch: tried on a copy of this build's routed top, it moved only `u_clk_reset_sync.q`, and sign-off's clocks check passed there (port skew 39.3 ps at SS); the flat clock skew stayed at 111.2 ps, since the west leaves are as late as before (run record "Port registers on a timely leaf"). No clean build has used that step yet.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -65,7 +65,7 @@ Weak points that are not misses:
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-5 from commit 7ab424d. Later commits change documents, run records, the recorded sign-off figures and the pending list.
+Release 1.0 is the build of run top-route-5 from commit 7ab424d. Later commits add the ECO's port-register step (tried on a copy of this build's routed top, not rebuilt) and change documents, run records, the recorded sign-off figures and the pending list.
 
 | Level | Verdict | Open |
 |---|---|---|
