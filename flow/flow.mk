@@ -95,7 +95,7 @@ $(TILE)/fre_tile_place_ss.lib $(TILE)/fre_tile_place.lef &: $(TILE)/3_place.odb 
 $(TILE)/fre_tile_place_%.lib: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,abstract,ABSTRACT_SOURCE=place LIB_CORNER=$(call uppercase,$*),_place_$*)
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(TILE_TIMING)
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,cts,LIB_CORNERS='SS FF')
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TILE_TIMING)
@@ -195,9 +195,12 @@ top-report: $(TOP)/reports/place_func.rpt $(TOP)/reports/place_shift.rpt
 # The top from placement to GDS, against the routed tile's views
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl \
+$(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl \
   $(FLOW_SCRIPTS)/fre_top_clock.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,cts,LIB_CORNERS='SS FF')
+
+$(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(TOP_TIMING)
+	$(call flow_stage,fre_top,cts_repair,LIB_CORNERS='SS FF')
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,global_route,LIB_CORNERS='SS FF')

@@ -36,34 +36,17 @@ estimate_parasitics -placement
 if {[info exists ::env(CLOCK_PLAN)]} {
   lift_clock_gates
   hang_srams
+  hang_late_leaves
   balance_branches [tile_insertion]
   legalize
-  estimate_parasitics -placement
+  # The steps above move registers' clock arrivals after the constraints were read, and the
+  # port budgets count from the register that lay nearest the mean then: in the top's trial
+  # of the late-leaf step, that register ended 11.7 ps before the final mean, and in
+  # top-route-5 37.4 ps after it, so the hold repair here counted the write port's inputs
+  # 37 ps late. A level with a clock plan therefore repairs in a session of its own
+  # (cts_repair.tcl), which reads the constraints again from the final tree.
+  write_db $build/4_1_tree.odb
+  exit
 }
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-
-# Setup, then hold at both corners
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-# Hold delay cells where the level frees them (HOLD_DELAY_CELLS)
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-
-legalize
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-write_db $build/4_cts.odb
-report_clock_latency -include_internal_latency
+set ::cts_inline 1
+source [file dirname [info script]]/cts_repair.tcl

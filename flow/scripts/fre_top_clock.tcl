@@ -513,3 +513,186 @@ proc hang_srams {} {
   # ones once the SRAMs hung beside their gate. So the gates are judged and lifted once more.
   lift_clock_gates
 }
+
+# Late leaves of the register branch
+# The tree builder clusters the register branch's leaves by place and balances them as it
+# builds, but the repeater that the clock net repair then adds on a long net comes on top. In
+# top-route-5 the status counters at the band's west end hung, eight leaves of them, on one such
+# repeater at the end of 90 to 130 um of wire, and their registers came 64 to 75 ps after the
+# mean: flat clock skew 109.5 ps against 100. So the leaves whose registers arrive more than
+# CLOCK_LEAF_LATE_PS after the registers' mean are grouped by the net that feeds them and by
+# place (no group wider than CLOCK_TRUNK_STEP um), and each group gets a buffer of its own at
+# its centre, fed from the register branch's net whose arrival, with the repeaters that its
+# distance needs, brings the group's registers nearest to the mean. As for the SRAMs, a
+# repeater and the buffer count 30 ps each at first, and the choice is made again with each
+# group's own error of that estimate.
+proc pin_arrival {inst pin} {
+  set found [get_pins "[$inst getName]/$pin"]
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$found vertices] 0] rise] clk]
+  return [sta::format_time [lindex [dict values $corners] 0] 4]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Register branch nets, above its leaves, with their drivers' arrival and place
+proc branch_candidates {} {
+  set block [ord::get_db_block]
+  set candidates {}
+  set queue [list [[[$block findInst clk_registers] findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [net_driver $net]
+    set name [$driver getName]
+    if {[string match clkbuf_leaf_* $name] || [string match clk_sram_* $name] || \
+        [string match clk_reach_* $name] || [string match clk_late_* $name]} {
+      continue
+    }
+    lappend candidates [list $net $driver [driver_arrival $driver] {*}[inst_centre $driver]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $candidates
+}
+
+proc hang_late_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step $::env(CLOCK_TRUNK_STEP)
+  estimate_parasitics -placement
+
+  # Registers' arrivals by leaf
+  set times {}
+  set by_leaf {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [sta::format_time [lindex [dict values $corners] 0] 4]
+    lappend times $time
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "" && [string match clkbuf_leaf_*_clk_registers_net* [$driver getName]]} {
+      dict lappend by_leaf [$driver getName] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  # Late leaves, by feeding net, then by place
+  set late {}
+  dict for {name leaf_times} $by_leaf {
+    set offset [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times] - $mean}]
+    if {$offset > $::env(CLOCK_LEAF_LATE_PS)} {
+      set inst [$block findInst $name]
+      set feed [[[$inst findITerm A] getNet] getName]
+      lassign [inst_centre $inst] x y
+      dict lappend late $feed [list $inst $offset [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts [format "fre_top_clock: %s %.1f ps late, fed by %s" $name $offset $feed]
+    }
+  }
+  set groups {}
+  dict for {feed leaves} $late {
+    set group {}
+    foreach leaf [lsort -real -index 2 $leaves] {
+      if {[llength $group] > 0 && [lindex $leaf 2] - [lindex $group 0 2] > $step} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $leaf
+    }
+    lappend groups $group
+  }
+
+  # A buffer for each group at its leaves' centre; the target is the arrival at the leaves'
+  # inputs less their registers' lateness
+  set index 0
+  set plan {}
+  foreach group $groups {
+    set xs [lmap leaf $group {lindex $leaf 2}]
+    set ys [lmap leaf $group {lindex $leaf 3}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set inputs [lmap leaf $group {pin_arrival [lindex $leaf 0] A}]
+    set offsets [lmap leaf $group {lindex $leaf 1}]
+    set target [expr {([tcl::mathop::+ {*}$inputs] - [tcl::mathop::+ {*}$offsets]) / [llength $group]}]
+    set feed [[[[lindex $group 0 0] findITerm A] getNet] getName]
+    set net [clock_buffer clk_late_$index $::env(CLOCK_TRUNK_BUFFER) $x $y [$block findNet $feed]]
+    foreach leaf $group {
+      move_pins [list [[lindex $leaf 0] findITerm A]] $net
+    }
+    dict set plan $index [list $x $y $target 0]
+    puts [format "fre_top_clock: clk_late_%d at (%.0f, %.0f) um for %d leaves, leaf inputs %.1f ps, target %.1f ps" \
+      $index $x $y [llength $group] [expr {[tcl::mathop::+ {*}$inputs] / [llength $group]}] $target]
+    incr index
+  }
+  if {$index == 0} {
+    return
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set candidates [branch_candidates]
+    dict for {index entry} $plan {
+      lassign $entry x y target correction
+      set best ""
+      set best_error 1e30
+      foreach candidate $candidates {
+        lassign $candidate net driver arrival dx dy
+        set distance [expr {abs(double($dx) / $dbu - $x) + abs(double($dy) / $dbu - $y)}]
+        set repeaters [expr {max(0, int(ceil($distance / $step)) - 1)}]
+        set estimate [expr {$arrival + 30 * ($repeaters + 1) + $correction}]
+        if {abs($estimate - $target) < $best_error} {
+          set best_error [expr {abs($estimate - $target)}]
+          set best $net
+          set predicted [expr {$estimate - $correction}]
+        }
+      }
+      attach_clock_pin [[$block findInst clk_late_$index] findITerm A] $best
+      dict set plan $index [list $x $y $target $correction $predicted [$best getName]]
+    }
+    if {$pass == 1} {
+      # A feed left without loads loses its repeater
+      dict for {feed leaves} $late {
+        set net [$block findNet $feed]
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          set driver [net_driver $net]
+          puts "fre_top_clock: [$driver getName] drives nothing now and goes"
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {index entry} $plan {
+      lassign $entry x y target correction predicted feed
+      set buffer [$block findInst clk_late_$index]
+      set inputs {}
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs [pin_arrival [$iterm getInst] A]
+        }
+      }
+      set arrival [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}]
+      dict set plan $index [list $x $y $target [expr {$arrival - $predicted}]]
+      puts [format "fre_top_clock: pass %d, clk_late_%d fed by %s, leaf inputs at %.1f ps, target %.1f ps" \
+        $pass $index $feed $arrival $target]
+    }
+  }
+}
