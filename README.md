@@ -2,41 +2,41 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-5): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-6): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 is not signed off.** In run top-route-5, one uninterrupted `make -k -j3 signoff` of commit 7ab424d in a clean clone, the tile's `signoff run` gives SIGNOFF PASS, and so does `signoff run --release` on the same tile. The top's run passes 28 checks, routing, DRC, slack, slew, IR drop and LVS among them, and fails two: clocks, where one port register (`u_clk_reset_sync.q`) arrives 74.0 ps from the mean clock arrival at SS against 58.8 ps, and the record, whose figures had moved for the better and are renewed from this build. Our own flat timing check fails on the same cause: the register tree's west leaves arrive up to 75 ps after the mean, which takes the clock skew through both levels to 109.5 ps at SS against 100 ps. The open items stand in `signoff/pending` with their figures.
+**Release 1.0 is not signed off.** In run top-route-6, one uninterrupted `make -k -j3 signoff` of commit b9183f1 in a clean clone, the tile's `signoff run` gives SIGNOFF PASS, and so does `signoff run --release` on the same tile. The top's run passes 29 checks, routing, DRC, LVS, slack, slew, IR drop and the record among them, and fails one: clocks, where 13 register clock pins of the APB status snapshot read up to 63.9 ps of slew at TT against 60 ps. Their clock leaves stand across an SRAM from them. Our own flat timing check passes in every view, with a clock skew of 81.0 ps at SS against 100 ps. The open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +67.9 ps; flat through both levels +17.1 ps | top-route-5 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.8 ps; flat +5.8 ps | top-route-5 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 263.5 to 450.9 ps, hold 47.3 to 192.2 ps | top-route-5, flat timing |
-| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 505.3 ps against 650 ps | top-route-5, flat timing |
-| Clock insertion through both levels | at most 595 ps | 545.5 ps at SS | top-route-5, flat timing |
-| Clock skew through both levels | at most 100 ps | 109.5 ps at SS (open), 85.4 ps at FF | top-route-5, flat timing |
-| Port skew, each level | at most 5% of the period (58.8 ps) | tile 19.7 ps; top 74.0 ps at SS on one register (open) | top-route-5 |
-| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 59.7 ps | top-route-5 |
-| Slew at SS | at most 320 ps | tile and top pass (top worst 292.6 ps) | top-route-5 |
-| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.48% (VDD), 1.40% (VSS) | top-route-5 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; also with `--release` | top-route-5 |
-| Top sign-off | SIGNOFF PASS | not yet: clocks (port skew) fails; the record failed on better figures and is renewed; 28 other checks pass | top-route-5 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +52.7 ps; flat through both levels +17.1 ps | top-route-6 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.9 ps; flat +5.9 ps | top-route-6 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 205.1 to 436.2 ps, hold 52.2 to 200.1 ps | top-route-6, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 481.8 ps against 650 ps | top-route-6, flat timing |
+| Clock insertion through both levels | at most 595 ps | 517.5 ps at SS | top-route-6, flat timing |
+| Clock skew through both levels | at most 100 ps | 81.0 ps at SS, 57.3 ps at FF | top-route-6, flat timing |
+| Port skew, each level | at most 5% of the period (58.8 ps) | tile 19.7 ps; top 45.6 ps at SS | top-route-6 |
+| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 63.9 ps on 13 snapshot registers (open) | top-route-6 |
+| Slew at SS | at most 320 ps | tile and top pass (top worst 285.9 ps) | top-route-6 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.38% (VDD), 1.32% (VSS) | top-route-6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; also with `--release` | top-route-6 |
+| Top sign-off | SIGNOFF PASS | not yet: clocks (clock-pin slew at TT) fails; 29 other checks pass | top-route-6 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,734 | top-route-5 |
-| Top size | about 19,000 placed cells | 19,729 | top-route-5 |
-| All levels | about 243,000 placed cells | 257,601 | top-route-5 |
-| Tile utilization | 58% | 58.6% | top-route-5 |
-| Top utilization | 54% | 51.9% (open) | top-route-5 |
-| SLVT share | at most 25% of cells | tile 10.1%, top 9.7%, all levels 10.1% (routed) | top-route-5 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-5 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-6 |
+| Top size | about 19,000 placed cells | 19,729 | top-route-6 |
+| All levels | about 243,000 placed cells | 257,601 | top-route-6 |
+| Tile utilization | 58% | 58.6% | top-route-6 |
+| Top utilization | 54% | 51.9% (open) | top-route-6 |
+| SLVT share | at most 25% of cells | tile 10.1%, top 9.5%, all levels 10.1% (routed) | top-route-6 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-6 |
 
-Every figure comes from run top-route-5, one `make -k -j3 signoff` in a clean clone of commit 7ab424d, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Flat input budgets and the fifth clean build" gives the before-and-after figures. The integration notes keep the figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-6, one `make -k -j3 signoff` in a clean clone of commit b9183f1, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Late leaves and the sixth clean build" gives the before-and-after figures. The integration notes keep the figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Run top-route-5 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (7ab424d) in a clean clone, from 09:36 to 13:16 (220 minutes). Every negative test ran after its database, and each planted fault failed its check.
+Run top-route-6 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (b9183f1) in a clean clone, from 15:14 to 18:40 (206 minutes). Every negative test ran after its database, and each planted fault failed its check.
 
-Against top-route-4, the top's routing and DRC pass: the ECO now extracts its new route in a session of its own, so the detailed router's patches stay in the database. The flat setup miss is gone (-1.4 to +17.1 ps): flat timing counts the port budgets from the mean arrival over every register, the tiles' included, which lies about 21 ps after the top's own, so the top's flow now closes its main-clock inputs 30 ps inside their budgets while sign-off keeps them as specified. The new misses come from the register tree's west leaves, which hang on one buffer 90 to 130 um away: in this build the reset synchronizer's output stage hung on one of them, 45 um away, and the flat clock skew rose from 77.8 to 109.5 ps. The ECO stage now moves a port register that lies more than 45 ps from the mean to the nearest timely leaf of its branch: tried on a copy of this build's routed top, it moved only `u_clk_reset_sync.q`, and sign-off's clocks check passed there (port skew 39.3 ps at SS); the flat clock skew stayed at 111.2 ps, since the west leaves are as late as before (run record "Port registers on a timely leaf"). No clean build has used that step yet.
+Against top-route-5, both misses of the register tree's west leaves are gone. Those leaves, the status counters' at the band's west end, had hung on one repeater at the end of 90 to 130 um of clock wire. The top's clock plan now gives the register branch's leaves that arrive more than 30 ps after the mean buffers of their own, fed from an earlier net of the branch, and the repair after the tree reads the constraints again from the final tree, since the register that the port budgets count from had drifted 37 ps from the mean (run record "Late leaves of the top's register tree"). The flat clock skew fell from 109.5 to 81.0 ps at SS and the top's port skew from 74.0 to 45.6 ps. The ECO's port-register step found no register over its 45 ps and moved none. The new miss is the clock-pin slew at TT on the APB snapshot registers, which passed by 0.3 ps in top-route-5 (59.7 ps) and fails by 3.9 ps here: both status snapshot gates' leaves stand in the channel between column 0's SRAMs, 26 to 47 um from their registers across bank A.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -45,15 +45,14 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean build, and with `--release` (top-route-5);
-- at the top: routing and DRC, setup and hold at every corner, slew and capacitance, clock-pin slew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile and the goals (top-route-5);
-- through both levels: setup and hold, clock insertion, every lane's next-cycle paths and every tile port budget (flat timing, top-route-5);
+- the tile: SIGNOFF PASS from the clean build, and with `--release` (top-route-6);
+- at the top: routing and DRC, setup and hold at every corner, slew and capacitance, port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-6);
+- through both levels: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-6);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
 Open, each in `signoff/pending` with its figure:
-- the top's port skew on `clk`: 74.0 ps at SS, 65.5 ps at TT and 60.3 ps at FF against 58.8 ps, on `u_clk_reset_sync.q` alone of 1,282 port registers (`fre_top:clocks`);
-- the clock skew through both levels, 109.5 ps at SS against 100 ps, on the registers of the register tree's west leaves (`flat_timing`);
-- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 to top-route-5 at 51.9%) (`top_utilization`);
+- the top's clock-pin slew at TT: 63.9 ps against 60 ps on 13 of 3,369 clock pins, all APB snapshot registers (`fre_top:clocks`);
+- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 to top-route-6 at 51.9%) (`top_utilization`);
 - a clean build that signs off both levels (`clean_build`).
 
 Weak points that are not misses:
@@ -61,16 +60,17 @@ Weak points that are not misses:
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the bench reaches the void re-read only in its two directed cases;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the drive margin taken before routing rather than on the ECO's own measure;
-- the top's clock-pin slew at TT (59.7 ps) and IR drop on VDD (1.48%) pass with little margin against 60 ps and 1.5%.
+- the top's port skew leaves 13.2 ps of margin: column 2's write registers, behind their clock gate, arrive 45.6 ps after the mean at SS;
+- the top's static drop on VDD (1.38%) leaves 0.12 points against 1.5%.
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-5 from commit 7ab424d. Later commits add the ECO's port-register step (tried on a copy of this build's routed top, not rebuilt) and change documents, run records, the recorded sign-off figures and the pending list.
+Release 1.0 is the build of run top-route-6 from commit b9183f1. Later commits change documents, run records and the pending list, and may change the flow, each saying so in the table of runs.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF FAIL | clocks: port skew of one register; the record failed on better figures, renewed since; 28 other checks pass |
+| `fre_top` | SIGNOFF FAIL | clocks: clock-pin slew at TT on 13 snapshot registers; 29 other checks pass |
 
 The top is not signed off, so `signoff run --release` was not run at the top, and the release goes ahead from these databases.
 
