@@ -67,7 +67,7 @@ Its other figures: setup +52.7 ps at SS (``cmd_last`` to ``u_control.open_draine
 Clock-pin slew
 --------------
 
-The 13 pins over 60 ps at TT are registers of the APB snapshot (``u_apb_regs.snapshot_q``). Both status snapshot gates' trees stand their leaves in the 10 um channel between column 0's SRAMs (x = 31.9 um), while the registers lie west of bank A (x = 4 to 9 um): the leaf ``clkbuf_4_5__f_u_apb_regs.snapshot_clk`` drives 16 clock pins 45 um away across the SRAM. Nine leaves of the top stood more than 15 um from their registers' centre after the tree (measured on this build's ``4_1_tree.odb``), seven of them in that channel. The ECO took that leaf to BUFx16f (63.2 ps at a pin at SS before), which was not enough. In top-route-5 the same leaf gave 59.7 ps, within the limit by 0.3 ps; the tree and its leaves' places are the same in both builds, so the two figures differ by the routes of the other nets around them.
+The 13 pins over 60 ps at TT are registers of the APB snapshot (``u_apb_regs.snapshot_q``). Both status snapshot gates' trees stand their leaves in the 10 um channel between column 0's SRAMs (x = 31.9 um), while the registers lie west of bank A (x = 4 to 9 um): the leaf ``clkbuf_4_5__f_u_apb_regs.snapshot_clk`` drives 16 clock pins 45 um away across the SRAM. Nine leaves of the top stood more than 15 um from their registers' centre after the tree (measured on this build's ``4_1_tree.odb``), seven of them in that channel. The ECO took that leaf to BUFx16f (63.2 ps at a pin at SS before), which was not enough. In top-route-5 the same leaf gave 59.7 ps at TT, within the limit by 0.3 ps, and 58.4 ps at SS before the ECO against 63.2 ps here. The leaf, its place and its 16 registers' places are the same in both builds (read from both routed databases), so the difference lies in the route of its net, and a limit met by 0.3 ps was no margin.
 
 Own checks
 ----------
