@@ -48,6 +48,12 @@ The tile's ``signoff run`` inside the ``make``:
 
    SIGNOFF PASS fre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+``signoff run signoff/fre_tile.toml --release`` on the same tile, after the ``make``, with its own output folder and 4 cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 The top's ``signoff run`` passed 29 checks, the record among them, and failed one:
 
 .. code-block:: text
