@@ -187,7 +187,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - tile 4,699
      - Late leaves and the sixth clean build
 
-The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", and the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree"; neither has a row here.
+The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree", and the routed trial top-leaf-reach in the record "Leaves beside their registers"; none has a row here.
 
 Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page: those of the placement and slack checks of fre_top from top-route-5 (``--record --only placement,slack``, after its record check failed on better figures), the rest from the sign-off runs of top-route-3, within 2% of which top-route-4 and top-route-5 lay; top-route-6 lay within 2% of every recorded figure.
 

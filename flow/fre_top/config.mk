@@ -94,6 +94,8 @@ export CLOCK_SRAM_LEAD_PS = 40
 # Leaves of the register branch whose registers arrive more than this after the registers' mean
 # get a buffer of their own, fed from an earlier net of the branch (fre_top_clock.tcl).
 export CLOCK_LEAF_LATE_PS = 30
+# A leaf further than this, in um, from the centre of its registers moves to that centre.
+export CLOCK_LEAF_REACH = 15
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 # A clock pin may take 60 ps of slew at the typical corner. Leaves of 30 sinks over 50 um left

@@ -34,6 +34,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_PLAN)]} {
+  pull_far_leaves
+  legalize
+  estimate_parasitics -placement
   lift_clock_gates
   hang_srams
   hang_late_leaves

@@ -696,3 +696,59 @@ proc hang_late_leaves {} {
     }
   }
 }
+
+# Leaves far from their registers
+# The tree builder stands a leaf at its branch point, and the legalizer moves it to the nearest
+# free site, which may lie across an SRAM from its registers. In top-route-6 the leaves of both
+# status snapshot gates stood in the 10 um channel between column 0's SRAMs (x = 31.9 um) while
+# their registers lay west of bank A, 26 to 47 um away, and the registers' clock pins read up to
+# 63.9 ps of slew at TT against 60 ps. So a leaf, a buffer that drives only registers' clock
+# pins, that stands more than CLOCK_LEAF_REACH um from the centre of its registers moves to that
+# centre, and the legalizer places it there or nearby. Its input wire grows by as much as its
+# output wire shrinks, but that wire has one load, not a leaf's twenty.
+proc pull_far_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [inst_centre $inst] x0 y0
+    set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+    if {$distance > $::env(CLOCK_LEAF_REACH)} {
+      set box [$inst getBBox]
+      $inst setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2)}] \
+        [expr {round($y - ([$box yMax] - [$box yMin]) / 2)}]
+      puts [format "fre_top_clock: %s %.1f um from its %d registers' centre, moved there" \
+        [$inst getName] $distance [llength $xs]]
+      incr moved
+    }
+  }
+  puts "fre_top_clock: $moved leaves moved to their registers"
+}

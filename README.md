@@ -51,7 +51,7 @@ Closed:
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, and the engine's Liberty against its routed timing.
 
 Open, each in `signoff/pending` with its figure:
-- the top's clock-pin slew at TT: 63.9 ps against 60 ps on 13 of 3,369 clock pins, all APB snapshot registers (`fre_top:clocks`);
+- the top's clock-pin slew at TT: 63.9 ps against 60 ps on 13 of 3,369 clock pins, all APB snapshot registers (`fre_top:clocks`); a later flow step passed it on a trial, not yet in a clean build (Release 1.0);
 - top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 to top-route-6 at 51.9%) (`top_utilization`);
 - a clean build that signs off both levels (`clean_build`).
 
@@ -65,7 +65,7 @@ Weak points that are not misses:
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-6 from commit b9183f1. Later commits change documents, run records and the pending list, and may change the flow, each saying so in the table of runs.
+Release 1.0 is the build of run top-route-6 from commit b9183f1. Later commits change documents, run records and the pending list, and add one step to the top's clock plan: a clock leaf more than 15 um from the centre of its registers moves to that centre. On trial top-leaf-reach, from top-route-6's placed top to its final database, that step took the clock-pin slew at TT from 63.9 to 38.7 ps, and sign-off's clocks, slack, electrical and routing checks passed there; DRC, LVS, IR drop and our own checks were not run on it, and no clean build has used the step yet (run record "Leaves beside their registers").
 
 | Level | Verdict | Open |
 |---|---|---|
