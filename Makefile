@@ -49,6 +49,7 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-tile-place
 	$(MAKE) --no-print-directory early-tile
 	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory ci-top-place
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow

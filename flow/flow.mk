@@ -300,3 +300,66 @@ $(VIEWS)/%_func.sdc $(VIEWS)/%_shift.sdc: build/%/6_final.odb build/%/6_final.sp
 
 .PHONY: views
 views: $(VIEW_FILES)
+
+# CI holds the top's floorplan to its targets too: the top from its synthesized netlist through
+# floorplan, macro placement, power grid, placement, scan stitching and repair, against the views
+# of the tile that CI placed (same outline and pins as the routed tile's), in a folder of its own.
+# Utilization is judged on the placed top by check-floorplan, where it is a listed miss
+# (top_utilization); the CI check leaves it out and says so. Two planted faults, tile T0 turned
+# and a die goal of 112,000 um2, must each fail the same check.
+CI_TOP := build/ci/fre_top
+ci_top_stage = $(MAKE) --no-print-directory -f flow/stage.mk \
+  DESIGN_CONFIG=$(abspath flow/fre_top/config.mk) BUILD_DIR=$(abspath $(CI_TOP)) \
+  NUM_CORES=$(FLOW_THREADS) SCRIPT=$(FLOW_SCRIPTS)/$1.tcl LOG=$(CI_TOP)/logs/$1.log \
+  MACRO_LEFS='$(ASAP7)/lef/fakeram_256x128.lef $(abspath $(TILE))/fre_tile_place.lef' \
+  MACRO_LIBS_SS='$(ASAP7)/lib/NLDM/fakeram_256x128.lib $(abspath $(TILE))/fre_tile_place_ss.lib'
+CI_TOP_VIEWS := $(TILE)/fre_tile_place.lef $(TILE)/fre_tile_place_ss.lib
+
+$(CI_TOP)/1_synth.v: $(TOP)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(CI_TOP)/2_1_scan_swap.odb: $(CI_TOP)/1_synth.v $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_COMMON) $(CI_TOP_VIEWS)
+	$(call ci_top_stage,scan_swap)
+
+$(CI_TOP)/2_2_floorplan.odb: $(CI_TOP)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_top_floorplan.tcl $(TOP_SETTINGS)
+	$(call ci_top_stage,fre_top_floorplan)
+
+$(CI_TOP)/2_3_tapcell.odb: $(CI_TOP)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TOP_SETTINGS)
+	$(call ci_top_stage,tapcell)
+
+$(CI_TOP)/2_4_pdn.odb: $(CI_TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(TOP_SETTINGS)
+	$(call ci_top_stage,fre_top_pdn)
+
+$(CI_TOP)/3_1_global_place.odb: $(CI_TOP)/2_4_pdn.odb $(FLOW_SCRIPTS)/fre_top_global_place.tcl $(TOP_SETTINGS) \
+  constraints/fre_top.sdc
+	$(call ci_top_stage,fre_top_global_place)
+
+$(CI_TOP)/3_2_scan_stitch.odb: $(CI_TOP)/3_1_global_place.odb $(FLOW_SCRIPTS)/fre_top_scan_stitch.tcl \
+  $(FLOW_SCRIPTS)/scan_procs.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
+	$(call ci_top_stage,fre_top_scan_stitch)
+
+$(CI_TOP)/3_3_repair.odb: $(CI_TOP)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
+	$(call ci_top_stage,repair)
+
+$(CI_TOP)/3_place.odb: $(CI_TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
+	$(call ci_top_stage,detail_place)
+
+.PHONY: ci-top-place
+ci-top-place: $(CI_TOP)/3_place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --db $< \
+	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml --skip utilization
+	sed -e 's/g_tile\[0\]\.u_tile:R0/g_tile[0].u_tile:MY/' flow/fre_top/config.mk > $(CI_TOP)/turned_tile.mk
+	! grep -q 'g_tile\[0\]\.u_tile:R0' $(CI_TOP)/turned_tile.mk
+	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $< --config $(CI_TOP)/turned_tile.mk \
+	  --limits signoff/fre_top.limits.toml --skip utilization > $(CI_TOP)/turned_tile.log 2>&1; then \
+	  echo "check_floorplan passed a turned tile"; exit 1; fi
+	grep -q 'FAIL macro orientation' $(CI_TOP)/turned_tile.log
+	@echo "check_floorplan failed the turned tile, as it must"
+	sed -e 's/^max = 113000$$/max = 112000/' signoff/fre_top.limits.toml > $(CI_TOP)/small_die.toml
+	grep -qx 'max = 112000' $(CI_TOP)/small_die.toml
+	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $< --config flow/fre_top/config.mk \
+	  --limits $(CI_TOP)/small_die.toml --skip utilization > $(CI_TOP)/small_die.log 2>&1; then \
+	  echo "check_floorplan passed a die over its goal"; exit 1; fi
+	grep -q 'FAIL die area' $(CI_TOP)/small_die.log
+	@echo "check_floorplan failed the die over a 112,000 um2 goal, as it must"

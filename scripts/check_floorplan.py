@@ -2,7 +2,10 @@
 """Holds a placed database to the floorplan and scan targets of its flow settings.
 
 Run inside OpenROAD: openroad -python -exit -no_splash scripts/check_floorplan.py
---db DB --config flow/LEVEL/config.mk --limits signoff/LEVEL.limits.toml
+--db DB --config flow/LEVEL/config.mk --limits signoff/LEVEL.limits.toml [--skip ITEM ...]
+
+--skip leaves an item out, and the check prints it as SKIP with the item's name: CI leaves out
+the top's utilization, a listed miss that check-floorplan judges on the placed top.
 """
 
 import argparse
@@ -46,10 +49,16 @@ def read_settings(path):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, skipped=()):
         self.failures = []
+        self.skipped = set(skipped)
+        self.seen = set()
 
     def expect(self, item, passed, detail):
+        self.seen.add(item)
+        if item in self.skipped:
+            print(f"check_floorplan: SKIP {item}: {detail}")
+            return
         print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {item}: {detail}")
         if not passed:
             self.failures.append(item)
@@ -78,6 +87,18 @@ def touched_sides(box, die):
 
 def signal_bterms(block):
     return [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def check_die_area(check, block, limits, dbu):
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise ValueError(f"the limits hold {len(goals)} die_area_um2 goals, not one with a max")
+    limit = float(goals[0]["max"])
+    die = block.getDieArea()
+    area = area_um2(die, dbu)
+    check.expect("die area", 0 < area <= limit,
+                 f"{die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {area:.0f} um2 (at most {limit:.0f}), "
+                 f"aspect {die.dx() / die.dy():.2f}:1")
 
 
 def check_utilization(check, block, settings, dbu):
@@ -305,6 +326,7 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--skip", nargs="+", default=[], metavar="ITEM")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -315,7 +337,8 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    check = Check()
+    check = Check(args.skip)
+    check_die_area(check, block, limits, dbu)
     check_utilization(check, block, settings, dbu)
     check_keepouts(check, block, settings, dbu)
     check_pins(check, block, settings, dbu)
@@ -323,10 +346,14 @@ def main():
     check_chains(check, block, settings)
     check_layers(check, block, db.getTech(), settings, limits)
 
+    unknown = check.skipped - check.seen
+    if unknown:
+        raise ValueError(f"no item named {sorted(unknown)} to skip")
     if check.failures:
         print(f"check_floorplan: FAIL ({', '.join(check.failures)})")
         sys.exit(1)
-    print("check_floorplan: PASS")
+    left_out = f" ({', '.join(sorted(check.skipped))} left out)" if check.skipped else ""
+    print(f"check_floorplan: PASS{left_out}")
 
 
 if __name__ == "__main__":
