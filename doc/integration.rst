@@ -3,7 +3,7 @@ FRE integration notes
 
 Each vector core carries one FRE. The engine takes vectors from the core's vector register file over a 1,024-bit write port on its north edge, takes row commands from the core's sequencer on the same edge, and returns one FP32 result per vector on a valid/ready port on its south edge. The hold input on the south edge lets the core pipeline stall the engine's row path. APB4 registers, scan and the resets are on the west edge, and ``clk`` enters at the southwest corner. The ports and registers are specified in the FRE interface specification, and the design behind them in the FRE specification.
 
-Figures that were measured name their run. They come from run top-route-3, the clean build of both levels, unless another run is named.
+Figures that were measured name their run. They come from run top-route-3, a clean build of both levels, unless another run is named; the clock table comes from run top-route-7, the clean build of release 1.0.
 
 Issuing work
 ------------
@@ -101,7 +101,7 @@ Clock
 
 ``clk`` enters at the southwest corner, where the core cluster's spine taps it. A trunk of five ``BUFx12f`` buffers carries it up the band's west end and along its middle to the die centre, and from there a balanced tree reaches the eight tile clock pins, the SRAMs and the top's own registers (FRE specification, section "Clock tree"). The core should expect the insertion and skew below, measured by our flat timing check from the ``clk`` pin to every register of both levels, against the specification's limits in that section.
 
-.. list-table:: Clock at the engine's pins (run top-route-3)
+.. list-table:: Clock at the engine's pins (run top-route-7)
    :header-rows: 1
 
    * - Figure
@@ -109,28 +109,28 @@ Clock
      - FF (0.77 V, 0 C)
      - Source
    * - ``clk`` insertion to the 32,755 registers of both levels
-     - 428.3 to 515.8 ps
-     - 270.5 to 329.7 ps
+     - 442.9 to 522.5 ps
+     - 280.2 to 335.9 ps
      - flat timing
    * - ``clk`` skew over the same registers
-     - 87.5 ps
-     - 59.2 ps
+     - 79.6 ps
+     - 55.7 ps
      - flat timing
    * - ``clk`` insertion in the engine's model (``max_clock_tree_path``, rise)
-     - 493.9 ps
-     - 327.1 ps
+     - 508.6 ps
+     - 331.1 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``clk`` pin capacitance in the model
      - 8.11 fF
      - 8.56 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` insertion in the model (``max_clock_tree_path``, rise)
-     - 152.1 ps
-     - 99.4 ps
+     - 147.9 ps
+     - 93.1 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` pin capacitance in the model
-     - 9.95 fF
-     - 10.86 fF
+     - 9.60 fF
+     - 10.52 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
 
 The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. Their insertion arcs have not been compared with the routed timing (run record "Engine Liberty against its routed timing"). The core must balance its own launch and capture registers for these ports against the insertion, so that the engine's registers and the core's see the edge at the same time, because every port budget below counts from the edge at the engine's registers.

@@ -186,10 +186,22 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - tile 29,734 placed, 33,936 routed; top 19,729 placed, 23,337 routed
      - tile 4,699
      - Late leaves and the sixth clean build
+   * - top-route-7
+     - 2cfd324
+     - fre_tile and fre_top, clean clone
+     - GDS, whole sign-off run at both levels, SIGNOFF PASS at both
+     - tile 12.3, top 52.9
+     - 0
+     - tile 11.1, top 5.1 at FF
+     - 0
+     - 0 at both levels
+     - tile 29,734 placed, 33,936 routed; top 19,729 placed, 23,311 routed
+     - tile 4,699
+     - Leaves beside their registers, and the seventh clean build
 
 The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree", and the routed trial top-leaf-reach in the record "Leaves beside their registers"; none has a row here.
 
-Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page: those of the placement and slack checks of fre_top from top-route-5 (``--record --only placement,slack``, after its record check failed on better figures), the rest from the sign-off runs of top-route-3, within 2% of which top-route-4 and top-route-5 lay; top-route-6 lay within 2% of every recorded figure.
+Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page: those of the placement and slack checks of fre_top from top-route-5 (``--record --only placement,slack``, after its record check failed on better figures), the rest from the sign-off runs of top-route-3, within 2% of which top-route-4 and top-route-5 lay; top-route-6 and top-route-7 lay within 2% of every recorded figure.
 
 Run top-route-2 built the tile in a clean clone with the flow of commit 4f1d2b1, whose tile inputs equal those of tile-route-2, and the top there with the flow of commit 6ce815f; its record says how the top's half was resumed.
 
