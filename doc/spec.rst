@@ -474,20 +474,26 @@ The first synthesis replaced these estimates, and the outline is derived again f
    W = 4 Wt + 3 c + 2 e + 0.108
    H = 2 Ht + b + n + 2 e
 
-with the tile's outline Wt x Ht, the channel c between tiles, the band b, the north strip n, the edge e, and two sites of slack that let the mirrored tiles sit on their pin tracks. The band is the SRAM height plus two halos on the row grid, 88.02 um, and the other four terms are free.
+with the tile's outline Wt x Ht, the channel c between tiles, the band b, the north strip n, the edge e, and two sites of slack that let the mirrored tiles sit on their pin tracks. The band is the SRAM height plus two halos on the row grid, 88.02 um, and the other four terms are free. The core outside the tiles is
 
-- The north strip holds the write port's first stage beside its pins: 1,024 write-data registers (1.35 um of row each), about 1,100 pin buffers and the eight column clock gates, about 1,850 um of row length with the clock leaves. Fourteen rows above the tiles' 2 um halo give 7,200 um of row, so n = 5.94 um.
-- A channel narrower than two halos (4 um) holds no rows, and nothing needs rows there: the write data and the commands cross the north tiles on M7, and the clock reaches the tiles from the band. So c = 2.16 um, enough for the tiles' own edges to stay apart.
+::
+
+   F = 4 Wt (b + n) + 3 c (2 Ht + b + n) + 0.108 (2 Ht + b + n)
+
+and 54% of it is to hold the top's cells and SRAMs, so F may be at most 24,988 / 0.54 = 46,274 um2. The band alone takes 4 x 127.224 x 88.02 = 44,793 um2 of that, which leaves about 1,480 um2 for the strip and the channels together. So:
+
+- The tiles abut. A channel narrower than two halos (4 um) holds no rows, and nothing needs rows there: the write data and the commands cross the north tiles on M7, and the clock reaches the tiles from the band. Each tile is placed with its pins on the M5 tracks, which moves it by up to a site, so c = 0.108 um (two sites); the gaps come out at 0.07 to 0.12 um.
+- The north strip holds the write port's first stage beside its pins: 1,024 write-data registers, about 1,100 pin buffers and the eight column clock gates. In the fourteen-row strip of top-route-7 these took 538 um2 at placement and 857 um2 after the route, hold buffers included. Ten rows give 1,375 um2, 62% full after the route, so n = 2.7 um. The north tiles' north edge has no pins and the tile keeps its cells 1.08 um inside its outline, so the strip's rows abut the tiles there without a halo. Every other tile edge and every SRAM edge keeps its 2 um halo.
 - The edge carries no cells or straps of its own, so e = 1.08 um (four rows).
-- The tile keeps the outline of its first derivation. A taller tile makes the die smaller but no longer 5:2: at 110.9 x 70 um the die would be 452 x 236 um (1.9:1).
+- The tile keeps the outline of its first derivation. A narrower, taller tile would shrink the band too, but the die would no longer be about 5:2.
 
-That gives a die of 517.644 x 218.16 um (112,929 um2, 2.37:1) against the limit of 113,000 um2, and the top's cells and SRAMs fill 50.8% of the core outside the tiles at synthesis (51.9% placed, run top-route-3). The 54% target would need channels of -2.4 um here, so with 58% tiles, the SRAM band and the north strip, 5:2 and 54% cannot both hold, and we keep the outline.
+That gives a die of 511.488 x 214.92 um (109,929 um2, 2.38:1) against the limit of 113,000 um2. The top's cells and SRAMs, 25,027 um2 after the scan swap, fill 54.1% of the 46,259 um2 outside the tiles at the floorplan, and 55.2% with the taps and repair buffers of placement (run top-route-8). The earlier outline, with 2.16 um channels and a 5.94 um strip above the tiles' halo, was 517.644 x 218.16 um (112,929 um2) and left the top at 50.8% at synthesis (51.9% placed, runs top-route-3 to top-route-7).
 
 ::
 
    north: wr_data bits of tiles k and k+4 above column k,
           wr_valid, wr_last, wr_ready and cmd_* at the centre
-   | north strip, 5.94 um: pin buffers, write-data registers, gates |
+   | north strip, 2.7 um: pin buffers, write-data registers, gates  |
    +--------+--------+--------+--------+
    |  T0    |  T1    |  T2    |  T3    |   R0, R0, MY, MY: pins face south
    +--------+--------+--------+--------+
@@ -501,7 +507,7 @@ That gives a die of 517.644 x 218.16 um (112,929 um2, 2.37:1) against the limit 
    south: res_*, res_ready and hold at the centre
    west: APB, scan and the resets, with clk at the southwest corner
 
-A strip of rows 5.94 um high lies between the north tiles and the die edge. The north pins' buffers, the write-data registers and their column clock gates stand there beside the pins, since the nearest other rows are 60 um and more away, in the band. A driver outside the engine could not drive that wire within the slew limit, and the port's 530 ps input budget leaves too little of the cycle for it. Each register instead drives its two SRAMs across the tile on M7 with a whole cycle. The strip adds 2.8% to the die's area.
+A strip of ten rows, 2.7 um high, lies between the north tiles and the die edge. The north pins' buffers, the write-data registers and their column clock gates stand there beside the pins, since the nearest other rows are 60 um and more away, in the band. A driver outside the engine could not drive that wire within the slew limit, and the port's 530 ps input budget leaves too little of the cycle for it. Each register instead drives its two SRAMs across the tile on M7 with a whole cycle. The strip adds 1.3% to the die's area.
 
 Data flows from north to south and into the middle. A tile's two SRAMs sit beside it in the band, so the 128-bit row path is short. In each column the four SRAMs and their halos take 4 x 20.72 = 83 um of the 126 um column pitch, which leaves about 43 um for the two feeder channels that the SRAM pin edges face.
 

@@ -304,9 +304,9 @@ views: $(VIEW_FILES)
 # CI holds the top's floorplan to its targets too: the top from its synthesized netlist through
 # floorplan, macro placement, power grid, placement, scan stitching and repair, against the views
 # of the tile that CI placed (same outline and pins as the routed tile's), in a folder of its own.
-# Utilization is judged on the placed top by check-floorplan, where it is a listed miss
-# (top_utilization); the CI check leaves it out and says so. Two planted faults, tile T0 turned
-# and a die goal of 112,000 um2, must each fail the same check.
+# Three planted faults must each fail the same check: tile T0 turned, a die goal of 109,000 um2
+# (under the die), and the north tiles' full halo on their north edge, where the strip's rows
+# abut them.
 CI_TOP := build/ci/fre_top
 ci_top_stage = $(MAKE) --no-print-directory -f flow/stage.mk \
   DESIGN_CONFIG=$(abspath flow/fre_top/config.mk) BUILD_DIR=$(abspath $(CI_TOP)) \
@@ -348,18 +348,25 @@ $(CI_TOP)/3_place.odb: $(CI_TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl
 .PHONY: ci-top-place
 ci-top-place: $(CI_TOP)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --db $< \
-	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml --skip utilization
+	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml
 	sed -e 's/g_tile\[0\]\.u_tile:R0/g_tile[0].u_tile:MY/' flow/fre_top/config.mk > $(CI_TOP)/turned_tile.mk
 	! grep -q 'g_tile\[0\]\.u_tile:R0' $(CI_TOP)/turned_tile.mk
 	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $< --config $(CI_TOP)/turned_tile.mk \
-	  --limits signoff/fre_top.limits.toml --skip utilization > $(CI_TOP)/turned_tile.log 2>&1; then \
+	  --limits signoff/fre_top.limits.toml > $(CI_TOP)/turned_tile.log 2>&1; then \
 	  echo "check_floorplan passed a turned tile"; exit 1; fi
 	grep -q 'FAIL macro orientation' $(CI_TOP)/turned_tile.log
 	@echo "check_floorplan failed the turned tile, as it must"
-	sed -e 's/^max = 113000$$/max = 112000/' signoff/fre_top.limits.toml > $(CI_TOP)/small_die.toml
-	grep -qx 'max = 112000' $(CI_TOP)/small_die.toml
+	sed -e 's/^max = 113000$$/max = 109000/' signoff/fre_top.limits.toml > $(CI_TOP)/small_die.toml
+	grep -qx 'max = 109000' $(CI_TOP)/small_die.toml
 	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $< --config flow/fre_top/config.mk \
-	  --limits $(CI_TOP)/small_die.toml --skip utilization > $(CI_TOP)/small_die.log 2>&1; then \
+	  --limits $(CI_TOP)/small_die.toml > $(CI_TOP)/small_die.log 2>&1; then \
 	  echo "check_floorplan passed a die over its goal"; exit 1; fi
 	grep -q 'FAIL die area' $(CI_TOP)/small_die.log
-	@echo "check_floorplan failed the die over a 112,000 um2 goal, as it must"
+	@echo "check_floorplan failed the die over a 109,000 um2 goal, as it must"
+	sed -e 's/^export TILE_NORTH_HALO = 0$$/export TILE_NORTH_HALO = 2/' flow/fre_top/config.mk > $(CI_TOP)/north_halo.mk
+	grep -qx 'export TILE_NORTH_HALO = 2' $(CI_TOP)/north_halo.mk
+	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $< --config $(CI_TOP)/north_halo.mk \
+	  --limits signoff/fre_top.limits.toml > $(CI_TOP)/north_halo.log 2>&1; then \
+	  echo "check_floorplan passed cells inside a 2 um halo"; exit 1; fi
+	grep -q 'FAIL keep-outs: [1-9][0-9]* cells inside' $(CI_TOP)/north_halo.log
+	@echo "check_floorplan failed the strip's cells inside a 2 um north halo, as it must"

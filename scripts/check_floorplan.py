@@ -4,8 +4,8 @@
 Run inside OpenROAD: openroad -python -exit -no_splash scripts/check_floorplan.py
 --db DB --config flow/LEVEL/config.mk --limits signoff/LEVEL.limits.toml [--skip ITEM ...]
 
---skip leaves an item out, and the check prints it as SKIP with the item's name: CI leaves out
-the top's utilization, a listed miss that check-floorplan judges on the placed top.
+--skip leaves an item out, and the check prints it as SKIP with the item's name; an unknown
+item is an error.
 """
 
 import argparse
@@ -126,18 +126,28 @@ def check_keepouts(check, block, settings, dbu):
         check.expect("keep-outs", True, "no macros")
         return
     halo = round(float(settings["MACRO_HALO"]) * dbu)
+    # The north edge of the north row of tiles may keep a halo of its own (TILE_NORTH_HALO).
+    footprints = settings.get("FOOTPRINT_MACROS", "").split()
+    north_halo = round(float(settings.get("TILE_NORTH_HALO", settings["MACRO_HALO"])) * dbu)
+    north_top = max((m.getBBox().yMax() for m in macros if m.getMaster().getName() in footprints),
+                    default=None)
     intruders = []
     for macro in macros:
         box = macro.getBBox()
+        top_halo = halo
+        if macro.getMaster().getName() in footprints and box.yMax() == north_top:
+            top_halo = north_halo
         for inst in block.getInsts():
             if inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
             cell = inst.getBBox()
             if (cell.xMin() < box.xMax() + halo and cell.xMax() > box.xMin() - halo
-                    and cell.yMin() < box.yMax() + halo and cell.yMax() > box.yMin() - halo):
+                    and cell.yMin() < box.yMax() + top_halo and cell.yMax() > box.yMin() - halo):
                 intruders.append(f"{plain(inst.getName())} by {plain(macro.getName())}")
+    halos = f"{halo / dbu:g} um halos" if north_halo == halo else \
+        f"{halo / dbu:g} um halos ({north_halo / dbu:g} um on the north tiles' north edge)"
     check.expect("keep-outs", not intruders,
-                 f"{len(intruders)} cells inside the {halo / dbu:g} um halos {intruders[:5]}")
+                 f"{len(intruders)} cells inside the {halos} {intruders[:5]}")
 
     widest = float(settings.get("MAX_CHANNEL", "0"))
     tiles = [m for m in macros if m.getMaster().getName() in settings.get("FOOTPRINT_MACROS", "").split()]

@@ -16,16 +16,26 @@ export FOOTPRINT_MACROS = fre_tile
 export MACRO_HALO = 2
 
 # Floorplan
-# The outline is the tiles, the channels, the band and the north strip inside a thin edge, and
-# must stay within the 113,000 um2 that the specification derives (Floorplan). Channels narrower
-# than two halos hold no rows, only wires.
+# The outline is the tiles, the band and the north strip inside a thin edge, and must stay
+# within the 113,000 um2 that the specification derives (Floorplan), at the 54% starting
+# utilization outside the tiles. The band alone, 88 um over four tile widths, takes 44,800 of
+# the 46,274 um2 that 54% leaves, so the tiles abut (no channel) and the strip is thin.
 export CORE_UTILIZATION = 54
 export TOP_ASPECT = 2.5
 export TOP_EDGE = 1.08
 # Rows between the north tiles and the die edge, for the write port's pin buffers and its data
-# registers (fre_top_global_place.tcl), um; the tiles' 2 um halo leaves 14 rows
-export TOP_NORTH_STRIP = 5.94
-export TOP_CHANNEL = 2.16
+# registers (fre_top_global_place.tcl), um: 10 rows. The strip's cells took 538 um2 at placement
+# and 857 um2 routed in the 14-row strip of top-route-7, 62% of these rows.
+export TOP_NORTH_STRIP = 2.7
+# Halo of the north tiles on their north edge, um. That edge faces the strip and has no pins,
+# and the tile keeps its cells 1.08 um inside its outline (its CORE_MARGIN), so the strip's rows
+# abut it. Every other tile edge and every SRAM edge keeps MACRO_HALO.
+export TILE_NORTH_HALO = 0
+# The floorplan cuts the rows with the halos by edge, so tapcell cuts none again (tapcell.tcl).
+export TAPCELL_HALO = 0
+# Tiles abut, but for two sites that let place_macro put their pins on the M5 tracks: channels
+# of 2.16 um held no rows, only wires, which now cross the tiles on M7.
+export TOP_CHANNEL = 0.108
 export MAX_CHANNEL = 12
 export TOP_BAND = 88
 export FEEDER_CHANNEL = 10

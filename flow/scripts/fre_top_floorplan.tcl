@@ -123,14 +123,42 @@ foreach entry $srams {
 
 # Rows around the macros
 # cut_rows leaves row pieces where the halos of a tile and of two SRAMs overlap, so a row
-# that still meets a halo afterwards is removed as well.
+# that still meets a halo afterwards is removed as well. cut_rows knows one halo for every
+# edge, so the strip's rows above the north tiles, whose north edge keeps TILE_NORTH_HALO, are
+# taken down before it and put back whole after it.
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set north_halo [expr {round($::env(TILE_NORTH_HALO) * $dbu)}]
+set north_top 0
+foreach entry $tiles {
+  set north_top [expr {max($north_top, [[[lindex $entry 1] getBBox] yMax])}]
+}
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $north_top + $north_halo} {
+    lassign [$row getOrigin] x y
+    lappend strip_rows [list [$row getName] [$row getSite] $x $y [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+  }
+}
+if {[llength $strip_rows] == 0} {
+  error "floorplan: no rows in the north strip (TOP_NORTH_STRIP)"
+}
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $north_top + $north_halo} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach entry $strip_rows {
+  odb::dbRow_create $block {*}$entry
+}
+puts "floorplan: [llength $strip_rows] rows in the north strip, [microns $north_halo] um above the tiles"
 set keepouts {}
 foreach entry [concat $tiles $srams] {
   set box [[lindex $entry 1] getBBox]
+  set top_halo [expr {[$box yMax] == $north_top ? $north_halo : $halo}]
   lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $top_halo}]]
 }
 set removed 0
 foreach row [$block getRows] {

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set top_tile [expr {max($top_tile, [[$inst getBBox] yMax])}]
   }
 }
-set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set halo [expr {round($::env(TILE_NORTH_HALO) * [$block getDbUnitsPerMicron])}]
 set strip_bottom [expr {$top_tile + $halo}]
 if {$strip_bottom >= [$core yMax]} {
   error "fre_top_global_place: no north strip above the tiles (TOP_NORTH_STRIP)"

@@ -11,12 +11,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M6 straps stand every 5.4 um: at 10.8 um the rows at the band's north end, beside the SRAMs'
 # supply pins, read 1.6% of static drop. The offset puts a pair in the middle of the north
-# strip, whose rails have no other way up, and one at the band's north end.
+# strip, whose rails have no other way up.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set north_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fre_tile"} {
+    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  }
+}
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set strip_middle [expr {(($north_top + [$core yMax]) / 2.0 - [$core yMin]) / $dbu}]
+set m6_offset [expr {fmod($strip_middle - ($m6_width + $m6_spacing) / 2.0, $m6_pitch)}]
+puts [format "fre_top_pdn: M6 pairs from %.3f um every %.1f um, one in the north strip at %.3f um" \
+  $m6_offset $m6_pitch $strip_middle]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.4
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.088
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0

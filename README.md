@@ -123,4 +123,4 @@ Build outputs go to `build/`.
 
     bash .ci/run
 
-runs `make ci`: the model's own test and the check of its generated cases, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, `signoff run --early` on the tile's placed database and the top's synthesized netlist, and the top from its netlist through floorplan, macro placement and placement against the placed tile's views, held to the floorplan check (die area, keep-outs, channels, pin sides, macro orientation, scan chains, layers) with a turned tile and a smaller die goal planted to fail it. The CI check leaves out the top's utilization, a listed miss that `make check-floorplan` judges on the placed top.
+runs `make ci`: the model's own test and the check of its generated cases, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, `signoff run --early` on the tile's placed database and the top's synthesized netlist, and the top from its netlist through floorplan, macro placement and placement against the placed tile's views, held to the floorplan check (die area, utilization, keep-outs, channels, pin sides, macro orientation, scan chains, layers) with a turned tile, a die goal under the die and a 2 um halo on the north tiles' north edge planted to fail it.
