@@ -220,19 +220,37 @@ proc span {edge from to} {
   return [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
+# Each tile's 128 write-data pins are spread evenly over its SRAM pair's width, one every five
+# or six M7 tracks, in bit order from west to east, so that each bit's pin buffer and register
+# stand in the strip right under its pin. Packed at two tracks (16.3 um for 128 pins), they drew
+# their cells up to 30 um sideways, and the ten-row strip overflowed on M2 to M6 (trial
+# top-abut-1).
 set centre [expr {$die_width / 2}]
 set command_half $::env(COMMAND_PIN_HALF_SPAN)
+set pin_layer [[$db getTech] findLayer $::env(PIN_LAYER_VERTICAL)]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
+# The pin's depth gives it the layer's minimum area, as place_pins does.
+set pin_depth [expr {ceil([$pin_layer getArea] / $pin_width * $dbu) / $dbu}]
 for {set tile 0} {$tile < 8} {incr tile} {
-  set bits {}
-  for {set bit [expr {128 * $tile}]} {$bit < 128 * ($tile + 1)} {incr bit} {
-    lappend bits "wr_data\[$bit\]"
-  }
   set from [dict get $pair_west $tile]
   set to [expr {$from + $pair_width}]
   if {$to > $centre - $command_half && $from < $centre + $command_half} {
     error "floorplan: write data of tile $tile would meet the command pins"
   }
-  set_io_pin_constraint -group -order -pin_names $bits -region [span top $from $to]
+  set pitch [expr {($to - $from) / 128.0}]
+  set last -1
+  for {set i 0} {$i < 128} {incr i} {
+    set x [expr {round(($from + ($i + 0.5) * $pitch) * $dbu)}]
+    set track [expr {round(double($x - $track_origin) / $track_step)}]
+    if {$track <= $last + 1} {
+      error "floorplan: write-data pins of tile $tile closer than two tracks"
+    }
+    set last $track
+    place_pin -pin_name "wr_data\[[expr {128 * $tile + $i}]\]" -layer $::env(PIN_LAYER_VERTICAL) \
+      -location [list [microns [expr {$track_origin + $track * $track_step}]] $die_height] \
+      -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+  }
 }
 set command_pins [concat [port_names wr_valid] [port_names wr_last] [port_names wr_ready] \
   [port_names cmd_valid] [port_names cmd_first] [port_names cmd_last] [port_names cmd_tag*] \
