@@ -638,10 +638,10 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - 127.224 x 61.02 um at 58.6% (top-route-3)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 517.644 x 218.16 um, 112,929 um2 (top-route-3)
+     - 511.488 x 214.92 um, 109,929 um2 (top-route-8)
    * - Top utilization
      - 54%
-     - 51.9%, pending (top-route-3)
+     - 54.1% at the floorplan, 55.3% placed (top-route-8)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
      - 428.3 to 515.8 ps, skew 87.5 ps at SS (top-route-3, flat timing)

@@ -15,16 +15,16 @@ fre_tile,timed_endpoints,15028
 fre_tile,wire_length_um,145110
 fre_top,bench_elements_per_kcycle,32000
 fre_top,bench_latency_cycles,16
-fre_top,cell_area_um2,3235.11
-fre_top,core_area_um2,111345
-fre_top,die_area_um2,112929
+fre_top,cell_area_um2,3314.54
+fre_top,core_area_um2,108365
+fre_top,die_area_um2,109929
 fre_top,excepted_endpoints,612
 fre_top,exceptions,10
-fre_top,hold_slack_ns,0.005812
+fre_top,hold_slack_ns,0.004843
 fre_top,max_delays_ns,1.176
 fre_top,period_ns,1.176
-fre_top,power_mw,178.733
-fre_top,setup_slack_ns,0.067876
+fre_top,power_mw,177.344
+fre_top,setup_slack_ns,0.086588
 fre_top,synth_cells,16335
 fre_top,timed_endpoints,20348
-fre_top,wire_length_um,425375
+fre_top,wire_length_um,408365
