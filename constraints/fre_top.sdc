@@ -145,20 +145,3 @@ set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_ports presetn] -to [get_pins {u_pclk_reset_sync.meta_q*/D}]
 # An asynchronous reset input has no hold requirement at its synchronizer.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# Tile row data budget in the flow
-# Each tile is closed against row data that arrives 650 ps after the clock at its registers
-# (constraints/fre_tile.sdc). The tile's timing view does not carry that budget: at a row data
-# pin it asks only for the tile's own path, which leaves 280 ps and more, so the top's flow saw
-# no need to keep its row data paths within 650 ps. In trial top-abut-2 tile 0's row data reached
-# its pins at 683.8 ps (flat timing), from column 0's bank select register 170 um away at the
-# centre. The flow (run without SIGNOFF_MODE) therefore bounds every path into a tile's row
-# data pins as a delay from its launching clock pin, since the clock plan puts the top's
-# registers and the tiles' registers at the same mean arrival. STA adds the view's setup at
-# the pin to the bound (-66 to +17 ps at SS), so the bound is the budget less the input margin
-# and less 66 ps. This only tightens the flow's view of these paths: sign-off, the views and
-# flat timing keep the tile view's own checks, and flat timing judges the budget itself. The
-# row commands (600 ps) arrived within 31 ps of their budget in trial top-abut-2 and are not bound.
-if {$mode eq "func" && ![info exists ::env(SIGNOFF_MODE)]} {
-  set_max_delay -ignore_clock_latency [expr {650 - $input_margin - 66}] -to [get_pins {g_tile*/row_data[*]}]
-}
