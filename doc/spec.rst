@@ -487,7 +487,7 @@ and 54% of it is to hold the top's cells and SRAMs, so F may be at most 24,988 /
 - The edge carries no cells or straps of its own, so e = 1.08 um (four rows).
 - The tile keeps the outline of its first derivation. A narrower, taller tile would shrink the band too, but the die would no longer be about 5:2.
 
-That gives a die of 511.488 x 214.92 um (109,929 um2, 2.38:1) against the limit of 113,000 um2. The top's cells and SRAMs, 25,027 um2 after the scan swap, fill 54.1% of the 46,259 um2 outside the tiles at the floorplan, and 55.2% with the taps and repair buffers of placement (run top-route-8). The earlier outline, with 2.16 um channels and a 5.94 um strip above the tiles' halo, was 517.644 x 218.16 um (112,929 um2) and left the top at 50.8% at synthesis (51.9% placed, runs top-route-3 to top-route-7).
+That gives a die of 511.488 x 214.92 um (109,929 um2, 2.38:1) against the limit of 113,000 um2. The top's cells and SRAMs, 25,027 um2 after the scan swap, fill 54.1% of the 46,259 um2 outside the tiles at the floorplan, and 55.2% with the taps and repair buffers of placement (trial top-abut-2). The earlier outline, with 2.16 um channels and a 5.94 um strip above the tiles' halo, was 517.644 x 218.16 um (112,929 um2) and left the top at 50.8% at synthesis (51.9% placed, runs top-route-3 to top-route-7).
 
 ::
 
@@ -638,10 +638,10 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - 127.224 x 61.02 um at 58.6% (top-route-3)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 511.488 x 214.92 um, 109,929 um2 (top-route-8)
+     - 511.488 x 214.92 um, 109,929 um2 (trial top-abut-2; no clean build yet)
    * - Top utilization
      - 54%
-     - 54.1% at the floorplan, 55.3% placed (top-route-8)
+     - 54.1% at the floorplan, 55.3% placed (trial top-abut-2; no clean build yet)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
      - 428.3 to 515.8 ps, skew 87.5 ps at SS (top-route-3, flat timing)

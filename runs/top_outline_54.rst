@@ -65,4 +65,59 @@ Trial top-abut-2 (commit ee328a7, same start)
      - failed (GRT-0232) after 3,220 s
      - 320 s, setup +15.7 ps, hold +8.1 ps
 
-The trial continued through the detailed route, the ECO and the final stages with the committed flow; run top-route-8, the clean build of the same flow, has its own record.
+The trial continued through the detailed route (0 markers), the ECO (one clock leaf upsized, 39 driver sizes changed, a new route with 0 markers) and the final stages, with 8 threads for each stage as in a clean build.
+
+Sign-off and flat timing of top-abut-2
+--------------------------------------
+
+The top's whole ``signoff run`` on the trial's databases, in the worktree beside no locked files (so the lock check had nothing to compare), with the tile databases of top-route-7, whose inputs are unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures: setup +86.6 ps at SS (``cmd_first`` to ``u_control.row_valid``), hold +4.8 ps at FF (a column 7 write register into its SRAM's ``wd_in[60]``), clock-pin slew 35.5 ps at TT, port skew of ``clk`` 31.6 ps at SS, 25.1 ps at TT and 21.2 ps at FF, worst slew 282.7 ps at SS, static drop 0.74% on VDD and 1.13% on VSS, 177.3 mW, cell area 3,314.5 um2, 23,840 placed cells, wire length 408,365 um. The recorded figures in ``signoff.csv`` for the top's placement, routing, power and slack checks come from this trial (``signoff run --record --only placement,routing,power,slack``, with the tile's sign-off run of top-route-7 beside it, so that the power counts each tile with its own run).
+
+Flat timing (``make check-flat``) on the same databases:
+
+.. code-block:: text
+
+   FLAT PASS setup func_ss: WNS 17.1 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT BUDGET row_data func SS: arrival 683.8 ps, budget 650.0 ps, FAIL, worst g_tile[0].u_tile/row_data[11], setup slack 217.8 ps against 310.0 ps in the tile alone
+   FLAT BUDGET commands func SS: arrival 568.9 ps, budget 600.0 ps, PASS, worst g_tile[7].u_tile/row_valid, setup slack 324.0 ps against 358.3 ps in the tile alone
+   FLAT PASS hold func_ff: WNS 4.8 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT PASS clock func_ss: insertion 436.8 to 515.2 ps, skew 78.4 ps over 32755 registers
+   FLAT PASS clock func_ff: insertion 272.7 to 328.8 ps, skew 56.1 ps over 32755 registers
+   FLAT FAIL: 1 failures
+
+Every lane is reached in the next cycle (setup 167.1 to 448.0 ps at SS, hold 57.3 to 164.7 ps at FF). Only tile 0's row data is late: 112 of its 128 row data pins have less than 400 ps of slack in the top's own view, and every other tile's pins have 434 ps or more. The worst path starts at column 0's bank select register ``select_q[1]``, whose output inverter stood at x = 210 um, near the feeder control at the centre, 170 um from column 0's multiplexer at x = 37 um: the select net then took four repair buffers, with fanouts of 97 and 32, and the AO22 multiplexer drove its 80 um wire across the band at 260 ps of slew. In top-route-7 that inverter stood at x = 137 um, the net took two buffers, and the budget held with 170 ps to spare. The cause is that the top's flow never sees the tile's budgets: the tile's timing view asks at a row data pin only for the tile's own path, which left 281.7 ps of slack on this one.
+
+Change (commit 4bd7f8b)
+-----------------------
+
+The flow (run without ``SIGNOFF_MODE``) bounds every path into a tile's row data pins by a delay from its launching clock pin: the 650 ps budget, less the 30 ps input margin, less 66 ps because STA adds the view's setup at the pin (-66 to +17 ps at SS) to such a bound. The clock plan puts the top's registers and the tiles' registers at the same mean arrival, so the bound stands for the budget. Sign-off, the views and flat timing do not see it. The row commands arrived within 31 ps of their 600 ps budget and are not bound.
+
+Trial top-abut-3 (commit 4bd7f8b, from top-abut-2's power grid, 6 threads a stage)
+----------------------------------------------------------------------------------
+
+The bound did what it was for, and the placement that followed broke three other things:
+
+.. code-block:: text
+
+   FLAT BUDGET row_data func SS: arrival 469.9 ps, budget 650.0 ps, PASS, worst g_tile[0].u_tile/row_data[26], setup slack 435.0 ps against 312.4 ps in the tile alone
+   FLAT FAIL setup func_ss: WNS -5.1 ps, TNS -5.1 ps, 1 failing endpoints
+   FLAT BUDGET partial func FF: held 2.1 ps after the edge, budget 0.0 ps, FAIL, worst g_tile[5].u_tile/part_data[63], hold slack 72.4 ps against 74.3 ps in the tile alone
+   FAIL  clocks       14 of 16 items passed, 355 s
+   check_floorplan: PASS utilization: 55.3% of 46259 um2 (target 54%, at most 62%)
+
+- The command register ``u_control.row_mask[15]`` was placed in the north strip (y = 211.14 um), beside the command pins, and the tree builder hung it on ``clknet_3_7_0_clk_registers_net_regs``, an upper net of the register tree driven from the band at y = 118.8 um with sixteen leaf buffers: its clock pin reads 114.8 ps of slew at TT against 60 ps.
+- Flat setup misses by 5.1 ps on the functional-mode path from ``scan_in[15]`` (its 470.4 ps budget) across the die into tile 7's scan chain, which had 16.1 ps in the tile alone.
+- The partials of tile 5 are held 2.1 ps after the clock edge against the top's budget of 0.
+- The other sign-off checks run on it passed: placement, slack (setup +57.9 ps, hold +4.9 ps), electrical, power (177.4 mW), routing and IR (1.05% on VDD, 1.11% on VSS); flat hold +4.9 ps, skew 70.7 ps at SS, every lane in the next cycle (setup 168.0 to 373.2 ps).
+
+The flow change was reverted (commit 9ed8e59), so the current flow is that of top-abut-2 with its one miss. A bound that holds the command registers out of the strip, or a placement region that keeps each column's bank select registers beside their multiplexers, is the next attempt at tile 0's row data.
+
+The clean build that did not finish
+-----------------------------------
+
+A clean build of commit 8b277ba (``make -k -j3 signoff`` in a clean clone) started at 04:01 and stopped at 05:23 with the tile's route recheck killed for memory (exit 137): that stage peaks at 28 GB, and two detailed routes of the top ran beside it, one of them the trial top-abut-3 and one a rebuild of top-abut-2 that was stopped. It decided nothing about the design; it shows that a clean build must run alone on this machine. Its flat timing would have missed tile 0's row data budget as top-abut-2 did, since it ran the same flow.

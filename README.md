@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-7): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Both levels give SIGNOFF PASS, and one target of the specification is still missed.** In run top-route-7, one uninterrupted `make -k -j3 signoff` of commit 2cfd324 in a clean clone, `signoff run` gives SIGNOFF PASS at `fre_tile` (28 checks passed) and at `fre_top` (30 checks passed), and `signoff run --release` on the same databases passes at both levels too. Every own check passes but one: the top's utilization is 51.9% against the specification's 54%, which three floorplans missed (`top_utilization` in `signoff/pending`). The design is therefore not signed off against its whole specification.
+**Release 1.0 gives SIGNOFF PASS at both levels and misses one target of the specification; the flow after it meets that target in trial runs but has no clean build yet.** In run top-route-7, one uninterrupted `make -k -j3 signoff` of commit 2cfd324 in a clean clone, `signoff run` gives SIGNOFF PASS at `fre_tile` (28 checks passed) and at `fre_top` (30 checks passed), and `signoff run --release` on the same databases passes at both levels too. Every own check passes but one: the top's utilization is 51.9% against the specification's 54%. The flow of the current commit abuts the tiles and thins the north strip, and its trial runs place the top at 55.3% (54.1% at the floorplan) in a 511.488 x 214.92 um die, where the top's `signoff run` passes and flat timing misses one tile budget (tile 0's row data at 683.8 ps against 650 ps, `flat_timing` in `signoff/pending`); a clean build of it is still to come (`clean_build`). The design is therefore not signed off against its whole specification.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,9 +26,9 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | Top size | about 19,000 placed cells | 19,729 | top-route-7 |
 | All levels | about 243,000 placed cells | 257,601 | top-route-7 |
 | Tile utilization | 58% | 58.6% | top-route-7 |
-| Top utilization | 54% | 51.9% (open) | top-route-7 |
+| Top utilization | 54% | 51.9% (open); 55.3% placed, 54.1% at the floorplan with the current flow | top-route-7; trial top-abut-2 |
 | SLVT share | at most 25% of cells | tile 10.1%, top 9.6%, all levels 10.1% (routed) | top-route-7 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1) | top-route-7 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1); with the current flow 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-7; trial top-abut-2 |
 
 Every figure comes from run top-route-7, one `make -k -j3 signoff` in a clean clone of commit 2cfd324, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Leaves beside their registers, and the seventh clean build" gives the before-and-after figures. The integration notes take their clock table from top-route-7 and keep the other figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
@@ -37,6 +37,10 @@ Every figure comes from run top-route-7, one `make -k -j3 signoff` in a clean cl
 Run top-route-7 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (2cfd324) in a clean clone, from 20:43 to 23:56 (193 minutes). Both levels give SIGNOFF PASS. The make ends with one failed target, the floorplan check, on the top's utilization alone. Every negative test ran after its database, and each planted fault failed its check.
 
 Against top-route-6, the one miss of sign-off is gone: the clock-pin slew at TT on the APB snapshot registers, 63.9 ps there, is 38.7 ps here against 60 ps. Those registers' leaves had stood in the channel between column 0's SRAMs, 26 to 47 um from them across bank A; the top's clock plan now first moves every leaf that stands more than 15 um from the centre of its registers to that centre (run record "Leaves beside their registers"). The other figures moved by a few ps (run record "Leaves beside their registers, and the seventh clean build").
+
+After release 1.0 the top's outline was derived again so that the top meets its 54% utilization (run record "The top's outline at 54%"). The band alone takes 44,793 of the 46,274 um2 that 54% leaves outside the tiles, so the tiles now abut, with two sites between them for their pin tracks, and the north strip is ten rows right above the north tiles, whose north edge has no pins and keeps no halo. The core outside the tiles falls from 49,239 to 46,259 um2, and the top fills 54.1% of it at the floorplan and 55.3% placed. With each tile's write-data pins packed at two tracks, the ten-row strip overflowed in the global route (trial top-abut-1); spread over their SRAM pair's width, they route (trial top-abut-2). On trial top-abut-2 the top's whole `signoff run` passes (29 checks; the lock compares only in a clone beside the locked files) with setup +86.6 ps at SS, hold +4.8 ps at FF, clock-pin slew 35.5 ps at TT, port skew 31.6 ps at SS, static drop 0.74% on VDD and 1.13% on VSS, and flat timing passes setup (+17.1 ps), hold (+4.8 ps), skew (78.4 ps at SS) and all 32 lanes, but tile 0's row data reaches its pins at 683.8 ps against the tile's 650 ps budget: column 0's bank select net started 170 um away, near the centre, since the tile's timing view does not carry the tile's budgets and the flow saw 280 ps of slack at those pins. A bound on the flow's paths into the tiles' row data pins (commit 4bd7f8b, trial top-abut-3) brought tile 0's row data to 469.9 ps, but the placement it led to put the command register `u_control.row_mask[15]` in the north strip on an upper net of the register tree (114.8 ps of clock-pin slew at TT against 60 ps), and flat timing then missed setup by 5.1 ps on `scan_in[15]` into tile 7 and the partials' hold budget by 2.1 ps, so it was reverted (commit 9ed8e59). The current flow is that of trial top-abut-2.
+
+A clean build of the new outline (commit 8b277ba) started but did not finish: the tile's route recheck, which peaks at 28 GB, was killed for memory while two trial routes ran beside it. A clean build must run alone.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -51,7 +55,8 @@ Closed:
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
 Open, in `signoff/pending` with its figure:
-- top utilization of 51.9% against 54%, which the 5:2 outline within its goal, the band, 58% tiles and the north strip rule out together; three floorplans missed it (7.99 um channels at 51.2%, top-route-2 at 48.5%, the tighter outline of top-route-3 to top-route-7 at 51.9%) (`top_utilization`). Our floorplan check fails on it in `make signoff`; CI's floorplan check on the top leaves that item out and prints it as skipped.
+- the clean build of the current flow (`clean_build`): release 1.0's databases (top-route-7) leave the top at 51.9% against 54%, and our floorplan check fails on them; the current flow meets 54% and passes the top's sign-off in trial top-abut-2, and CI's floorplan check on the top now judges utilization too;
+- tile 0's row data budget in the current flow (`flat_timing`): 683.8 ps against 650 ps at SS in trial top-abut-2, from column 0's bank select net starting 170 um from its multiplexers; the tile's timing view does not carry the budget, so the top's flow does not see it. A bound in the flow fixed it but moved other paths (trial top-abut-3); keeping the bank select registers beside their multiplexers, or a bound with the command registers kept out of the strip, is the next attempt, and then one uninterrupted `make -k -j3 signoff` of the current commit, alone on the machine.
 
 Weak points that are not misses:
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
@@ -64,14 +69,14 @@ Weak points that are not misses:
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-7 from commit 2cfd324. Later commits change only documents, run records, the routed picture and the pending list.
+Release 1.0 is the build of run top-route-7 from commit 2cfd324. Of the later commits, c8343f7 changes only documents, run records, the routed picture and the pending list; 52a67de, ee328a7 and 8b277ba change the top's outline, the write-data pins, the floorplan check in CI and the recorded sign-off figures, 4bd7f8b bounded the flow's paths into the tiles' row data pins and 9ed8e59 reverted it. Those flow changes are in no clean build yet, so the release stays at top-route-7's databases.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The specification's 54% top utilization is missed (51.9%) |
+| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The specification's 54% top utilization is missed (51.9%); the current flow meets it in trial runs only |
 
-`signoff run --release` ran at each level on the databases of top-route-7 after the `make`, each with an output folder of its own (run record "Leaves beside their registers, and the seventh clean build"). Sign-off finds nothing open at either level; the one open target, the top's utilization, is our own floorplan check's and stays in `signoff/pending`, so the design is not signed off against its whole specification, and the release goes ahead from these databases.
+`signoff run --release` ran at each level on the databases of top-route-7 after the `make`, each with an output folder of its own (run record "Leaves beside their registers, and the seventh clean build"). Sign-off finds nothing open at either level; the one open target, the top's utilization, is our own floorplan check's, and the flow that meets it waits for its clean build (`clean_build` in `signoff/pending`), so the design is not signed off against its whole specification, and the release goes ahead from these databases.
 
 `make views` builds the hand-off views in `build/views`:
 
