@@ -23,7 +23,7 @@ flow_stage = $(MAKE) --no-print-directory -f flow/stage.mk \
   DESIGN_CONFIG=$(abspath flow/$1/config.mk) BUILD_DIR=$(abspath build/$1) \
   NUM_CORES=$(FLOW_THREADS) SCRIPT=$(FLOW_SCRIPTS)/$2.tcl LOG=build/$1/logs/$2$4.log $3
 
-FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl flow/stage.mk
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/tile_bounds.tcl flow/stage.mk
 
 # Mode and corner of a routed report named MODE_CORNER
 report_view = SIGNOFF_MODE=$(word 1,$(subst _, ,$1)) LIB_CORNER=$(call uppercase,$(word 2,$(subst _, ,$1)))

@@ -67,6 +67,13 @@ export MAX_SUPPLY_LAYER = M9
 # is free, and the trial route with the flat 0.25 used M7 at 4% only.
 export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 
+# Tile budgets in the repairs (flow/scripts/tile_bounds.tcl)
+# The tiles' row data budget is 650 ps. The flow's constraints add a 30 ps input margin, and
+# STA adds the tile view's setup at the pin to a bound (-66 to +17 ps at SS), so the bound is
+# 650 - 30 - 66 ps from the launching clock pin.
+export TILE_ROW_DATA_BOUND = 554
+export TILE_ROW_DATA_PINS = g_tile*/row_data[*]
+
 # Scan
 export SCAN_CHAINS = 17
 export SYNC_FIRST_STAGE = *.meta_q*

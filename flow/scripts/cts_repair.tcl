@@ -11,6 +11,7 @@ if {![info exists ::cts_inline]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+source [file dirname [info script]]/tile_bounds.tcl
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

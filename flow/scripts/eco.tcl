@@ -10,6 +10,7 @@ source [file dirname [info script]]/load.tcl
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_timing_setup
+source [file dirname [info script]]/tile_bounds.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]

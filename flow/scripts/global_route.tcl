@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_timing_setup
+source [file dirname [info script]]/tile_bounds.tcl
 
 # Layer adjustments, from the congestion of the first route
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {

@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 read_db $build/3_2_scan_stitch.odb
 set block [ord::get_db_block]
 read_timing_setup
+source [file dirname [info script]]/tile_bounds.tcl
 estimate_parasitics -placement
 
 # Drivers of long nets (top only: CROSSING_SPAN_UM)
