@@ -145,3 +145,12 @@ set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_ports presetn] -to [get_pins {u_pclk_reset_sync.meta_q*/D}]
 # An asynchronous reset input has no hold requirement at its synchronizer.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Slew limit at every pin
+# The kit's cells carry a max_transition of 320 ps, the specification's slew limit, but the
+# tile's timing view carries none at its pins, so neither the flow's repairs nor sign-off judged
+# the slew at a tile's input pin. In top-route-8 the net from the west edge's scan_in[14] reached
+# tile 7's scan_in[0] at 1,060 ps of slew, unbuffered over 450 um, and the tile's first cell
+# behind the pin then took far longer than the view said (flat setup -128.1 ps). The limit is
+# therefore set on the whole level, so that it holds at every pin.
+set_max_transition 320 [current_design]

@@ -68,11 +68,15 @@ export MAX_SUPPLY_LAYER = M9
 export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 
 # Tile budgets in the repairs (flow/scripts/tile_bounds.tcl)
-# The tiles' row data budget is 650 ps. The flow's constraints add a 30 ps input margin, and
-# STA adds the tile view's setup at the pin to a bound (-66 to +17 ps at SS), so the bound is
-# 650 - 30 - 66 ps from the launching clock pin.
-export TILE_ROW_DATA_BOUND = 554
-export TILE_ROW_DATA_PINS = g_tile*/row_data[*]
+# The tiles' row data budget is 650 ps and their commands' 600 ps. STA adds the tile view's
+# setup at the pin to such a bound, and the flow's constraints add a 30 ps input margin, so a
+# bound is the budget, less 30 ps, plus the view's least setup at those pins: -59 ps on row data,
+# -58 on row_mask, -55 on row_first and row_last, -50 on row_valid, -34 on row_context, +56 on rst
+# and +213 on hold (the enables of about 60 clock gates), each rounded down a few ps. The commands
+# reached tile 7 at 631.1 ps in top-route-8, unbound.
+export TILE_INPUT_BOUNDS = g_tile*/row_data[*] 554 \
+  g_tile*/row_valid 510 g_tile*/row_first 510 g_tile*/row_last 510 g_tile*/row_mask[*] 506 \
+  g_tile*/row_context[*] 530 g_tile*/rst 620 g_tile*/hold 776
 
 # Scan
 export SCAN_CHAINS = 17
@@ -149,5 +153,9 @@ export ECO_PORT_SKEW_WINDOW_PS = 15
 # Those left over 305 ps on the ECO's new wires take the SLVT twin of their cell, if their
 # output has 15 ps of hold slack (the flow's hold margin).
 export ECO_SLEW_PS = 290
+# repair_design in the ECO buffers every net whose slew comes within 20% of the 320 ps limit
+# (256 ps), since the ECO's new route moves the detours: in top-route-8 a hold cell (HB4xp67,
+# the largest) and a BUFx24 each drove a net that the new route took to 334 and 337 ps.
+export ECO_REPAIR_SLEW_MARGIN = 20
 export ECO_ROUTED_SLEW_PS = 305
 export ECO_ROUTED_HOLD_PS = 15

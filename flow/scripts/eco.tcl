@@ -293,7 +293,11 @@ if {[info exists ::env(ECO_SLEW_PS)]} {
   upsize_slow_drivers $::env(ECO_SLEW_PS)
 }
 
-repair_design
+if {[info exists ::env(ECO_REPAIR_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN)
+} else {
+  repair_design
+}
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }

@@ -77,7 +77,67 @@ if {$registers != 1024 || $gates != 8} {
   error "fre_top_global_place: $registers write-data registers and $gates write gates, expected 1024 and 8"
 }
 
+# The level's slew limit of 320 ps on every pin (constraints/fre_top.sdc) counts from the
+# placement repair on. Global placement's timing-driven mode buffers nets on trial with the
+# constraints, and with the limit at the tiles' pins the placement of trial top-fix-1 came out
+# different and its global route overflowed for 30 iterations and more. With the limit out of
+# reach here (the cells keep their own), trial top-fix-3 routed with 10 extra iterations.
+set_max_transition 1e6 [current_design]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Registers out of the strip
+# Only the write port's registers and gates belong in the strip, where the clock comes from the
+# write gates' trees. The placer may leave another register over a north tile, near the north
+# pins: in top-route-8 it left the command register u_control.row_mask[10] at y = 209.2 um, by the
+# command pins, the legalizer took it up into the strip, the nearest free row, and the tree
+# builder hung it on an upper net of the register tree 91 um away (70.1 ps of clock-pin slew at
+# TT against 60 ps). So every other register or clock gate that stands above the band moves to
+# the nearest point of a row in the band, where the legalizer then places it. The band's top
+# row at the same x is not enough: over an SRAM it holds no sites, and the strip was again the
+# nearest free row for u_control.row_mask[15] (trial top-fix-3).
+set held_insts [dict create]
+foreach inst [$group getInsts] {
+  dict set held_insts [$inst getName] 1
+}
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fre_tile" && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_top && [$box yMin] > ([$core yMin] + [$core yMax]) / 4} {
+    lappend band_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $band_rows] == 0} {
+  error "fre_top_global_place: no rows in the band below y = $band_top"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master getType] ne "CORE" || [dict exists $held_insts [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y + [$master getHeight] <= $band_top} {
+    continue
+  }
+  set best {}
+  foreach row $band_rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set nx [expr {min(max($x, $rx0), $rx1 - [$master getWidth])}]
+    set d [expr {abs($nx - $x) + abs($ry0 - $y)}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $nx $ry0]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "fre_top_global_place: $moved registers above the band moved to its nearest rows"
 
 # The held cells now stand in the strip, and the region goes: the legalizer treats it as closed to
 # every other cell, which left the placer's own repair buffers there without a site.
