@@ -46,7 +46,7 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
      - The drawn die of 510 x 204 um left the top at 49% utilization instead of 54%, and a die goal would have locked that in
      - medium
      - The outline is derived from 54%, about 497 x 199 um with an 88 um band, and the die goal is set from measured areas
-     - run top-place-2: the floorplan check's utilization and channel report, in CI since. The measured tiles gave 51.2%, and the outlines of top-route-2 to top-route-7 48.5% and 51.9%. With abutted tiles and a ten-row north strip, trial top-abut-2 gives 54.1% at the floorplan and 55.3% placed, and the check passes there and in CI; a clean build of that outline is still to come (run record "The top's outline at 54%")
+     - run top-place-2: the floorplan check's utilization and channel report, in CI since. The measured tiles gave 51.2%, and the outlines of top-route-2 to top-route-7 48.5% and 51.9%. With abutted tiles and a ten-row north strip, the clean build top-route-8 gives 54.1% at the floorplan and 55.3% placed, and the check passes there and in CI (run records "The top's outline at 54%" and "The eighth clean build, and what it showed")
    * - DR-8
      - With a toggle clear handshake, a ``presetn`` reset alone cleared the counters after one clear and not after two, and an ``rst_n`` reset alone could clear again after release and erase a new error
      - medium

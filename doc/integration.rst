@@ -5,7 +5,7 @@ Each vector core carries one FRE. The engine takes vectors from the core's vecto
 
 Figures that were measured name their run. They come from run top-route-3, a clean build of both levels, unless another run is named; the clock table comes from run top-route-7, the clean build of release 1.0.
 
-These notes describe the databases of release 1.0. The flow after it (section "Outline from the frozen areas" of the FRE specification) abuts the tiles and thins the north strip, so that the top meets its 54% utilization: the die becomes 511.488 x 214.92 um, each tile's 128 write-data pins spread evenly over its SRAM pair's 43.44 um, the command pins centre on x = 255.744 um and the M6 straps move to an offset of 0.618 um (trial runs top-abut-2 and top-abut-3). The pin table, the grid and the figures below follow that outline once it has a clean build.
+These notes describe the databases of release 1.0. The flow after it (section "Outline from the frozen areas" of the FRE specification) abuts the tiles and thins the north strip, so that the top meets its 54% utilization: the die becomes 511.488 x 214.92 um, each tile's 128 write-data pins spread evenly over its SRAM pair's 43.44 um, the command pins centre on x = 255.744 um and the M6 straps move to an offset of 0.618 um (trial runs top-abut-2 to top-abut-4, and the clean build top-route-8, whose pins and grid are as stated here). The write-data pins then stand one every five or six M7 tracks, the command pins span x = 252.880 to 262.736 um and the result pins x = 253.520 to 259.280 um, the M9 pins stay 24 pairs at the same x over the core's height of y = 1.08 to 213.84 um, and the ten M8 pairs keep their y. The pin table, the grid and the figures below follow that outline once a release has it.
 
 Issuing work
 ------------

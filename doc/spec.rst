@@ -487,7 +487,7 @@ and 54% of it is to hold the top's cells and SRAMs, so F may be at most 24,988 /
 - The edge carries no cells or straps of its own, so e = 1.08 um (four rows).
 - The tile keeps the outline of its first derivation. A narrower, taller tile would shrink the band too, but the die would no longer be about 5:2.
 
-That gives a die of 511.488 x 214.92 um (109,929 um2, 2.38:1) against the limit of 113,000 um2. The top's cells and SRAMs, 25,027 um2 after the scan swap, fill 54.1% of the 46,259 um2 outside the tiles at the floorplan, and 55.2% with the taps and repair buffers of placement (trial top-abut-2). The earlier outline, with 2.16 um channels and a 5.94 um strip above the tiles' halo, was 517.644 x 218.16 um (112,929 um2) and left the top at 50.8% at synthesis (51.9% placed, runs top-route-3 to top-route-7).
+That gives a die of 511.488 x 214.92 um (109,929 um2, 2.38:1) against the limit of 113,000 um2. The top's cells and SRAMs, 25,027 um2 after the scan swap, fill 54.1% of the 46,259 um2 outside the tiles at the floorplan, and 55.3% with the taps and repair buffers of placement (clean build top-route-8; 55.2% in trial top-abut-1). The earlier outline, with 2.16 um channels and a 5.94 um strip above the tiles' halo, was 517.644 x 218.16 um (112,929 um2) and left the top at 50.8% at synthesis (51.9% placed, runs top-route-3 to top-route-7).
 
 ::
 
@@ -585,6 +585,8 @@ Tile ports and budgets
 
 The first budgets (row data 550 ps, partials 500 ps, scan 0.4 of the period) were estimates. The flat timing check measures each group in the routed top and in the tile alone, and in the second routed top (top-route-2) row data arrived at 577 ps, the merge needed the partials 708 ps before the edge, scan data into a tile arrived at 800 ps, and the next piece of a chain took a tile's scan output up to 35 ps after the edge. The tile alone still met setup with row data up to 893 ps and partials required up to 944 ps before the edge, and hold with its scan output held 48 ps. The budgets above lie between the two, with at least 50 ps for the top and 180 ps for the tile on the data groups, and the tile is closed at them. The check fails wherever the routed top breaks one.
 
+The tile's timing view carries neither these budgets nor a slew limit at its pins: at a pin it asks only for the tile's own path behind it. So the top's repairs bound every path into the row data and command pins by the budget, less the flow's 30 ps input margin, plus the least setup that the view asks at those pins, and the top's constraints set the kit cells' 320 ps slew limit on every pin of the level, so that the repairs and sign-off judge the tiles' pins too (run record "The eighth clean build, and what it showed").
+
 These budgets are our own and are not locked. They split each boundary path of 1,176 ps between the two levels. Both levels count from the clock edge at their registers, the tile's share pays the 35 ps setup uncertainty, and skew between the levels comes out of the margins. The path figures are rough SS estimates from the kit's tables (a DFF clock-to-output of about 70 ps and about 1 ps per um of repeated wire), and the first placement replaces them. The SRAM figure comes from its typical-only model, so it is an estimate too.
 
 .. list-table:: Boundary budgets
@@ -638,10 +640,10 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - 127.224 x 61.02 um at 58.6% (top-route-3)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 511.488 x 214.92 um, 109,929 um2 (trial top-abut-2; no clean build yet)
+     - 511.488 x 214.92 um, 109,929 um2 (top-route-8)
    * - Top utilization
      - 54%
-     - 54.1% at the floorplan, 55.3% placed (trial top-abut-2; no clean build yet)
+     - 54.1% at the floorplan, 55.3% placed (top-route-8)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
      - 428.3 to 515.8 ps, skew 87.5 ps at SS (top-route-3, flat timing)

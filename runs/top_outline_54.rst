@@ -117,6 +117,35 @@ The bound did what it was for, and the placement that followed broke three other
 
 The flow change was reverted (commit 9ed8e59), so the current flow is that of top-abut-2 with its one miss. A bound that holds the command registers out of the strip, or a placement region that keeps each column's bank select registers beside their multiplexers, is the next attempt at tile 0's row data.
 
+Change (commit da00846)
+-----------------------
+
+The bound of 4bd7f8b comes back, but only in the stages that size and buffer: the placement repair, the repair after the tree, the global route's repair and the ECO (``flow/scripts/tile_bounds.tcl``, with ``TILE_ROW_DATA_BOUND = 554`` and ``TILE_ROW_DATA_PINS`` in the top's settings). Global placement does not read it, so the top is placed as in top-abut-2, and the repairs mend the row data paths where they stand.
+
+Trial top-abut-4 (commit da00846, from top-abut-2's scan-stitched placement and the tile of top-route-7)
+-------------------------------------------------------------------------------------------------------
+
+The trial ran the repair, the tree, the global route and its repair with 8 threads a stage, and the detailed route, the ECO and the final stage with 6.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 127 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -137.622 |   -97637.6 |    -9402.0 |    127 | g_tile\[0\].u_tile/row_data[20]
+       final |       0 |      75 |        0 |      0 |     0 |    +0.0% |    6.951 |   -97500.0 |        0.0 |      0 | g_tile\[0\].u_tile/row_data[20]
+   [INFO RSZ-0051] Resized 75 instances: 36 up, 0 up match, 0 down, 39 VT
+   FLAT BUDGET row_data func SS: arrival 508.3 ps, budget 650.0 ps, PASS, worst g_tile[0].u_tile/row_data[11], setup slack 407.8 ps against 310.0 ps in the tile alone
+   FLAT PASS setup func_ss: WNS 17.1 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT PASS hold func_ff: WNS 4.1 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT PASS clock func_ss: insertion 424.7 to 510.1 ps, skew 85.4 ps over 32755 registers
+   FLAT PASS clock func_ff: insertion 265.0 to 324.8 ps, skew 59.8 ps over 32755 registers
+   FLAT PASS: all views, lanes, clock figures and port budgets within limits
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=1.176 setup_slack_ns=0.081721 hold_slack_ns=0.004111
+
+The first four lines are the placement repair's. On the global routes, tile 0's row data lay 24.4 ps inside the bound and the closest tile (tile 2) 16.4 ps. The placement repair met the bound by sizing alone: column 0's bank select path keeps its register at the centre, and its buffers and multiplexers grew. Tile 0's row data now arrives at 508.3 ps against 650 ps (683.8 ps in top-abut-2), every group's budget holds at SS and FF, and every lane is reached in the next cycle (setup 179.1 to 454.0 ps at SS, hold 57.2 to 160.7 ps at FF). The global route's hold repair left -9.3 ps after its incremental route (117 hold buffers; top-abut-2 needed 9), which the ECO mended with 3 hold buffers on the extracted routes. The skew through both levels is 85.4 ps at SS against 100 ps (78.4 ps in top-abut-2). The top's slack, electrical and clock checks of ``signoff run`` pass on the trial's databases (setup +81.7 ps, hold +4.1 ps); the rest of the sign-off ran in the clean build of the same commit.
+
 The clean build that did not finish
 -----------------------------------
 

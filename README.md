@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-7): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 gives SIGNOFF PASS at both levels and misses one target of the specification; the flow after it meets that target in trial runs but has no clean build yet.** In run top-route-7, one uninterrupted `make -k -j3 signoff` of commit 2cfd324 in a clean clone, `signoff run` gives SIGNOFF PASS at `fre_tile` (28 checks passed) and at `fre_top` (30 checks passed), and `signoff run --release` on the same databases passes at both levels too. Every own check passes but one: the top's utilization is 51.9% against the specification's 54%. The flow of the current commit abuts the tiles and thins the north strip, and its trial runs place the top at 55.3% (54.1% at the floorplan) in a 511.488 x 214.92 um die, where the top's `signoff run` passes and flat timing misses one tile budget (tile 0's row data at 683.8 ps against 650 ps, `flat_timing` in `signoff/pending`); a clean build of it is still to come (`clean_build`). The design is therefore not signed off against its whole specification.
+**Release 1.0 gives SIGNOFF PASS at both levels and misses one target of the specification, the top's 54% utilization. The first clean build of the outline that meets it (top-route-8) meets that target but fails the top's sign-off and flat timing, and the fixes for those misses have no clean build yet. The design is therefore not signed off against its whole specification.** In run top-route-7, one uninterrupted `make -k -j3 signoff` of commit 2cfd324 in a clean clone, `signoff run` gives SIGNOFF PASS at `fre_tile` (28 checks passed) and at `fre_top` (30 checks passed), and `signoff run --release` on the same databases passes at both levels too; every own check passes but the top's utilization (51.9% against 54%). In run top-route-8, the same make of commit da00846 with the tiles abutted and a ten-row north strip, the top is placed at 55.3% in a 511.488 x 214.92 um die and `fre_tile` gives SIGNOFF PASS, but `fre_top` gives SIGNOFF FAIL on slew (3 pins up to 337.4 ps against 320 ps), clock-pin slew (70.1 ps at TT against 60 ps on one command register) and the record, and flat timing misses setup by 128.1 ps on a scan path into tile 7 and the row commands' 600 ps budget by 31.1 ps (run record "The eighth clean build, and what it showed").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +38,15 @@ Run top-route-7 built both levels from their sources to GDS, the hand-off views,
 
 Against top-route-6, the one miss of sign-off is gone: the clock-pin slew at TT on the APB snapshot registers, 63.9 ps there, is 38.7 ps here against 60 ps. Those registers' leaves had stood in the channel between column 0's SRAMs, 26 to 47 um from them across bank A; the top's clock plan now first moves every leaf that stands more than 15 um from the centre of its registers to that centre (run record "Leaves beside their registers"). The other figures moved by a few ps (run record "Leaves beside their registers, and the seventh clean build").
 
-After release 1.0 the top's outline was derived again so that the top meets its 54% utilization (run record "The top's outline at 54%"). The band alone takes 44,793 of the 46,274 um2 that 54% leaves outside the tiles, so the tiles now abut, with two sites between them for their pin tracks, and the north strip is ten rows right above the north tiles, whose north edge has no pins and keeps no halo. The core outside the tiles falls from 49,239 to 46,259 um2, and the top fills 54.1% of it at the floorplan and 55.3% placed. With each tile's write-data pins packed at two tracks, the ten-row strip overflowed in the global route (trial top-abut-1); spread over their SRAM pair's width, they route (trial top-abut-2). On trial top-abut-2 the top's whole `signoff run` passes (29 checks; the lock compares only in a clone beside the locked files) with setup +86.6 ps at SS, hold +4.8 ps at FF, clock-pin slew 35.5 ps at TT, port skew 31.6 ps at SS, static drop 0.74% on VDD and 1.13% on VSS, and flat timing passes setup (+17.1 ps), hold (+4.8 ps), skew (78.4 ps at SS) and all 32 lanes, but tile 0's row data reaches its pins at 683.8 ps against the tile's 650 ps budget: column 0's bank select net started 170 um away, near the centre, since the tile's timing view does not carry the tile's budgets and the flow saw 280 ps of slack at those pins. A bound on the flow's paths into the tiles' row data pins (commit 4bd7f8b, trial top-abut-3) brought tile 0's row data to 469.9 ps, but the placement it led to put the command register `u_control.row_mask[15]` in the north strip on an upper net of the register tree (114.8 ps of clock-pin slew at TT against 60 ps), and flat timing then missed setup by 5.1 ps on `scan_in[15]` into tile 7 and the partials' hold budget by 2.1 ps, so it was reverted (commit 9ed8e59). The current flow is that of trial top-abut-2.
+After release 1.0 the top's outline was derived again so that the top meets its 54% utilization (run record "The top's outline at 54%"). The band alone takes 44,793 of the 46,274 um2 that 54% leaves outside the tiles, so the tiles now abut, with two sites between them for their pin tracks, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. In trial top-abut-2 the top's whole `signoff run` passes there. In top-abut-2 tile 0's row data reached its pins at 683.8 ps against the tile's 650 ps budget, since the tile's timing view does not carry the tile's budgets; the top's repairs now bound every path into the row data pins (commit da00846), which brought it to 508.3 ps in top-abut-4 and 562.7 ps in the clean build.
 
-A clean build of the new outline (commit 8b277ba) started but did not finish: the tile's route recheck, which peaks at 28 GB, was killed for memory while two trial routes ran beside it. A clean build must run alone.
+Run top-route-8 is the first clean build of that outline: one uninterrupted `make -k -j3 signoff` of commit da00846 in a clean clone, from 07:04 to 10:49 (224 minutes), with trials running beside it. Our floorplan check passes the top at 55.3% placed, the tile gives SIGNOFF PASS again (setup +6.8 ps, hold +11.7 ps), and the top's checks of routing, DRC, LVS, equivalence, setup (+48.2 ps), hold (+3.9 ps), IR drop (0.80% VDD, 1.30% VSS) and power (177.4 mW) pass. It showed four new misses, each with its cause in the run record "The eighth clean build, and what it showed":
+- slew at a tile's pins: the tile's view carries no slew limit, so nothing judged it, and `scan_in[14]` reached tile 7's pin at 1,060 ps over 450 um without a repeater; the tile's first cell then took far longer than its view says, and flat timing missed setup by 128.1 ps;
+- the row commands, which were not bound, reached tile 7 at 631.1 ps against their 600 ps budget;
+- after the ECO's new route, a hold cell that could not grow and a BUFx24 drove nets to 337.4 and 335.2 ps at SS;
+- global placement left the command register `u_control.row_mask[10]` over a north tile, legalization took it into the north strip, and the tree hung it on an upper net (70.1 ps at TT).
+
+The flow after top-route-8 sets the 320 ps slew limit on every pin of the top, so that the repairs and sign-off judge the tiles' pins too, bounds the row commands in the repairs as well, each pin group by its budget and the least setup that the tile's view asks there, lets the ECO's electrical repair buffer every net within 20% of the slew limit, and moves every register but the write port's that global placement leaves above the band to the nearest row of the band (same record). These changes are in commit 99a2208. In trials from top-route-8's own databases, the repairs met every bound after the global route (top-fix-2, +14.4 ps), and no register but the write port's stood in the strip after placement (top-fix-4); their detailed routes, ECOs and flat timing are in the run record as far as they ran. They have no clean build yet (`clean_build`).
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -49,34 +55,38 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean build (top-route-7), and with `--release`;
-- the top: SIGNOFF PASS from the same clean build, with routing and DRC, setup and hold at every corner, slew and capacitance, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-7), and with `--release`;
-- through both levels: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-7);
+- the tile: SIGNOFF PASS from the clean builds top-route-7 (with `--release` too) and top-route-8;
+- the top's 54% utilization: 55.3% placed in the clean build top-route-8, with CI's floorplan check on the top judging it too;
+- the top, in release 1.0's outline: SIGNOFF PASS from the clean build top-route-7, with routing and DRC, setup and hold at every corner, slew and capacitance, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-7), and with `--release`;
+- through both levels, in release 1.0's outline: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-7);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
 Open, in `signoff/pending` with its figure:
-- the clean build of the current flow (`clean_build`): release 1.0's databases (top-route-7) leave the top at 51.9% against 54%, and our floorplan check fails on them; the current flow meets 54% and passes the top's sign-off in trial top-abut-2, and CI's floorplan check on the top now judges utilization too;
-- tile 0's row data budget in the current flow (`flat_timing`): 683.8 ps against 650 ps at SS in trial top-abut-2, from column 0's bank select net starting 170 um from its multiplexers; the tile's timing view does not carry the budget, so the top's flow does not see it. A bound in the flow fixed it but moved other paths (trial top-abut-3); keeping the bank select registers beside their multiplexers, or a bound with the command registers kept out of the strip, is the next attempt, and then one uninterrupted `make -k -j3 signoff` of the current commit, alone on the machine.
+- one uninterrupted `make -k -j3 signoff` of the current flow (`clean_build`), alone on the machine;
+- the top's sign-off in top-route-8: slew (`fre_top:electrical`, 337.4 ps), clock-pin slew (`fre_top:clocks`, 70.1 ps at TT) and the record (`fre_top:record`, setup +48.2 ps against +86.6 ps recorded from a trial);
+- flat timing in top-route-8 (`flat_timing`): setup -128.1 ps on `scan_in[14]` into tile 7, and the row commands at 631.1 ps against 600 ps.
 
 Weak points that are not misses:
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the bench reaches the void re-read only in its two directed cases;
-- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the drive margin taken before routing rather than on the ECO's own measure;
+- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the margin taken before routing rather than on the ECO's own measure (top-route-8 landed two nets over the limit);
+- the skew through both levels is 92.6 ps at SS in top-route-8 against 100 ps (79.6 ps in top-route-7);
+- the clean build and the trials of one flow differ from the global route on, by tens of ps of slack, so a trial's figures do not carry over to a clean build;
 - the top's port skew leaves 20.8 ps of margin: column 2's write registers, behind their clock gate, arrive 38.0 ps after the mean at SS;
 - the top's static drop on VDD (1.37%) leaves 0.13 points against 1.5%;
 - hold at FF passes by 5.1 ps at the top and through both levels, on the scan path from `u_round.magnitude_q[4]` into a column 6 write register.
 
 ## Release 1.0
 
-Release 1.0 is the build of run top-route-7 from commit 2cfd324. Of the later commits, c8343f7 changes only documents, run records, the routed picture and the pending list; 52a67de, ee328a7 and 8b277ba change the top's outline, the write-data pins, the floorplan check in CI and the recorded sign-off figures, 4bd7f8b bounded the flow's paths into the tiles' row data pins and 9ed8e59 reverted it. Those flow changes are in no clean build yet, so the release stays at top-route-7's databases.
+Release 1.0 is the build of run top-route-7 from commit 2cfd324. Of the later commits, c8343f7 changes only documents, run records, the routed picture and the pending list; 52a67de, ee328a7 and 8b277ba change the top's outline, the write-data pins, the floorplan check in CI and the recorded sign-off figures, 4bd7f8b bounded the flow's paths into the tiles' row data pins and 9ed8e59 reverted it. Commit da00846 bounds the row data paths in the top's repairs; its clean build top-route-8 meets the 54% utilization but fails the top's sign-off and flat timing, and the commits after it change the flow for those misses and have no clean build yet. So the release stays at top-route-7's databases.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The specification's 54% top utilization is missed (51.9%); the current flow meets it in trial runs only |
+| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The specification's 54% top utilization is missed (51.9%); top-route-8 meets it but fails the top's sign-off |
 
-`signoff run --release` ran at each level on the databases of top-route-7 after the `make`, each with an output folder of its own (run record "Leaves beside their registers, and the seventh clean build"). Sign-off finds nothing open at either level; the one open target, the top's utilization, is our own floorplan check's, and the flow that meets it waits for its clean build (`clean_build` in `signoff/pending`), so the design is not signed off against its whole specification, and the release goes ahead from these databases.
+`signoff run --release` ran at each level on the databases of top-route-7 after the `make`, each with an output folder of its own (run record "Leaves beside their registers, and the seventh clean build"). Sign-off finds nothing open at either level; the one open target, the top's utilization, is our own floorplan check's, and the flow that meets it and passes sign-off waits for its clean build (`clean_build` in `signoff/pending`), so the design is not signed off against its whole specification, and the release goes ahead from these databases.
 
 `make views` builds the hand-off views in `build/views`:
 
