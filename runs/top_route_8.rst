@@ -138,4 +138,16 @@ Each trial starts from top-route-8's own databases (its synthesized top and its 
 Routed trials
 -------------
 
-The detailed routes and ECOs of top-fix-2 and top-fix-4 were still running when this record was written; their results follow when they end.
+Top-fix-2 ran its detailed route and ECO with 8 threads a stage (the ECO's electrical repair found 89 nets within 20% of the limit or over it and inserted 78 buffers in 79 nets), then flat timing and the top's slack, electrical and clock checks of ``signoff run``:
+
+.. code-block:: text
+
+   FLAT PASS setup func_ss: WNS 6.8 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT BUDGET row_data func SS: arrival 572.7 ps, budget 650.0 ps, PASS, worst g_tile[0].u_tile/row_data[24], setup slack 348.5 ps against 315.2 ps in the tile alone
+   FLAT BUDGET commands func SS: arrival 549.7 ps, budget 600.0 ps, PASS, worst g_tile[7].u_tile/row_valid, setup slack 324.2 ps against 357.5 ps in the tile alone
+   FLAT BUDGET scan_inputs func SS: arrival 756.8 ps, budget 940.8 ps, PASS, worst g_tile[7].u_tile/scan_in[1], setup slack 138.3 ps against 17.9 ps in the tile alone
+   FLAT PASS hold func_ff: WNS 4.4 ps, TNS 0.0 ps, 0 failing endpoints
+   FAIL  electrical   7 of 13 items passed, 162 s
+           fail slew/func/SS: 2 pins over; worst g_tile[7].u_tile/row_valid 0.4209 ns (at most 0.32), g_tile[3].u_tile/row_valid 0.3525 ns (at most 0.32)
+
+Three of the four misses are gone there: flat setup is +6.8 ps (the scan net into tile 7 now has repeaters, and its pin 138.3 ps of slack), the row commands arrive at 549.7 ps against 600 ps, and no standard cell's pin is over the slew limit after the ECO. The limit at the tiles' pins now shows what was hidden before: ``row_valid`` reaches the two east tiles over the SRAM band, where the ECO finds no row for a repeater near the pins, at 420.9 ps (tile 7) and 352.5 ps (tile 3) at SS. That is the next fix: a driver of its own for each east tile's command pins, in the band rows beside the pins. Top-fix-2 started from top-route-8's placement, so its command register ``row_mask[10]`` still stands in the strip, and its clock check says nothing about the fourth fix. Top-fix-4, which has that fix, was still in its detailed route when this record was written.

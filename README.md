@@ -46,7 +46,7 @@ Run top-route-8 is the first clean build of that outline: one uninterrupted `mak
 - after the ECO's new route, a hold cell that could not grow and a BUFx24 drove nets to 337.4 and 335.2 ps at SS;
 - global placement left the command register `u_control.row_mask[10]` over a north tile, legalization took it into the north strip, and the tree hung it on an upper net (70.1 ps at TT).
 
-The flow after top-route-8 sets the 320 ps slew limit on every pin of the top, so that the repairs and sign-off judge the tiles' pins too, bounds the row commands in the repairs as well, each pin group by its budget and the least setup that the tile's view asks there, lets the ECO's electrical repair buffer every net within 20% of the slew limit, and moves every register but the write port's that global placement leaves above the band to the nearest row of the band (same record). These changes are in commit 99a2208. In trials from top-route-8's own databases, the repairs met every bound after the global route (top-fix-2, +14.4 ps), and no register but the write port's stood in the strip after placement (top-fix-4); their detailed routes, ECOs and flat timing are in the run record as far as they ran. They have no clean build yet (`clean_build`).
+The flow after top-route-8 sets the 320 ps slew limit on every pin of the top, so that the repairs and sign-off judge the tiles' pins too, bounds the row commands in the repairs as well, each pin group by its budget and the least setup that the tile's view asks there, lets the ECO's electrical repair buffer every net within 20% of the slew limit, and moves every register but the write port's that global placement leaves above the band to the nearest row of the band (same record). These changes are in commit 99a2208. In trials from top-route-8's own databases, the repairs met every bound after the global route (top-fix-2, +14.4 ps), and no register but the write port's stood in the strip after placement (top-fix-4); top-fix-2, routed and through its ECO, passes flat timing (setup +6.8 ps, hold +4.4 ps, the row commands at 549.7 ps), with no standard cell over the slew limit, but the limit at the tiles' pins now shows `row_valid` reaching the east tiles 3 and 7 over the SRAM band at 352.5 and 420.9 ps, which is open in it (run record, "Routed trials"). They have no clean build yet (`clean_build`).
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -65,6 +65,8 @@ Open, in `signoff/pending` with its figure:
 - one uninterrupted `make -k -j3 signoff` of the current flow (`clean_build`), alone on the machine;
 - the top's sign-off in top-route-8: slew (`fre_top:electrical`, 337.4 ps), clock-pin slew (`fre_top:clocks`, 70.1 ps at TT) and the record (`fre_top:record`, setup +48.2 ps against +86.6 ps recorded from a trial);
 - flat timing in top-route-8 (`flat_timing`): setup -128.1 ps on `scan_in[14]` into tile 7, and the row commands at 631.1 ps against 600 ps.
+
+Found by trial top-fix-2 and not yet fixed: with the slew limit on every pin, `row_valid` reaches tiles 7 and 3 at 420.9 and 352.5 ps at SS against 320 ps; the next change gives each east tile's command pins a driver of its own in the band rows beside them.
 
 Weak points that are not misses:
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
