@@ -74,6 +74,11 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 # -58 on row_mask, -55 on row_first and row_last, -50 on row_valid, -34 on row_context, +56 on rst
 # and +213 on hold (the enables of about 60 clock gates), each rounded down a few ps. The commands
 # reached tile 7 at 631.1 ps in top-route-8, unbound.
+# Tile inputs that go to every tile and get a driver of their own in each column of tiles
+# (repair.tcl)
+export TILE_COLUMN_DRIVERS = row_valid row_first row_last row_mask[*] row_context[*] hold rst
+export TILE_COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
+
 export TILE_INPUT_BOUNDS = g_tile*/row_data[*] 554 \
   g_tile*/row_valid 510 g_tile*/row_first 510 g_tile*/row_last 510 g_tile*/row_mask[*] 506 \
   g_tile*/row_context[*] 530 g_tile*/rst 620 g_tile*/hold 776
