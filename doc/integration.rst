@@ -24,7 +24,7 @@ With two contexts and back-to-back 256-row vectors, the engine takes one row of 
 Pins
 ----
 
-Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge, at a pitch of 0.128 um (two M7 tracks). Positions are measured from the die's southwest corner, on the die of 517.644 x 218.16 um, and are those of the placed and routed top of run top-route-3. The LEF abstract gives every pin exactly.
+Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge. Each tile's write-data pins are spread evenly over the width of its SRAM pair, one every five or six M7 tracks, and every other group stands at a pitch of 0.128 um (two M7 tracks). Positions are measured from the die's southwest corner, on the die of 511.488 x 214.92 um, and are those of the placed and routed top of the clean builds top-route-8 and top-route-9, which place every pin alike. The LEF abstract gives every pin exactly.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -39,52 +39,52 @@ Every signal pin lies on the die boundary, and the east edge has none. The pins 
      - ``wr_data[127:0]`` (tile 0)
      - 128
      - M7
-     - x 40.144 to 56.400
+     - x 13.264 to 56.336
    * - north
      - ``wr_data[639:512]`` (tile 4)
      - 128
      - M7
-     - x 87.632 to 103.888
+     - x 60.688 to 103.760
    * - north
      - ``wr_data[255:128]`` (tile 1)
      - 128
      - M7
-     - x 169.552 to 185.808
+     - x 140.560 to 183.696
    * - north
      - ``wr_data[767:640]`` (tile 5)
      - 128
      - M7
-     - x 217.040 to 233.296
+     - x 188.048 to 231.120
    * - north
      - ``wr_valid``, ``wr_last``, ``wr_ready``, ``cmd_valid``, ``cmd_first``, ``cmd_last``, ``cmd_tag[7:0]``, ``cmd_mask[31:0]``, ``cmd_seed[31:0]``
      - 78
      - M7
-     - x 255.952 to 265.808
+     - x 252.880 to 262.736
    * - north
      - ``wr_data[895:768]`` (tile 6)
      - 128
      - M7
-     - x 285.776 to 302.032
+     - x 280.272 to 323.344
    * - north
      - ``wr_data[383:256]`` (tile 2)
      - 128
      - M7
-     - x 333.136 to 349.392
+     - x 327.696 to 370.768
    * - north
      - ``wr_data[1023:896]`` (tile 7)
      - 128
      - M7
-     - x 415.056 to 431.312
+     - x 407.568 to 450.704
    * - north
      - ``wr_data[511:384]`` (tile 3)
      - 128
      - M7
-     - x 462.544 to 478.800
+     - x 455.056 to 498.128
    * - south
      - ``hold``, ``res_ready``, ``res_valid``, ``res_flags[2:0]``, ``res_tag[7:0]``, ``res_data[31:0]``
      - 46
      - M7
-     - x 256.592 to 262.352
+     - x 253.520 to 259.280
    * - south
      - ``clk``
      - 1
@@ -96,7 +96,7 @@ Every signal pin lies on the die boundary, and the east edge has none. The pins 
      - M6
      - y 106.448 to 122.448
 
-The write data of tile k enters right above the SRAM pair that holds tile k's rows, and its pin buffers and data registers stand in the strip of rows under the pins, so each bit crosses the north tile in its column on M7 straight down to its SRAMs. The floorplan script gives each tile's 128 pins the 43.44 um span of its SRAM pair and the command pins 7 um either side of the die's centre (x = 258.822 um). The result group is placed within 20 um of the centre on the south edge, and the west group on the west end of the SRAM band. ``clk`` is a 0.064 x 0.4 um M7 pin on the south edge about 1 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
+The write data of tile k enters right above the SRAM pair that holds tile k's rows, and its pin buffers and data registers stand in the strip of rows under the pins, so each bit crosses the north tile in its column on M7 straight down to its SRAMs. The floorplan script gives each tile's 128 pins the 43.44 um span of its SRAM pair and the command pins 7 um either side of the die's centre (x = 255.744 um). The result group is placed within 20 um of the centre on the south edge, and the west group on the west end of the SRAM band. ``clk`` is a 0.064 x 0.4 um M7 pin on the south edge about 1 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
 
 Clock
 -----
@@ -226,7 +226,7 @@ The engine's Liberty models are written, as timing models are, without the SDC's
 Power grid
 ----------
 
-The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 2d45600. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-3).
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 30113ab, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-8).
 
 .. list-table:: Straps of the top
    :header-rows: 1
@@ -254,7 +254,7 @@ The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VD
      - 0.288
      - 0.096
      - 5.4
-     - 3.4
+     - 0.618
    * - M7
      - vertical
      - 0.544
@@ -274,7 +274,7 @@ The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VD
      - 21.6
      - 4.0
 
-On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 + 21.6k um and ``VDD`` at x = 7.08 + 21.6k um for k = 0 to 23, each over the core's height (y = 1.08 to 217.08 um). The ten M8 pairs lie at y = 5.08 + 21.6k (``VSS``) and 7.08 + 21.6k (``VDD``) for k = 0 to 9. The abstract obstructs every metal layer up to M9 over the whole outline, so the core's grid connects only on these M9 straps, by running its own M9 straps on the same positions across the engine. Its M8 straps must stop at the engine's edge.
+On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 + 21.6k um and ``VDD`` at x = 7.08 + 21.6k um for k = 0 to 23, each over the core's height (y = 1.08 to 213.84 um). The ten M8 pairs lie at y = 5.08 + 21.6k (``VSS``) and 7.08 + 21.6k (``VDD``) for k = 0 to 9. The abstract obstructs every metal layer up to M9 over the whole outline, so the core's grid connects only on these M9 straps, by running its own M9 straps on the same positions across the engine. Its M8 straps must stop at the engine's edge.
 
 The specification's 3% static drop per rail, with each SRAM counted at 5 mW, applies to the engine measured from its ``VDD`` and ``VSS`` pins. The drops of the two levels add, so the 3% is shared as 1.5% in a tile and 1.5% at the top (FRE specification, section "Floorplan"). The engine uses the whole 3% between its levels, and the core may add nothing to it. Any drop in the core's grid up to the engine's M9 pins comes on top of the engine's own and must be carried by the core's budget.
 

@@ -585,7 +585,7 @@ Tile ports and budgets
 
 The first budgets (row data 550 ps, partials 500 ps, scan 0.4 of the period) were estimates. The flat timing check measures each group in the routed top and in the tile alone, and in the second routed top (top-route-2) row data arrived at 577 ps, the merge needed the partials 708 ps before the edge, scan data into a tile arrived at 800 ps, and the next piece of a chain took a tile's scan output up to 35 ps after the edge. The tile alone still met setup with row data up to 893 ps and partials required up to 944 ps before the edge, and hold with its scan output held 48 ps. The budgets above lie between the two, with at least 50 ps for the top and 180 ps for the tile on the data groups, and the tile is closed at them. The check fails wherever the routed top breaks one.
 
-The tile's timing view carries neither these budgets nor a slew limit at its pins: at a pin it asks only for the tile's own path behind it. So the top's repairs bound every path into the row data and command pins by the budget, less the flow's 30 ps input margin, plus the least setup that the view asks at those pins, and the top's constraints set the kit cells' 320 ps slew limit on every pin of the level, so that the repairs and sign-off judge the tiles' pins too (run record "The eighth clean build, and what it showed").
+The tile's timing view carries neither these budgets nor a slew limit at its pins: at a pin it asks only for the tile's own path behind it. So the top's repairs bound every path into the row data and command pins by the budget, less the flow's 30 ps input margin, plus the least setup that the view asks at those pins, and the top's constraints set the kit cells' 320 ps slew limit on every pin of the level, so that the repairs and sign-off judge the tiles' pins too (run record "The eighth clean build, and what it showed"). The commands, ``hold`` and the tiles' reset reach every tile, and each column of tiles, a north and a south tile, has its input pins at one x across the band, with a channel of rows between its two SRAMs right there. Before the placement repair, each of those nets gets a buffer of its own for every column it reaches, placed in that channel midway between the column's pins, so the net ends in the band. Without it, the repairs' repeaters of such a net could land over a tile and be legalized into the north strip, and ``row_valid`` reached tiles 3 and 7 at up to 420.9 ps (trial top-fix-2).
 
 These budgets are our own and are not locked. They split each boundary path of 1,176 ps between the two levels. Both levels count from the clock edge at their registers, the tile's share pays the 35 ps setup uncertainty, and skew between the levels comes out of the margins. The path figures are rough SS estimates from the kit's tables (a DFF clock-to-output of about 70 ps and about 1 ps per um of repeated wire), and the first placement replaces them. The SRAM figure comes from its typical-only model, so it is an estimate too.
 

@@ -164,3 +164,7 @@ export ECO_SLEW_PS = 290
 export ECO_REPAIR_SLEW_MARGIN = 20
 export ECO_ROUTED_SLEW_PS = 305
 export ECO_ROUTED_HOLD_PS = 15
+# A second hold repair, and route, where the new route leaves less hold slack than this, ps;
+# its margin covers the next route's change (eco.tcl)
+export ECO_ROUTED_HOLD_REPAIR_PS = 0
+export ECO_ROUTED_HOLD_MARGIN = 10

@@ -307,23 +307,26 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 # Only new and resized cells move in legalization.
 # The tiles are LOCKED already and stay so: set PLACED with the rest, the south tiles on the
 # core's edge failed the placement check's padding test.
-set moved {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc legalize_changed {before} {
+  global block
+  set moved {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend moved $inst
     }
-  } else {
-    lappend moved $inst
   }
-}
-puts "eco: [llength $moved] new or resized cells"
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  puts "eco: [llength $moved] new or resized cells"
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Routing again
@@ -331,30 +334,35 @@ foreach inst $locked {
 # their old wires (500,000 markers in the first trial). So the global router updates the guides
 # of the changed nets, every signal and clock wire goes, and the detailed router routes the
 # whole level again on the guides.
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+proc route_again {} {
+  global block build
+  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets removed"
+  check_placement -verbose
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  write_db $build/5_3_eco.odb
+
+  set report [open $build/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts "eco: $markers markers"
+  if {$markers > 0} {
+    file rename -force $build/5_3_eco.odb $build/5_3_eco_failed.odb
+    error "eco: $markers markers in $build/reports/eco_drc.rpt"
   }
 }
-puts "eco: wires of $destroyed nets removed"
-check_placement -verbose
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-write_db $build/5_3_eco.odb
-
-set report [open $build/reports/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
-puts "eco: $markers markers"
-if {$markers > 0} {
-  file rename -force $build/5_3_eco.odb $build/5_3_eco_failed.odb
-  error "eco: $markers markers in $build/reports/eco_drc.rpt"
-}
+legalize_changed $before
+route_again
 
 # Slow drivers after the new route
 # The detailed router routes every net of the level again, and a net that crosses a north tile
@@ -397,7 +405,8 @@ proc swap_slow_drivers {limit hold} {
 # minimum-area faults and corner spacing faults around them. So the new route is extracted in
 # a session of its own (eco_extract.tcl, on 5_3_eco.odb as written above), and this session only
 # reads the parasitics, which leaves its wires as they are.
-if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
+proc read_new_route {} {
+  global build corners
   set script [file join [file dirname [info script]] eco_extract.tcl]
   exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     -log $build/logs/eco_extract.log $script >@ stdout 2>@ stderr
@@ -405,8 +414,43 @@ if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
     read_spef -corner $corner $build/5_3_eco_routed.spef
   }
   eco_report "new route"
+}
+if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
+  read_new_route
   swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
   write_db $build/5_3_eco.odb
+}
+
+# Hold on the new wires
+# The repairs above time every net that they change on wire-load estimates (EST-0027), and a
+# port register that moves to another leaf takes a clock wire that no estimate has: in trial
+# top-fix-5, u_clk_reset_sync.q moved to a leaf 55.8 um away, its clock came 15 ps later than
+# the hold repair saw, and its scan input missed hold by 6.2 ps after the new route. So where the
+# new route leaves an endpoint under ECO_ROUTED_HOLD_REPAIR_PS of hold slack, the hold repair
+# runs once more on the new route's parasitics, with ECO_ROUTED_HOLD_MARGIN, and the level is
+# routed again.
+if {[info exists ::env(ECO_ROUTED_HOLD_REPAIR_PS)]} {
+  set hold_slack [sta::worst_slack -min]
+  if {$hold_slack < $::env(ECO_ROUTED_HOLD_REPAIR_PS)} {
+    puts [format "eco: %.1f ps of hold slack on the new route, second hold repair" $hold_slack]
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    if {[info exists ::env(GRT_CEILING_LAYER)]} {
+      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER)
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -max_buffer_percent 5
+    legalize_changed $before
+    route_again
+    read_new_route
+    swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
+    write_db $build/5_3_eco.odb
+  } else {
+    puts [format "eco: %.1f ps of hold slack on the new route" $hold_slack]
+  }
 }
 
 # Fillers, as in fill.tcl
