@@ -82,14 +82,6 @@ export TILE_COLUMN_BUFFER = BUFx4f_ASAP7_75t_R
 export TILE_INPUT_BOUNDS = g_tile*/row_data[*] 554 \
   g_tile*/row_valid 510 g_tile*/row_first 510 g_tile*/row_last 510 g_tile*/row_mask[*] 506 \
   g_tile*/row_context[*] 530 g_tile*/rst 620 g_tile*/hold 776
-# The partials, 760 ps budget: bounds from the tile's clock pin, clock latencies included,
-# set so that each group keeps 30 ps against the budget where flat timing measured trial
-# top-fix-5 (part_data 742.7, part_first 760.1, part_valid 758.2 ps; slack against the bound
-# -65.1, -75.3 and -76.6 ps at 860, 935 and 870 ps), each rounded down a few ps. The view's
-# arcs to these pins differ by up to 75 ps with their load and logic, so one formula over a
-# group's least arc was up to 75 ps too tight.
-export TILE_OUTPUT_BOUNDS = g_tile*/part_data[*] 910 g_tile*/part_first 975 \
-  g_tile*/part_valid 915 g_tile*/part_flags[*] 905
 
 # Scan
 export SCAN_CHAINS = 17

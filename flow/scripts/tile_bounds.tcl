@@ -19,20 +19,3 @@ if {[info exists ::env(TILE_INPUT_BOUNDS)]} {
     puts "tile_bounds: [llength $bound_pins] pins $pattern bound to $bound ps"
   }
 }
-
-# The partials leave each tile's registers at most 416 ps after the clock there (their 760 ps
-# output budget), and the top must capture them within the rest. The view gives the partials'
-# own clock-to-output time instead, up to 165 ps earlier, so in trial top-fix-5 the top took
-# 760.1 ps from tile 0's part_first to a merge register and still saw 165.7 ps of slack.
-# TILE_OUTPUT_BOUNDS bounds every path through each group of output pins, clock latencies
-# included, so that the bound counts from the tile's clock pin through the view's arc.
-if {[info exists ::env(TILE_OUTPUT_BOUNDS)]} {
-  foreach {pattern bound} $::env(TILE_OUTPUT_BOUNDS) {
-    set bound_pins [get_pins $pattern]
-    if {[llength $bound_pins] == 0} {
-      error "tile_bounds: no pins match $pattern"
-    }
-    set_max_delay $bound -through $bound_pins
-    puts "tile_bounds: [llength $bound_pins] pins $pattern bound to $bound ps from the tile's clock pin"
-  }
-}
