@@ -3,9 +3,9 @@ FRE integration notes
 
 Each vector core carries one FRE. The engine takes vectors from the core's vector register file over a 1,024-bit write port on its north edge, takes row commands from the core's sequencer on the same edge, and returns one FP32 result per vector on a valid/ready port on its south edge. The hold input on the south edge lets the core pipeline stall the engine's row path. APB4 registers, scan and the resets are on the west edge, and ``clk`` enters at the southwest corner. The ports and registers are specified in the FRE interface specification, and the design behind them in the FRE specification.
 
-Figures that were measured name their run. They come from run top-route-3, a clean build of both levels, unless another run is named; the clock table comes from run top-route-7, the clean build of release 1.0.
+Figures that were measured name their run. They come from run top-route-9, the clean build of release 1.1 (commit 5b5990d), unless another run is named.
 
-These notes describe the databases of release 1.0. The flow after it (section "Outline from the frozen areas" of the FRE specification) abuts the tiles and thins the north strip, so that the top meets its 54% utilization: the die becomes 511.488 x 214.92 um, each tile's 128 write-data pins spread evenly over its SRAM pair's 43.44 um, the command pins centre on x = 255.744 um and the M6 straps move to an offset of 0.618 um (trial runs top-abut-2 to top-abut-4, and the clean build top-route-8, whose pins and grid are as stated here). The write-data pins then stand one every five or six M7 tracks, the command pins span x = 252.880 to 262.736 um and the result pins x = 253.520 to 259.280 um, the M9 pins stay 24 pairs at the same x over the core's height of y = 1.08 to 213.84 um, and the ten M8 pairs keep their y. The pin table, the grid and the figures below follow that outline once a release has it.
+These notes describe the databases of release 1.1, in the outline derived for the top's 54% utilization (section "Outline from the frozen areas" of the FRE specification), with the tiles abutted and a ten-row north strip. Release 1.0 (run top-route-7, commit 2cfd324) has the earlier die of 517.644 x 218.16 um, with its own pins and grid, which the integration notes of that commit give.
 
 Issuing work
 ------------
@@ -103,7 +103,7 @@ Clock
 
 ``clk`` enters at the southwest corner, where the core cluster's spine taps it. A trunk of five ``BUFx12f`` buffers carries it up the band's west end and along its middle to the die centre, and from there a balanced tree reaches the eight tile clock pins, the SRAMs and the top's own registers (FRE specification, section "Clock tree"). The core should expect the insertion and skew below, measured by our flat timing check from the ``clk`` pin to every register of both levels, against the specification's limits in that section.
 
-.. list-table:: Clock at the engine's pins (run top-route-7)
+.. list-table:: Clock at the engine's pins (run top-route-9)
    :header-rows: 1
 
    * - Figure
@@ -111,28 +111,28 @@ Clock
      - FF (0.77 V, 0 C)
      - Source
    * - ``clk`` insertion to the 32,755 registers of both levels
-     - 442.9 to 522.5 ps
-     - 280.2 to 335.9 ps
+     - 395.8 to 512.6 ps
+     - 247.0 to 328.6 ps
      - flat timing
    * - ``clk`` skew over the same registers
-     - 79.6 ps
-     - 55.7 ps
+     - 116.8 ps, over the specification's 100 ps
+     - 81.6 ps
      - flat timing
    * - ``clk`` insertion in the engine's model (``max_clock_tree_path``, rise)
-     - 508.6 ps
-     - 331.1 ps
+     - 497.3 ps
+     - 326.9 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``clk`` pin capacitance in the model
-     - 8.11 fF
-     - 8.56 fF
+     - 8.03 fF
+     - 8.49 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` insertion in the model (``max_clock_tree_path``, rise)
-     - 147.9 ps
-     - 93.1 ps
+     - 129.0 ps
+     - 79.6 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` pin capacitance in the model
-     - 9.60 fF
-     - 10.52 fF
+     - 6.38 fF
+     - 7.30 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
 
 The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. Their insertion arcs have not been compared with the routed timing (run record "Engine Liberty against its routed timing"). The core must balance its own launch and capture registers for these ports against the insertion, so that the engine's registers and the core's see the edge at the same time, because every port budget below counts from the edge at the engine's registers.
@@ -226,7 +226,7 @@ The engine's Liberty models are written, as timing models are, without the SDC's
 Power grid
 ----------
 
-The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 30113ab, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstract of top-route-8).
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 5b5990d, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstracts of top-route-8 and top-route-9).
 
 .. list-table:: Straps of the top
    :header-rows: 1
@@ -278,7 +278,7 @@ On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 
 
 The specification's 3% static drop per rail, with each SRAM counted at 5 mW, applies to the engine measured from its ``VDD`` and ``VSS`` pins. The drops of the two levels add, so the 3% is shared as 1.5% in a tile and 1.5% at the top (FRE specification, section "Floorplan"). The engine uses the whole 3% between its levels, and the core may add nothing to it. Any drop in the core's grid up to the engine's M9 pins comes on top of the engine's own and must be carried by the core's budget.
 
-.. list-table:: Static drop by level (run top-route-3, estimates)
+.. list-table:: Static drop by level (run top-route-9, estimates)
    :header-rows: 1
 
    * - Level
@@ -289,7 +289,7 @@ The specification's 3% static drop per rail, with each SRAM counted at 5 mW, app
      - 0.23% (1.59 mV)
    * - Top, from its M9 pins
      - 1.5%
-     - 1.28% (8.99 mV) on VDD, 1.14% (8.01 mV) on VSS
+     - 1.08% (7.57 mV) on VDD, 1.30% (9.11 mV) on VSS
    * - Core's grid, up to the engine's M9 pins
      - none
      -
@@ -334,7 +334,7 @@ The engine has two modes, ``func`` with ``scan_en`` low and ``shift`` with ``sca
 
 Every flop is an ``SDFHx*`` scan flop, which has only the inverted output QN, so every stage of a chain inverts. A flop at position p from the scan input holds the shifted-in bit inverted p - 1 times, and the value that it captures reaches the scan output inverted L - p + 1 times in a chain of L flops. The pattern tool must therefore take each flop's polarity from the netlist. Chains of odd length invert the pattern they shift, so the pattern tool must take each chain's parity from its length. Our scan shift check (``make check-scan-top``) shifts a random pattern through every chain of the routed netlists, with both resets held low, and expects it at the scan output after exactly the chain's length.
 
-Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-3.
+Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-3, and the chain lists of top-route-8 and top-route-9 give the same.
 
 .. list-table:: Scan chains (run top-route-3)
    :header-rows: 1
@@ -430,7 +430,7 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
      - 190
      - 190
 
-The tile's chain lengths follow from its frozen RTL. The top's flops predate the one RTL change after the freeze, so their counts can move in the next build.
+The tile's chain lengths follow from its frozen RTL. The one RTL change after the freeze left the top's flop count as it was.
 
 Hand-off views
 --------------
@@ -462,4 +462,4 @@ What the SRAM-based figures rest on
 
 The sixteen SRAMs are the kit's ``fakeram_256x128``. Its LEF is an abstract of 16.72 x 84 um with every signal pin on M4 along one long edge and M1 to M4 blocked. Its Liberty model has one typical corner (0.7 V, 25 C), so the same 218 ps clock-to-output and 50 ps setup are used at SS and at FF. The kit has no layout for it, so the SRAMs are empty cells in the top GDS, and DRC and LVS see only their abstracts.
 
-Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 177.4 mW in top-route-3 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
+Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 177.2 mW in top-route-9 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.

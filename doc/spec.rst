@@ -628,25 +628,25 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - Measured (run)
    * - Tile placed cells
      - 28,000, about 3,700 flops
-     - 29,734 with 3,697 scan flops (top-route-3)
+     - 29,734 with 3,697 scan flops (top-route-9)
    * - Top placed cells
      - 19,000, about 5,000 flops
-     - 19,733 with 3,369 scan flops (top-route-3)
+     - 18,774 with 3,369 scan flops (top-route-9)
    * - All levels, placed cells
      - about 243,000
-     - 257,605 (top-route-3)
+     - 256,646 (top-route-9)
    * - Tile footprint
      - about 114 x 52 um at 58%
-     - 127.224 x 61.02 um at 58.6% (top-route-3)
+     - 127.224 x 61.02 um at 58.6% (top-route-9)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 511.488 x 214.92 um, 109,929 um2 (top-route-8)
+     - 511.488 x 214.92 um, 109,929 um2 (top-route-8 and top-route-9)
    * - Top utilization
      - 54%
-     - 54.1% at the floorplan, 55.3% placed (top-route-8)
+     - 54.1% at the floorplan, 55.1% placed (top-route-9)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
-     - 428.3 to 515.8 ps, skew 87.5 ps at SS (top-route-3, flat timing)
+     - 395.8 to 512.6 ps, skew 116.8 ps at SS, over the limit (top-route-9, flat timing)
    * - Latency (bench figure ``latency_cycles``)
      - 16 cycles
      - 16 (bench run ``test=workload``)

@@ -156,6 +156,18 @@ The skew
 
 The latest registers are the tiles' own, at 512.6 ps, as in top-route-8. The earliest are column 1's bank select registers, at 395.8 ps, 23 ps earlier than the earliest register of top-route-8. They hang on the register tree's leaf ``clknet_leaf_1_clk_registers_net_regs``, whose registers arrive about 48 ps before the top's mean at SS. The ECO moved that leaf's port registers to timely leaves (``u_control.allocate_failed`` and others, -48.3 ps from the mean), which holds the top's port skew, but it moves port registers only, and the select registers stayed. The tree builder's leaves change with the placement, which the column drivers changed. The next attempt is to move every register of such an early leaf, or to delay the leaf itself, in the ECO, judged by flat timing on a routed trial. Top-fix-5 and top-fix-7 show the same skew (115.8 and 119.2 ps).
 
+Release runs
+------------
+
+After the ``make``, ``signoff run --release`` ran at each level in the same clone on top-route-9's databases, each with an output folder of its own (18:45 to 19:19):
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is taken from these databases, with the skew through both levels open.
+
 Not done, and weak points
 -------------------------
 

@@ -2,51 +2,43 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-7): four tiles north and four south of the SRAM band, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-9): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.0 gives SIGNOFF PASS at both levels and misses one target of the specification, the top's 54% utilization. The first clean build of the outline that meets it (top-route-8) meets that target but fails the top's sign-off and flat timing, and the fixes for those misses have no clean build yet. The design is therefore not signed off against its whole specification.** In run top-route-7, one uninterrupted `make -k -j3 signoff` of commit 2cfd324 in a clean clone, `signoff run` gives SIGNOFF PASS at `fre_tile` (28 checks passed) and at `fre_top` (30 checks passed), and `signoff run --release` on the same databases passes at both levels too; every own check passes but the top's utilization (51.9% against 54%). In run top-route-8, the same make of commit da00846 with the tiles abutted and a ten-row north strip, the top is placed at 55.3% in a 511.488 x 214.92 um die and `fre_tile` gives SIGNOFF PASS, but `fre_top` gives SIGNOFF FAIL on slew (3 pins up to 337.4 ps against 320 ps), clock-pin slew (70.1 ps at TT against 60 ps on one command register) and the record, and flat timing misses setup by 128.1 ps on a scan path into tile 7 and the row commands' 600 ps budget by 31.1 ps (run record "The eighth clean build, and what it showed").
+**Both levels give SIGNOFF PASS in the clean build top-route-9 (commit 5b5990d), and every own check passes there but one: the clock skew through both levels is 116.8 ps at SS against the specification's 100 ps. The design is therefore not signed off against its whole specification.** Release 1.1 is taken from that build, with this one target open. Release 1.0 (top-route-7, commit 2cfd324) passes sign-off at both levels too and misses the top's 54% utilization instead, which top-route-9 meets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.3 ps; top +52.9 ps; flat through both levels +17.1 ps | top-route-7 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.1 ps; top +5.1 ps; flat +5.1 ps | top-route-7 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 226.2 to 440.5 ps, hold 49.6 to 198.6 ps | top-route-7, flat timing |
-| Tile port budgets met in the routed top | every group | every group at SS and FF, row data at 480.1 ps against 650 ps | top-route-7, flat timing |
-| Clock insertion through both levels | at most 595 ps | 522.5 ps at SS | top-route-7, flat timing |
-| Clock skew through both levels | at most 100 ps | 79.6 ps at SS, 55.7 ps at FF | top-route-7, flat timing |
-| Port skew, each level | at most 5% of the period (58.8 ps) | tile 19.7 ps; top 38.0 ps at SS | top-route-7 |
-| Clock-pin slew at TT | at most 60 ps | tile 44.6 ps; top 38.7 ps | top-route-7 |
-| Slew at SS | at most 320 ps | tile and top pass (top worst 290.8 ps) | top-route-7 |
-| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.37% (VDD), 1.31% (VSS) | top-route-7 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; also with `--release` | top-route-7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; also with `--release` | top-route-7 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +6.8 ps; top +55.7 ps; flat through both levels +6.8 ps | top-route-9 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.7 ps; top +10.1 ps; flat +10.1 ps | top-route-9 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 176.8 to 419.0 ps, hold 57.1 to 156.2 ps | top-route-9, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF; row data 545.3 ps against 650 ps, commands 487.0 ps against 600 ps, partials 754.8 ps against 760 ps | top-route-9, flat timing |
+| Clock insertion through both levels | at most 595 ps | 512.6 ps at SS | top-route-9, flat timing |
+| Clock skew through both levels | at most 100 ps | 116.8 ps at SS (open), 81.6 ps at FF | top-route-9, flat timing |
+| Port skew, each level | at most 5% of the period (58.8 ps) | tile 20.9 ps; top 41.5 ps at SS | top-route-9 |
+| Clock-pin slew at TT | at most 60 ps | tile 41.9 ps; top 59.7 ps | top-route-9 |
+| Slew at SS | at most 320 ps at every pin | tile and top pass, the tiles' pins included (top worst 301.4 ps) | top-route-9 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.08% (VDD), 1.30% (VSS) | top-route-9 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | top-route-9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-route-9 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,734 | top-route-7 |
-| Top size | about 19,000 placed cells | 19,729 | top-route-7 |
-| All levels | about 243,000 placed cells | 257,601 | top-route-7 |
-| Tile utilization | 58% | 58.6% | top-route-7 |
-| Top utilization | 54% | 51.9% (open); 55.3% placed, 54.1% at the floorplan with the current flow | top-route-7; trial top-abut-2 |
-| SLVT share | at most 25% of cells | tile 10.1%, top 9.6%, all levels 10.1% (routed) | top-route-7 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 517.644 x 218.16 um (112,929 um2, 2.37:1); with the current flow 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-7; trial top-abut-2 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-9 |
+| Top size | about 19,000 placed cells | 18,774 | top-route-9 |
+| All levels | about 243,000 placed cells | 256,646 | top-route-9 |
+| Tile utilization | 58% | 58.6% | top-route-9 |
+| Top utilization | 54% | 55.1% placed | top-route-9 |
+| SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-9 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-9 |
 
-Every figure comes from run top-route-7, one `make -k -j3 signoff` in a clean clone of commit 2cfd324, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Leaves beside their registers, and the seventh clean build" gives the before-and-after figures. The integration notes take their clock table from top-route-7 and keep the other figures of top-route-3, which they name. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-9, one `make -k -j3 signoff` in a clean clone of commit 5b5990d, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Column drivers, a second hold repair, and the ninth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Run top-route-7 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of one commit (2cfd324) in a clean clone, from 20:43 to 23:56 (193 minutes). Both levels give SIGNOFF PASS. The make ends with one failed target, the floorplan check, on the top's utilization alone. Every negative test ran after its database, and each planted fault failed its check.
+Run top-route-9 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 5b5990d in a clean clone, from 15:08 to 18:44 (216 minutes), with trials beside it for part of the time. Both levels give SIGNOFF PASS. The make ends with one failed target, flat timing, on the skew through both levels alone. Every negative test ran after its database, and each planted fault failed its check.
 
-Against top-route-6, the one miss of sign-off is gone: the clock-pin slew at TT on the APB snapshot registers, 63.9 ps there, is 38.7 ps here against 60 ps. Those registers' leaves had stood in the channel between column 0's SRAMs, 26 to 47 um from them across bank A; the top's clock plan now first moves every leaf that stands more than 15 um from the centre of its registers to that centre (run record "Leaves beside their registers"). The other figures moved by a few ps (run record "Leaves beside their registers, and the seventh clean build").
+The outline is the one derived for the top's 54% utilization (run record "The top's outline at 54%"): the tiles abut, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. Its first clean build, top-route-8, failed the top's sign-off and flat timing on four misses (run record "The eighth clean build, and what it showed"). Since then the top's constraints set the 320 ps slew limit on every pin, so that the repairs and sign-off judge the tiles' pins too, and the top's repairs bound the paths into the tiles' row data and command pins by the tile's budgets. Each column of tiles gets a buffer of its own for every tile input that goes to all tiles, in the row channel between its SRAMs, so no repeater of those nets lands in the north strip. After global placement no register but the write port's stays in the strip. The ECO buffers every net within 20% of the slew limit and, where its new route leaves an endpoint short of hold, repairs hold once more on the new route's parasitics and routes again (run record "Column drivers, a second hold repair, and the ninth clean build").
 
-After release 1.0 the top's outline was derived again so that the top meets its 54% utilization (run record "The top's outline at 54%"). The band alone takes 44,793 of the 46,274 um2 that 54% leaves outside the tiles, so the tiles now abut, with two sites between them for their pin tracks, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. In trial top-abut-2 the top's whole `signoff run` passes there. In top-abut-2 tile 0's row data reached its pins at 683.8 ps against the tile's 650 ps budget, since the tile's timing view does not carry the tile's budgets; the top's repairs now bound every path into the row data pins (commit da00846), which brought it to 508.3 ps in top-abut-4 and 562.7 ps in the clean build.
-
-Run top-route-8 is the first clean build of that outline: one uninterrupted `make -k -j3 signoff` of commit da00846 in a clean clone, from 07:04 to 10:49 (224 minutes), with trials running beside it. Our floorplan check passes the top at 55.3% placed, the tile gives SIGNOFF PASS again (setup +6.8 ps, hold +11.7 ps), and the top's checks of routing, DRC, LVS, equivalence, setup (+48.2 ps), hold (+3.9 ps), IR drop (0.80% VDD, 1.30% VSS) and power (177.4 mW) pass. It showed four new misses, each with its cause in the run record "The eighth clean build, and what it showed":
-- slew at a tile's pins: the tile's view carries no slew limit, so nothing judged it, and `scan_in[14]` reached tile 7's pin at 1,060 ps over 450 um without a repeater; the tile's first cell then took far longer than its view says, and flat timing missed setup by 128.1 ps;
-- the row commands, which were not bound, reached tile 7 at 631.1 ps against their 600 ps budget;
-- after the ECO's new route, a hold cell that could not grow and a BUFx24 drove nets to 337.4 and 335.2 ps at SS;
-- global placement left the command register `u_control.row_mask[10]` over a north tile, legalization took it into the north strip, and the tree hung it on an upper net (70.1 ps at TT).
-
-The flow after top-route-8 sets the 320 ps slew limit on every pin of the top, so that the repairs and sign-off judge the tiles' pins too, bounds the row commands in the repairs as well, each pin group by its budget and the least setup that the tile's view asks there, lets the ECO's electrical repair buffer every net within 20% of the slew limit, and moves every register but the write port's that global placement leaves above the band to the nearest row of the band (same record). These changes are in commit 99a2208. In trials from top-route-8's own databases, the repairs met every bound after the global route (top-fix-2, +14.4 ps), and no register but the write port's stood in the strip after placement (top-fix-4); top-fix-2, routed and through its ECO, passes flat timing (setup +6.8 ps, hold +4.4 ps, the row commands at 549.7 ps), with no standard cell over the slew limit, but the limit at the tiles' pins now shows `row_valid` reaching the east tiles 3 and 7 over the SRAM band at 352.5 and 420.9 ps, which is open in it (run record, "Routed trials"). They have no clean build yet (`clean_build`).
+Against top-route-8, every miss of the top's sign-off and of flat timing is gone, and one new miss showed: column 1's bank select registers hang on an early leaf of the top's register tree, 48 ps before the top's mean at SS, and with the tiles' registers up to 512.6 ps the skew through both levels is 116.8 ps. The ECO moved that leaf's port registers to timely leaves, which holds the top's port skew (41.5 ps), but it moves port registers only.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -55,40 +47,37 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean builds top-route-7 (with `--release` too) and top-route-8;
-- the top's 54% utilization: 55.3% placed in the clean build top-route-8, with CI's floorplan check on the top judging it too;
-- the top, in release 1.0's outline: SIGNOFF PASS from the clean build top-route-7, with routing and DRC, setup and hold at every corner, slew and capacitance, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record (top-route-7), and with `--release`;
-- through both levels, in release 1.0's outline: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-7);
+- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-9;
+- the top: SIGNOFF PASS from the clean build top-route-9, with routing and DRC, setup and hold at every corner, slew and capacitance at every pin, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record;
+- the top's 54% utilization: 55.1% placed in top-route-9;
+- through both levels: setup and hold, clock insertion, every lane's next-cycle paths and every tile port budget (flat timing, top-route-9);
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
 Open, in `signoff/pending` with its figure:
-- one uninterrupted `make -k -j3 signoff` of the current flow (`clean_build`), alone on the machine;
-- the top's sign-off in top-route-8: slew (`fre_top:electrical`, 337.4 ps), clock-pin slew (`fre_top:clocks`, 70.1 ps at TT) and the record (`fre_top:record`, setup +48.2 ps against +86.6 ps recorded from a trial);
-- flat timing in top-route-8 (`flat_timing`): setup -128.1 ps on `scan_in[14]` into tile 7, and the row commands at 631.1 ps against 600 ps.
-
-Found by trial top-fix-2 and not yet fixed: with the slew limit on every pin, `row_valid` reaches tiles 7 and 3 at 420.9 and 352.5 ps at SS against 320 ps; the next change gives each east tile's command pins a driver of its own in the band rows beside them.
+- the skew through both levels, 116.8 ps at SS against 100 ps (`flat_timing`); the next attempt moves every register of an early leaf, or delays the leaf, in the ECO;
+- with it, one uninterrupted `make -k -j3 signoff` that passes in full (`clean_build`).
 
 Weak points that are not misses:
+- the top's clock-pin slew at TT is 59.7 ps against 60 ps, on `u_clk_reset_sync.q`, which the ECO moved 55.8 um to a timely leaf;
+- the partials reach the tiles' budget within 5.2 ps (754.8 ps against 760 ps at tile 0's `part_first`), and 760.1 ps in trial top-fix-5 before the ECO's second route; bounds on them in the repairs made it worse in trial top-fix-7 and were reverted;
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the bench reaches the void re-read only in its two directed cases;
-- the ECO's new detailed route moves every crossing net's detour, so the top's slew at SS depends on the margin taken before routing rather than on the ECO's own measure (top-route-8 landed two nets over the limit);
-- the skew through both levels is 92.6 ps at SS in top-route-8 against 100 ps (79.6 ps in top-route-7);
-- the clean build and the trials of one flow differ from the global route on, by tens of ps of slack, so a trial's figures do not carry over to a clean build;
-- the top's port skew leaves 20.8 ps of margin: column 2's write registers, behind their clock gate, arrive 38.0 ps after the mean at SS;
-- the top's static drop on VDD (1.37%) leaves 0.13 points against 1.5%;
-- hold at FF passes by 5.1 ps at the top and through both levels, on the scan path from `u_round.magnitude_q[4]` into a column 6 write register.
+- the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
+- the top's static drop on VSS (1.30%) leaves 0.20 points against 1.5%.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of run top-route-7 from commit 2cfd324. Of the later commits, c8343f7 changes only documents, run records, the routed picture and the pending list; 52a67de, ee328a7 and 8b277ba change the top's outline, the write-data pins, the floorplan check in CI and the recorded sign-off figures, 4bd7f8b bounded the flow's paths into the tiles' row data pins and 9ed8e59 reverted it. Commit da00846 bounds the row data paths in the top's repairs; its clean build top-route-8 meets the 54% utilization but fails the top's sign-off and flat timing, and the commits after it change the flow for those misses and have no clean build yet. So the release stays at top-route-7's databases.
+Release 1.1 is the build of run top-route-9 from commit 5b5990d. The later commits change only documents, run records, the routed picture and the pending list, apart from d751a32, which bounded the partials' paths and was reverted by dbf9413, so every later commit builds the same flow as 5b5990d.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The specification's 54% top utilization is missed (51.9%); top-route-8 meets it but fails the top's sign-off |
+| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The skew through both levels is 116.8 ps at SS against 100 ps (our flat timing check) |
 
-`signoff run --release` ran at each level on the databases of top-route-7 after the `make`, each with an output folder of its own (run record "Leaves beside their registers, and the seventh clean build"). Sign-off finds nothing open at either level; the one open target, the top's utilization, is our own floorplan check's, and the flow that meets it and passes sign-off waits for its clean build (`clean_build` in `signoff/pending`), so the design is not signed off against its whole specification, and the release goes ahead from these databases.
+`signoff run --release` ran at each level on the databases of top-route-9 after the `make`, each with an output folder of its own. Sign-off finds nothing open at either level. The one open target is our own flat timing check's, so the design is not signed off against its whole specification, and the release goes ahead from these databases.
+
+Release 1.0 is the build of run top-route-7 from commit 2cfd324, in the earlier outline of 517.644 x 218.16 um: SIGNOFF PASS and `--release` at both levels, with the top's utilization at 51.9% against 54% open (run record "Leaves beside their registers, and the seventh clean build"). Its integration notes are those of commit 2cfd324.
 
 `make views` builds the hand-off views in `build/views`:
 
