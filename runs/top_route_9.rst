@@ -6,7 +6,7 @@ Trials after top-route-8
 
 Trial top-fix-2 had left one miss of the top's sign-off open: with the slew limit on every pin, ``row_valid`` reached the east tiles 7 and 3 at 420.9 and 352.5 ps at SS (run record "The eighth clean build, and what it showed"). The net's last repeater, a BUFx2 that the ECO had put in, stood in the north strip at (385.8, 211.1) um and drove both tiles' pins, one 61 um below it at the north tile's south edge and one 149 um below across the band. Its Steiner point lay over tile 3, and the nearest free row there is the strip. Each column of tiles, a north and a south tile, has its input pins at one x across the band, with a channel of rows between its two SRAMs right there (x = 426.2 to 432.1 um for tiles 3 and 7). So the placement repair now starts by giving each broadcast tile input (``row_valid``, ``row_first``, ``row_last``, ``row_mask``, ``row_context``, ``hold``, ``rst``) a buffer of its own in every column it reaches, at the band site nearest to the middle of that column's pins (commit 30113ab).
 
-The trials below start from trial top-fix-4's global placement, which has every change of commit 99a2208 and no register but the write port's in the strip, and from top-route-8's synthesized top and routed tile. Each ran in a worktree of its own, beside the clean build below from 15:08.
+The trials below start from trial top-fix-4's global placement, which has every change of commit 99a2208 and no register but the write port's in the strip, and from top-route-8's synthesized top and routed tile. Each ran in a worktree of its own: top-fix-5 before the clean build below, and top-fix-6 and top-fix-7 beside it from 15:08.
 
 .. list-table::
    :header-rows: 1
