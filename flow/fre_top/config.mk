@@ -149,6 +149,13 @@ export ECO_SETUP_MARGIN = 25
 # the three pins over 60 ps at the typical corner hung on BUFx12f drivers that could not grow.
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Flat timing holds the skew through both levels to 100 ps at SS, and the tiles' registers
+# arrive up to about 55 ps after the top's mean: a subtree of the register tree whose registers
+# all arrive more than 25 ps before the mean at SS gets up to four BUFx4 ahead of it (one
+# measured 37.8 ps on top-route-9's routed wires; eco.tcl).
+export ECO_EARLY_BRANCH_PS = 25
+export ECO_EARLY_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_EARLY_BRANCH_MAX = 4
 # Port skew is held to 5% of the period (58.8 ps) at every corner: a port register more than
 # 45 ps from the mean arrival at SS moves to the nearest leaf of its branch whose registers all
 # lie within 15 ps of the mean.
