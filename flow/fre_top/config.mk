@@ -149,6 +149,11 @@ export ECO_SETUP_MARGIN = 25
 # the three pins over 60 ps at the typical corner hung on BUFx12f drivers that could not grow.
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# A leaf with a register clock pin over 60 ps at SS after the upsizing (about 53 ps at TT,
+# against 60 ps) gets a buffer for each group of its registers that lies more than 20 um from the
+# next, but the group nearest the leaf (eco.tcl).
+export ECO_LEAF_SPLIT_SLEW_PS = 60
+export ECO_LEAF_SPLIT_GAP = 20
 # Flat timing holds the skew through both levels to 100 ps at SS, and the tiles' registers
 # arrive up to about 55 ps after the top's mean: a subtree of the register tree whose registers
 # all arrive more than 25 ps before the mean at SS gets up to four BUFx4 ahead of it (one

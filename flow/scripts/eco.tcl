@@ -90,6 +90,134 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)]} {
   upsize_clock_leaves $::env(ECO_CLOCK_SLEW_PS)
 }
 
+# Spread leaves
+# A leaf whose registers lie in places far apart drives them all over one wire: in trial
+# top-fix-8, once its branch was no longer early and the port registers stayed on it,
+# clkbuf_leaf_1 (a BUFx12f at x = 137 um) clocked registers from x = 80 to 210 um, and column
+# 0's select registers at its west end read 62.8 ps of slew at TT against 60 ps. So a leaf with a
+# register clock pin over ECO_LEAF_SPLIT_SLEW_PS at the slow corner, after the upsizing above,
+# has its registers grouped by place along the band (a new group where they lie more than
+# ECO_LEAF_SPLIT_GAP um apart): the group nearest the leaf stays on it, and each other group
+# gets a buffer of the leaf's own cell at its centre, fed from the leaf's input net.
+proc register_clock_load {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] ne "CLK" || [string match BUF* $master] || [string match ICG* $master] || \
+      [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  return 1
+}
+proc split_spread_leaves {limit gap} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[register_clock_load $iterm]} {
+        lappend registers $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf || [llength $registers] < 2} {
+      continue
+    }
+    set worst 0
+    foreach iterm $registers {
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      set worst [expr {max($worst, [sta::time_sta_ui [sta::time_ui_sta [get_property $pin slew_max_rise]]])}]
+    }
+    if {$worst > $limit} {
+      lappend leaves [list $inst $registers $worst]
+    }
+  }
+  set index 0
+  foreach entry $leaves {
+    lassign $entry inst registers worst
+    # Registers by x, grouped where they lie more than gap apart
+    set placed {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set groups {}
+    set group {}
+    foreach item [lsort -real -index 1 $placed] {
+      if {[llength $group] > 0 && [lindex $item 1] - [lindex $group end 1] > $gap} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} {
+      puts [format "eco: leaf %s, %.1f ps at a pin, has its registers in one place and stays as it is" [$inst getName] $worst]
+      continue
+    }
+    lassign [$inst getLocation] lx ly
+    set lx [expr {double($lx) / $dbu}]
+    set ly [expr {double($ly) / $dbu}]
+    set centres {}
+    set nearest 0
+    set nearest_distance 1e30
+    set g 0
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      lappend centres [list $cx $cy]
+      set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+      if {$distance < $nearest_distance} {
+        set nearest $g
+        set nearest_distance $distance
+      }
+      incr g
+    }
+    set feed [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    set g 0
+    foreach group $groups centre $centres {
+      if {$g != $nearest} {
+        lassign $centre cx cy
+        set buffer [odb::dbInst_create $block $master clk_split_$index]
+        $buffer setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set output [odb::dbNet_create $block clk_split_${index}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        foreach item $group {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        puts [format "eco: leaf %s (%.1f ps at a pin): %d registers at x = %.1f to %.1f um to clk_split_%d (%s) at (%.1f, %.1f) um" \
+                [$inst getName] $worst [llength $group] [lindex $group 0 1] [lindex $group end 1] $index [$master getName] $cx $cy]
+        incr index
+      }
+      incr g
+    }
+  }
+  puts "eco: $index leaf buffers added for spread registers"
+}
+if {[info exists ::env(ECO_LEAF_SPLIT_SLEW_PS)]} {
+  split_spread_leaves $::env(ECO_LEAF_SPLIT_SLEW_PS) $::env(ECO_LEAF_SPLIT_GAP)
+}
+
 # Early branches
 # Flat timing holds the clock's skew through both levels to 100 ps at SS: the tiles' latest
 # registers arrive about 55 ps after the top's mean, so no top register may come much more than
