@@ -3,9 +3,9 @@ FRE integration notes
 
 Each vector core carries one FRE. The engine takes vectors from the core's vector register file over a 1,024-bit write port on its north edge, takes row commands from the core's sequencer on the same edge, and returns one FP32 result per vector on a valid/ready port on its south edge. The hold input on the south edge lets the core pipeline stall the engine's row path. APB4 registers, scan and the resets are on the west edge, and ``clk`` enters at the southwest corner. The ports and registers are specified in the FRE interface specification, and the design behind them in the FRE specification.
 
-Figures that were measured name their run. They come from run top-route-9, the clean build of release 1.1 (commit 5b5990d), unless another run is named.
+Figures that were measured name their run. They come from run top-route-10, the clean build of release 1.2 (commit 00ceb72), unless another run is named.
 
-These notes describe the databases of release 1.1, in the outline derived for the top's 54% utilization (section "Outline from the frozen areas" of the FRE specification), with the tiles abutted and a ten-row north strip. Release 1.0 (run top-route-7, commit 2cfd324) has the earlier die of 517.644 x 218.16 um, with its own pins and grid, which the integration notes of that commit give.
+These notes describe the databases of release 1.2, in the outline derived for the top's 54% utilization (section "Outline from the frozen areas" of the FRE specification), with the tiles abutted and a ten-row north strip. Release 1.1 (run top-route-9, commit 5b5990d) has the same outline, pins, grid and scan chains, and its clock skew through both levels misses the specification's limit (116.8 ps at SS). Release 1.0 (run top-route-7, commit 2cfd324) has the earlier die of 517.644 x 218.16 um, with its own pins and grid, which the integration notes of that commit give.
 
 Issuing work
 ------------
@@ -24,7 +24,7 @@ With two contexts and back-to-back 256-row vectors, the engine takes one row of 
 Pins
 ----
 
-Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge. Each tile's write-data pins are spread evenly over the width of its SRAM pair, one every five or six M7 tracks, and every other group stands at a pitch of 0.128 um (two M7 tracks). Positions are measured from the die's southwest corner, on the die of 511.488 x 214.92 um, and are those of the placed and routed top of the clean builds top-route-8 and top-route-9, which place every pin alike. The LEF abstract gives every pin exactly.
+Every signal pin lies on the die boundary, and the east edge has none. The pins of each group are placed in the order listed, west to east on the north and south edges and south to north on the west edge. Each tile's write-data pins are spread evenly over the width of its SRAM pair, one every five or six M7 tracks, and every other group stands at a pitch of 0.128 um (two M7 tracks). Positions are measured from the die's southwest corner, on the die of 511.488 x 214.92 um, and are those of the placed and routed top of the clean builds top-route-8 to top-route-10, which place every pin alike. The LEF abstract gives every pin exactly.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -103,7 +103,7 @@ Clock
 
 ``clk`` enters at the southwest corner, where the core cluster's spine taps it. A trunk of five ``BUFx12f`` buffers carries it up the band's west end and along its middle to the die centre, and from there a balanced tree reaches the eight tile clock pins, the SRAMs and the top's own registers (FRE specification, section "Clock tree"). The core should expect the insertion and skew below, measured by our flat timing check from the ``clk`` pin to every register of both levels, against the specification's limits in that section.
 
-.. list-table:: Clock at the engine's pins (run top-route-9)
+.. list-table:: Clock at the engine's pins (run top-route-10)
    :header-rows: 1
 
    * - Figure
@@ -111,16 +111,16 @@ Clock
      - FF (0.77 V, 0 C)
      - Source
    * - ``clk`` insertion to the 32,755 registers of both levels
-     - 395.8 to 512.6 ps
-     - 247.0 to 328.6 ps
+     - 439.7 to 515.7 ps
+     - 274.8 to 331.5 ps
      - flat timing
    * - ``clk`` skew over the same registers
-     - 116.8 ps, over the specification's 100 ps
-     - 81.6 ps
+     - 76.0 ps
+     - 56.7 ps
      - flat timing
    * - ``clk`` insertion in the engine's model (``max_clock_tree_path``, rise)
-     - 497.3 ps
-     - 326.9 ps
+     - 501.2 ps
+     - 329.7 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``clk`` pin capacitance in the model
      - 8.03 fF
@@ -131,8 +131,8 @@ Clock
      - 79.6 ps
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
    * - ``pclk`` pin capacitance in the model
-     - 6.38 fF
-     - 7.30 fF
+     - 6.33 fF
+     - 7.24 fF
      - ``fre_top_ss.lib``, ``fre_top_ff.lib``
 
 The Liberty models are written from the routed engine with its propagated clock, so their arcs from ``clk`` to the outputs, and the setup and hold at the inputs, already include the insertion. Their insertion arcs have not been compared with the routed timing (run record "Engine Liberty against its routed timing"). The core must balance its own launch and capture registers for these ports against the insertion, so that the engine's registers and the core's see the edge at the same time, because every port budget below counts from the edge at the engine's registers.
@@ -226,7 +226,7 @@ The engine's Liberty models are written, as timing models are, without the SDC's
 Power grid
 ----------
 
-The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 5b5990d, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstracts of top-route-8 and top-route-9).
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 00ceb72, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstracts of top-route-8 to top-route-10).
 
 .. list-table:: Straps of the top
    :header-rows: 1
@@ -278,7 +278,7 @@ On the current die that places 24 pairs of M9 pins, ``VSS`` centred at x = 5.08 
 
 The specification's 3% static drop per rail, with each SRAM counted at 5 mW, applies to the engine measured from its ``VDD`` and ``VSS`` pins. The drops of the two levels add, so the 3% is shared as 1.5% in a tile and 1.5% at the top (FRE specification, section "Floorplan"). The engine uses the whole 3% between its levels, and the core may add nothing to it. Any drop in the core's grid up to the engine's M9 pins comes on top of the engine's own and must be carried by the core's budget.
 
-.. list-table:: Static drop by level (run top-route-9, estimates)
+.. list-table:: Static drop by level (run top-route-10, estimates)
    :header-rows: 1
 
    * - Level
@@ -289,7 +289,7 @@ The specification's 3% static drop per rail, with each SRAM counted at 5 mW, app
      - 0.23% (1.59 mV)
    * - Top, from its M9 pins
      - 1.5%
-     - 1.08% (7.57 mV) on VDD, 1.30% (9.11 mV) on VSS
+     - 1.08% (7.58 mV) on VDD, 1.33% (9.29 mV) on VSS
    * - Core's grid, up to the engine's M9 pins
      - none
      -
@@ -334,7 +334,7 @@ The engine has two modes, ``func`` with ``scan_en`` low and ``shift`` with ``sca
 
 Every flop is an ``SDFHx*`` scan flop, which has only the inverted output QN, so every stage of a chain inverts. A flop at position p from the scan input holds the shifted-in bit inverted p - 1 times, and the value that it captures reaches the scan output inverted L - p + 1 times in a chain of L flops. The pattern tool must therefore take each flop's polarity from the netlist. Chains of odd length invert the pattern they shift, so the pattern tool must take each chain's parity from its length. Our scan shift check (``make check-scan-top``) shifts a random pattern through every chain of the routed netlists, with both resets held low, and expects it at the scan output after exactly the chain's length.
 
-Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-3, and the chain lists of top-route-8 and top-route-9 give the same.
+Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]``. Each continues from the tile's scan output through a share of the top's own ``clk`` flops to the engine's ``scan_out`` port. Chain 16 holds the ``pclk`` flops. The lengths come from the chain lists of the tile and the top written by the scan stitching of top-route-3, and the chain lists of top-route-8 to top-route-10 give the same.
 
 .. list-table:: Scan chains (run top-route-3)
    :header-rows: 1
@@ -462,4 +462,4 @@ What the SRAM-based figures rest on
 
 The sixteen SRAMs are the kit's ``fakeram_256x128``. Its LEF is an abstract of 16.72 x 84 um with every signal pin on M4 along one long edge and M1 to M4 blocked. Its Liberty model has one typical corner (0.7 V, 25 C), so the same 218 ps clock-to-output and 50 ps setup are used at SS and at FF. The kit has no layout for it, so the SRAMs are empty cells in the top GDS, and DRC and LVS see only their abstracts.
 
-Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 177.2 mW in top-route-9 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.
+Every figure that involves the SRAMs is therefore an estimate. That covers the SRAM area, the band height and with it the die's height, the west pin span and the number of M8 straps, and the top utilization. It covers the timing of the paths into and out of the SRAMs at both corners, which is why they take a 10% derate, the 40 ps by which the SRAMs are clocked ahead of the registers' mean to give their inputs the model's hold, and the arrival of the row data at the tiles. It covers the static drop in the grid section, which counts each SRAM at 5 mW, and the top's power of 177.2 mW in top-route-10 at the same 5 mW each. A compiled SRAM with corner models and real power must replace the abstract before these figures can be trusted, and the floorplan is then re-derived from its size.

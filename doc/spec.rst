@@ -544,6 +544,8 @@ Three steps follow the tree builder. Each clock gate whose registers arrive more
 
 The skew limit is not split between the levels. It is measured through both, so the tile's own skew adds to whatever the top leaves.
 
+The tiles' registers arrive up to about 55 ps after the mean of the top's registers at SS, so the top's tree may bring none of its registers much more than 45 ps before that mean. The tree is built and balanced on placement estimates, and the ECO after routing corrects it on the extracted wires: a leaf whose registers lie in groups far apart gets a buffer of its own for each distant group, a subtree whose registers all arrive more than 25 ps before the mean gets buffers ahead of it, and a port register still more than 45 ps from the mean moves to a timely leaf of its branch (run record "Early branches, split leaves, and the tenth clean build").
+
 Tile ports and budgets
 ----------------------
 
@@ -628,25 +630,25 @@ The measured column is filled from the first synthesis and floorplan, and every 
      - Measured (run)
    * - Tile placed cells
      - 28,000, about 3,700 flops
-     - 29,734 with 3,697 scan flops (top-route-9)
+     - 29,734 with 3,697 scan flops (top-route-9 and top-route-10)
    * - Top placed cells
      - 19,000, about 5,000 flops
-     - 18,774 with 3,369 scan flops (top-route-9)
+     - 18,774 with 3,369 scan flops (top-route-9 and top-route-10)
    * - All levels, placed cells
      - about 243,000
-     - 256,646 (top-route-9)
+     - 256,646 (top-route-9 and top-route-10)
    * - Tile footprint
      - about 114 x 52 um at 58%
-     - 127.224 x 61.02 um at 58.6% (top-route-9)
+     - 127.224 x 61.02 um at 58.6% (top-route-9 and top-route-10)
    * - Die
      - about 497 x 199 um, 99,000 um2
-     - 511.488 x 214.92 um, 109,929 um2 (top-route-8 and top-route-9)
+     - 511.488 x 214.92 um, 109,929 um2 (top-route-8 to top-route-10)
    * - Top utilization
      - 54%
-     - 54.1% at the floorplan, 55.1% placed (top-route-9)
+     - 54.1% at the floorplan, 55.1% placed (top-route-9 and top-route-10)
    * - Clock insertion and skew
      - about 500 ps, skew within 100 ps
-     - 395.8 to 512.6 ps, skew 116.8 ps at SS, over the limit (top-route-9, flat timing)
+     - 439.7 to 515.7 ps, skew 76.0 ps at SS (top-route-10, flat timing)
    * - Latency (bench figure ``latency_cycles``)
      - 16 cycles
      - 16 (bench run ``test=workload``)

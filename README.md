@@ -2,43 +2,43 @@
 
 FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mask, exactly in 320-bit fixed point, and rounds the sum once to FP32 with round-to-nearest-even, so the result is bit-identical whatever the lane count or order. It is built in ASAP7 at 850 MHz as eight hardened `fre_tile` accumulator tiles of four lanes each under `fre_top`, which holds sixteen 256x128 SRAMs in two ping-pong banks, the feeder, the segment merge, normalize and round, the result queue and the APB registers.
 
-![fre_top after routing and fill (top-route-9): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
+![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Both levels give SIGNOFF PASS in the clean build top-route-9 (commit 5b5990d), and every own check passes there but one: the clock skew through both levels is 116.8 ps at SS against the specification's 100 ps. The design is therefore not signed off against its whole specification.** Release 1.1 is taken from that build, with this one target open. Release 1.0 (top-route-7, commit 2cfd324) passes sign-off at both levels too and misses the top's 54% utilization instead, which top-route-9 meets.
+**Both levels give SIGNOFF PASS in the clean build top-route-10 (commit 00ceb72), and every own check passes there, so the design is signed off against its whole specification.** `signoff run --release` passes at both levels on its databases, and release 1.2 is taken from them. Nothing is open in `signoff/pending` or `tb/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +6.8 ps; top +55.7 ps; flat through both levels +6.8 ps | top-route-9 |
-| Hold at FF, routed, extracted | no negative slack | tile +11.7 ps; top +10.1 ps; flat +10.1 ps | top-route-9 |
-| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 176.8 to 419.0 ps, hold 57.1 to 156.2 ps | top-route-9, flat timing |
-| Tile port budgets met in the routed top | every group | every group at SS and FF; row data 545.3 ps against 650 ps, commands 487.0 ps against 600 ps, partials 754.8 ps against 760 ps | top-route-9, flat timing |
-| Clock insertion through both levels | at most 595 ps | 512.6 ps at SS | top-route-9, flat timing |
-| Clock skew through both levels | at most 100 ps | 116.8 ps at SS (open), 81.6 ps at FF | top-route-9, flat timing |
-| Port skew, each level | at most 5% of the period (58.8 ps) | tile 20.9 ps; top 41.5 ps at SS | top-route-9 |
-| Clock-pin slew at TT | at most 60 ps | tile 41.9 ps; top 59.7 ps | top-route-9 |
-| Slew at SS | at most 320 ps at every pin | tile and top pass, the tiles' pins included (top worst 301.4 ps) | top-route-9 |
-| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.08% (VDD), 1.30% (VSS) | top-route-9 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | top-route-9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-route-9 |
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +6.8 ps; top +48.6 ps; flat through both levels +6.8 ps | top-route-10 |
+| Hold at FF, routed, extracted | no negative slack | tile +11.7 ps; top +2.0 ps; flat +2.0 ps | top-route-10 |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 190.0 to 434.6 ps, hold 56.5 to 166.2 ps | top-route-10, flat timing |
+| Tile port budgets met in the routed top | every group | every group at SS and FF; row data 530.5 ps against 650 ps, commands 473.1 ps against 600 ps, partials 736.3 ps against 760 ps | top-route-10, flat timing |
+| Clock insertion through both levels | at most 595 ps | 515.7 ps at SS | top-route-10, flat timing |
+| Clock skew through both levels | at most 100 ps | 76.0 ps at SS, 56.7 ps at FF | top-route-10, flat timing |
+| Port skew, each level | at most 5% of the period (58.8 ps) | tile 20.9 ps; top 39.3 ps at SS | top-route-10 |
+| Clock-pin slew at TT | at most 60 ps | tile 41.9 ps; top 36.3 ps | top-route-10 |
+| Slew at SS | at most 320 ps at every pin | tile and top pass, the tiles' pins included (top worst 304.1 ps) | top-route-10 |
+| Static IR drop | at most 1.5% a level | tile 0.23%; top 1.08% (VDD), 1.33% (VSS) | top-route-10 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | top-route-10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top-route-10 |
 | Throughput, back-to-back 8,192-element vectors | at least 31,765 elements per 1,000 cycles | 32,000 (31,507 with one context) | bench `test=workload`, check-contexts |
 | Latency, last row's SRAM read to `res_valid` | at most 21 cycles | 16 | bench `test=workload` |
-| Tile size | about 28,000 placed cells | 29,734 | top-route-9 |
-| Top size | about 19,000 placed cells | 18,774 | top-route-9 |
-| All levels | about 243,000 placed cells | 256,646 | top-route-9 |
-| Tile utilization | 58% | 58.6% | top-route-9 |
-| Top utilization | 54% | 55.1% placed | top-route-9 |
-| SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-9 |
-| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-9 |
+| Tile size | about 28,000 placed cells | 29,734 | top-route-10 |
+| Top size | about 19,000 placed cells | 18,774 | top-route-10 |
+| All levels | about 243,000 placed cells | 256,646 | top-route-10 |
+| Tile utilization | 58% | 58.6% | top-route-10 |
+| Top utilization | 54% | 55.1% placed | top-route-10 |
+| SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-10 |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-10 |
 
-Every figure comes from run top-route-9, one `make -k -j3 signoff` in a clean clone of commit 5b5990d, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Column drivers, a second hold repair, and the ninth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean clone of commit 00ceb72, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Early branches, split leaves, and the tenth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
 
-Run top-route-9 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 5b5990d in a clean clone, from 15:08 to 18:44 (216 minutes), with trials beside it for part of the time. Both levels give SIGNOFF PASS. The make ends with one failed target, flat timing, on the skew through both levels alone. Every negative test ran after its database, and each planted fault failed its check.
+Run top-route-10 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 00ceb72 in a clean clone, from 20:47 to 23:31 (164 minutes). Both levels give SIGNOFF PASS, and the make ends with exit 0: every own check passed, every negative test ran after its database, and each planted fault failed its check. `signoff run --release` then passed at both levels on the same databases.
 
-The outline is the one derived for the top's 54% utilization (run record "The top's outline at 54%"): the tiles abut, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. Its first clean build, top-route-8, failed the top's sign-off and flat timing on four misses (run record "The eighth clean build, and what it showed"). Since then the top's constraints set the 320 ps slew limit on every pin, so that the repairs and sign-off judge the tiles' pins too, and the top's repairs bound the paths into the tiles' row data and command pins by the tile's budgets. Each column of tiles gets a buffer of its own for every tile input that goes to all tiles, in the row channel between its SRAMs, so no repeater of those nets lands in the north strip. After global placement no register but the write port's stays in the strip. The ECO buffers every net within 20% of the slew limit and, where its new route leaves an endpoint short of hold, repairs hold once more on the new route's parasitics and routes again (run record "Column drivers, a second hold repair, and the ninth clean build").
+The outline is the one derived for the top's 54% utilization (run record "The top's outline at 54%"): the tiles abut, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. Each column of tiles gets a buffer of its own for every tile input that goes to all tiles, in the row channel between its SRAMs, and the top's repairs bound the paths into the tiles' row data and command pins by the tile's budgets (run record "Column drivers, a second hold repair, and the ninth clean build").
 
-Against top-route-8, every miss of the top's sign-off and of flat timing is gone, and one new miss showed: column 1's bank select registers hang on an early leaf of the top's register tree, 48 ps before the top's mean at SS, and with the tiles' registers up to 512.6 ps the skew through both levels is 116.8 ps. The ECO moved that leaf's port registers to timely leaves, which holds the top's port skew (41.5 ps), but it moves port registers only.
+Top-route-9 had missed only the clock skew through both levels (116.8 ps at SS against 100 ps): two groups of the top's register leaves, which the clock stage hangs on buffers of their own from a branch that its estimate ranks nearest, came 29 to 62 ps before the top's mean on the routed wires, while the tiles' registers arrive up to 55 ps after it. The ECO now corrects the tree on the extracted wires before it repairs hold: a subtree whose registers all arrive more than 25 ps early gets buffers ahead of it, and a leaf with a clock pin over 60 ps at SS gets a buffer of its own for each distant group of its registers (run record "Early branches, split leaves, and the tenth clean build"). The skew through both levels is now 76.0 ps at SS, and the top's clock-pin slew at TT 36.3 ps.
 
 RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -47,37 +47,37 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-9;
-- the top: SIGNOFF PASS from the clean build top-route-9, with routing and DRC, setup and hold at every corner, slew and capacitance at every pin, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record;
-- the top's 54% utilization: 55.1% placed in top-route-9;
-- through both levels: setup and hold, clock insertion, every lane's next-cycle paths and every tile port budget (flat timing, top-route-9);
+- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-10;
+- the top: SIGNOFF PASS from the clean builds top-route-9 and top-route-10, with routing and DRC, setup and hold at every corner, slew and capacitance at every pin, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record;
+- the top's 54% utilization: 55.1% placed;
+- through both levels: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-10);
+- one uninterrupted `make -k -j3 signoff` from a clean clone that passes in full (top-route-10), and `signoff run --release` at both levels on its databases;
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
-Open, in `signoff/pending` with its figure:
-- the skew through both levels, 116.8 ps at SS against 100 ps (`flat_timing`); the next attempt moves every register of an early leaf, or delays the leaf, in the ECO;
-- with it, one uninterrupted `make -k -j3 signoff` that passes in full (`clean_build`).
+Open: nothing in `signoff/pending` or `tb/pending`.
 
 Weak points that are not misses:
-- the top's clock-pin slew at TT is 59.7 ps against 60 ps, on `u_clk_reset_sync.q`, which the ECO moved 55.8 um to a timely leaf;
-- the partials reach the tiles' budget within 5.2 ps (754.8 ps against 760 ps at tile 0's `part_first`), and 760.1 ps in trial top-fix-5 before the ECO's second route; bounds on them in the repairs made it worse in trial top-fix-7 and were reverted;
+- the top's hold at FF is +2.0 ps (+10.1 ps in top-route-9): the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 0 ps;
+- the top's worst slew at SS is 304.1 ps, at a column driver's input, against 320 ps;
+- the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
 - the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the bench reaches the void re-read only in its two directed cases;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
-- the top's static drop on VSS (1.30%) leaves 0.20 points against 1.5%.
+- the top's static drop on VSS (1.33%) leaves 0.17 points against 1.5%.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of run top-route-9 from commit 5b5990d. The later commits change only documents, run records, the routed picture and the pending list, apart from d751a32, which bounded the partials' paths and was reverted by dbf9413, so every later commit builds the same flow as 5b5990d.
+Release 1.2 is the build of run top-route-10 from commit 00ceb72. The later commits change only documents, run records, the routed picture and the pending list, so every later commit builds the same flow as 00ceb72.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF PASS, and with `--release` | none in sign-off; 30 checks passed, 4 not applicable. The skew through both levels is 116.8 ps at SS against 100 ps (our flat timing check) |
+| `fre_top` | SIGNOFF PASS, and with `--release` | none; 30 checks passed, 4 not applicable, and every own check passes |
 
-`signoff run --release` ran at each level on the databases of top-route-9 after the `make`, each with an output folder of its own. Sign-off finds nothing open at either level. The one open target is our own flat timing check's, so the design is not signed off against its whole specification, and the release goes ahead from these databases.
+`signoff run --release` ran at each level on the databases of top-route-10 after the `make`, each with an output folder of its own. Nothing is open at either level, and the design meets its whole specification, our own flat timing check included.
 
-Release 1.0 is the build of run top-route-7 from commit 2cfd324, in the earlier outline of 517.644 x 218.16 um: SIGNOFF PASS and `--release` at both levels, with the top's utilization at 51.9% against 54% open (run record "Leaves beside their registers, and the seventh clean build"). Its integration notes are those of commit 2cfd324.
+Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same outline with the same pins, grid and scan chains: SIGNOFF PASS and `--release` at both levels, with the clock skew through both levels at 116.8 ps at SS against 100 ps open (run record "Column drivers, a second hold repair, and the ninth clean build"). Release 1.0 is the build of run top-route-7 from commit 2cfd324, in the earlier outline of 517.644 x 218.16 um: SIGNOFF PASS and `--release` at both levels, with the top's utilization at 51.9% against 54% open (run record "Leaves beside their registers, and the seventh clean build"). The integration notes of each are those of its commit.
 
 `make views` builds the hand-off views in `build/views`:
 
