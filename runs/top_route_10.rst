@@ -81,7 +81,7 @@ The top's clock-pin slew at TT came to 36.3 ps (59.7 ps in top-route-9), its por
 The tenth clean build
 ---------------------
 
-Run top-route-10 is one uninterrupted ``make -k -j3 signoff`` of commit 00ceb72 in a clean clone, with ``build/`` pointing at an empty folder and 8 threads a stage, from 20:47 to 23:31 (164 minutes). A clean build of commit 1b3e2f7, started beside trial top-fix-8, was stopped after 50 minutes in the tile's route recheck once that trial had shown the clock-pin slew miss. The make ends with exit 0:
+Run top-route-10 is one uninterrupted ``make -k -j3 signoff`` of commit 00ceb72 in a clean clone, with ``build/`` pointing at an empty folder and 8 threads a stage, from 20:47 to 23:31 (164 minutes). A clean build of commit 1b3e2f7, started beside trial top-fix-8, was stopped after about 55 minutes, in the tile's route recheck, once that trial had shown the clock-pin slew miss. The make ends with exit 0:
 
 .. code-block:: text
 
