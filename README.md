@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Both levels give SIGNOFF PASS in the clean build top-route-10 (commit 00ceb72), and every own check passes there, so the design is signed off against its whole specification.** `signoff run --release` passes at both levels on its databases, and release 1.2 is taken from them. Nothing is open in `signoff/pending` or `tb/pending`.
+**Both levels give SIGNOFF PASS in the clean build top-route-10 (commit 00ceb72), and every own check passes there, so the design is signed off.** `signoff run --release` passes at both levels on its databases, and release 1.2 is taken from them. Nothing is open in `signoff/pending` or `tb/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +75,7 @@ Release 1.2 is the build of run top-route-10 from commit 00ceb72. The later comm
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
 | `fre_top` | SIGNOFF PASS, and with `--release` | none; 30 checks passed, 4 not applicable, and every own check passes |
 
-`signoff run --release` ran at each level on the databases of top-route-10 after the `make`, each with an output folder of its own. Nothing is open at either level, and the design meets its whole specification, our own flat timing check included.
+`signoff run --release` ran at each level on the databases of top-route-10 after the `make`, each with an output folder of its own. Nothing is open at either level, and every target in the table above is met, our own flat timing check included. SRAM-based figures remain estimates on the `fakeram_256x128` abstract.
 
 Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same outline with the same pins, grid and scan chains: SIGNOFF PASS and `--release` at both levels, with the clock skew through both levels at 116.8 ps at SS against 100 ps open (run record "Column drivers, a second hold repair, and the ninth clean build"). Release 1.0 is the build of run top-route-7 from commit 2cfd324, in the earlier outline of 517.644 x 218.16 um: SIGNOFF PASS and `--release` at both levels, with the top's utilization at 51.9% against 54% open (run record "Leaves beside their registers, and the seventh clean build"). The integration notes of each are those of its commit.
 
