@@ -81,7 +81,7 @@ $(TILE)/3_2_scan_stitch.odb: $(TILE)/3_1_global_place.odb $(FLOW_SCRIPTS)/scan_s
 $(TILE)/3_3_repair.odb: $(TILE)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,repair)
 
-$(TILE)/3_place.odb: $(TILE)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TILE_TIMING)
+$(TILE)/3_place.odb: $(TILE)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/spares.tcl $(TILE_TIMING)
 	$(call flow_stage,fre_tile,detail_place)
 
 $(TILE)/reports/place_%.rpt: $(TILE)/3_place.odb $(FLOW_SCRIPTS)/report.tcl $(TILE_TIMING)
@@ -181,7 +181,7 @@ $(TOP)/3_2_scan_stitch.odb: $(TOP)/3_1_global_place.odb $(FLOW_SCRIPTS)/fre_top_
 $(TOP)/3_3_repair.odb: $(TOP)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,repair)
 
-$(TOP)/3_place.odb: $(TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TOP_TIMING)
+$(TOP)/3_place.odb: $(TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/spares.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,detail_place)
 
 $(TOP)/reports/place_%.rpt: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/report.tcl $(TOP_TIMING)
@@ -342,7 +342,7 @@ $(CI_TOP)/3_2_scan_stitch.odb: $(CI_TOP)/3_1_global_place.odb $(FLOW_SCRIPTS)/fr
 $(CI_TOP)/3_3_repair.odb: $(CI_TOP)/3_2_scan_stitch.odb $(FLOW_SCRIPTS)/repair.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
 	$(call ci_top_stage,repair)
 
-$(CI_TOP)/3_place.odb: $(CI_TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
+$(CI_TOP)/3_place.odb: $(CI_TOP)/3_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/spares.tcl $(TOP_SETTINGS) constraints/fre_top.sdc
 	$(call ci_top_stage,detail_place)
 
 .PHONY: ci-top-place

@@ -38,6 +38,16 @@ export PLACE_DENSITY = 0.66
 export SETUP_MARGIN = 0
 export MAX_PLACED_UTILIZATION = 70
 
+# Spare cells (spares.tcl)
+# A group within 15 um of every register leaves a fix about 20 um of wire once legalization
+# has moved the group. Two flops a group, of the scan chains' SDFHx1.
+export SPARE_REACH_UM = 15
+export SPARE_PITCH_UM = 10
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
+  OAI21x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+
 # Clock tree
 # The tile's share of the clock budget is about 150 ps of insertion. Buffers are LVT.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

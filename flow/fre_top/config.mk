@@ -91,6 +91,15 @@ export SYNC_FIRST_STAGE = *.meta_q*
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 0
 export MAX_PLACED_UTILIZATION = 62
+
+# Spare cells (spares.tcl), one flop a group. The top's registers lie in long thin areas (the
+# north strip, the feeder columns), so the same reach takes 42 groups and about 2% of its cells.
+export SPARE_REACH_UM = 17
+export SPARE_PITCH_UM = 10
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS = NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L \
+  AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 # Repair buffers on the write port's nets may be placed far from the nearest free row, beyond
 # the 27 um that the repair commands' own legalization reaches (repair_with_reach in load.tcl).
 export MAX_DISPLACEMENT = 1000 400
