@@ -249,7 +249,10 @@ def next_links(net):
 
 def check_chains(check, block, settings):
     expected = int(settings["SCAN_CHAINS"])
+    # Spare flops (spare_*) stay out of the chains.
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     chained = set()
     lengths = []
     through = []
@@ -290,6 +293,7 @@ def check_chains(check, block, settings):
         lengths.append(length)
         through.append(macros)
     missing = sorted(plain(name) for name in flops - chained)
+    broken.extend(f"spare flop {name} is chained" for name in sorted(spares & chained))
     # Chains through the same number of hardened blocks must carry as many own flops, within one.
     balanced = all(max(group) - min(group) <= 1 for group in
                    ([n for n, m in zip(lengths, through) if m == kind] for kind in set(through)))
