@@ -88,6 +88,6 @@ signoff-tile: $(SIGNOFF_RUN)/fre_tile/verdict
 signoff-top: $(SIGNOFF_RUN)/fre_top/verdict
 	test "$$(cat $<)" = 0
 
-own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-cells check-floorplan check-contexts check-liberty
+own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-tree-skew check-cells check-floorplan check-contexts check-liberty
 
 signoff: views signoff-tile signoff-top own-checks checks-negative

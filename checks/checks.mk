@@ -8,9 +8,9 @@ SCAN_TOP_DB := build/fre_top/6_final.odb
 
 .PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 .PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
-.PHONY: check-contexts-negative check-liberty-negative
+.PHONY: check-contexts-negative check-liberty-negative check-tree-skew check-tree-skew-negative
 
-checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
+checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-tree-skew check-contexts check-liberty
 
 # Placed cells of every level against the plan, and the SLVT share of the routed levels
 check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile/6_final.odb build/fre_top/6_final.odb
@@ -49,6 +49,16 @@ check-flat: $(FLAT_INPUTS)
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-sdc $(FLAT_TILE_SDC) \
 	  --out $(CHECKS_OUT)/flat
 
+# The clock through both levels before routing: the top's tree on its placement estimates after
+# the tree stage, and on its global routes, with the routed tile linked in
+TREE_STAGES := 4_cts 5_1_grt
+TREE_INPUTS := $(foreach stage,$(TREE_STAGES),build/fre_top/$(stage).v build/fre_top/$(stage)_estimate_SS.spef) \
+  $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+check-tree-skew: $(TREE_INPUTS)
+	$(foreach stage,$(TREE_STAGES),python3 checks/flat_timing.py --clock-only --threads $(FLAT_THREADS) \
+	  --top-netlist build/fre_top/$(stage).v --top-spef build/fre_top/$(stage)_estimate_SS.spef \
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --out $(CHECKS_OUT)/tree_skew/$(stage) &&) true
+
 # The engine's SS and FF Liberty against the routed top's own timing at every port group
 LIBERTY_INPUTS := build/fre_top/fre_top_ss.lib build/fre_top/fre_top_ff.lib build/fre_top/6_final.v \
   build/fre_top/6_final.spef build/fre_tile/fre_tile_ss.lib build/fre_tile/fre_tile_ff.lib
@@ -60,7 +70,7 @@ check-liberty: $(LIBERTY_INPUTS)
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
 checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative \
-  check-contexts-negative check-liberty-negative
+  check-contexts-negative check-liberty-negative check-tree-skew-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -143,6 +153,18 @@ check-flat-negative: $(FLAT_INPUTS)
 	  --out $(FLAT_BAD)/budget/run > $(FLAT_BAD)/budget.log 2>&1
 	grep 'FLAT FAIL budget row_data func_ss: no -max delay in the tile SDC' $(FLAT_BAD)/budget.log
 	grep -E 'FLAT BUDGET commands func SS: arrival [0-9.]+ ps, budget 300\.0 ps, FAIL,' $(FLAT_BAD)/budget.log
+
+# The tree stage's clock net into tile 5 gets 10,000 times its resistance.
+TREE_BAD := $(CHECKS_OUT)/tree_skew_negative
+check-tree-skew-negative: $(TREE_INPUTS)
+	rm -rf $(TREE_BAD)
+	mkdir -p $(TREE_BAD)
+	python3 checks/flat_negative.py scale --netlist build/fre_top/4_cts.v --spef build/fre_top/4_cts_estimate_SS.spef \
+	  --instance 'g_tile[5].u_tile' --pin clk --factor 10000 --out $(TREE_BAD)/4_cts.spef
+	! python3 checks/flat_timing.py --clock-only --threads $(FLAT_THREADS) --top-netlist build/fre_top/4_cts.v \
+	  --top-spef $(TREE_BAD)/4_cts.spef --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) \
+	  --out $(TREE_BAD)/run > $(TREE_BAD)/run.log 2>&1
+	grep -E 'FLAT FAIL clock func_ss: .*latest g_tile\[[15]\]\.u_tile/' $(TREE_BAD)/run.log
 
 # The context pointer wraps after context 1 whatever CONTEXTS is, which the built size of 2 cannot show.
 CONTEXTS_BAD := $(CHECKS_OUT)/contexts_negative

@@ -2,7 +2,7 @@
 """Flat timing of fre_top with the eight tiles linked in from their netlist.
 
     python3 checks/flat_timing.py [--top-netlist V] [--top-spef S] [--tile-netlist V] [--tile-spef S]
-                                  [--tile-sdc SDC] [--out DIR]
+                                  [--tile-sdc SDC] [--out DIR] [--clock-only]
 
 The inputs default to the routed views in build/fre_top and build/fre_tile. The reports, worst paths
 and logs of the four sta runs (func and shift, at SS and FF) are kept in --out, build/checks/flat
@@ -575,7 +575,11 @@ def main():
     parser.add_argument("--views", nargs="+", choices=VIEWS, default=list(VIEWS),
                         help="a subset is for development only and fails the check")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--clock-only", action="store_true",
+                        help="the clock's insertion and skew at func SS and FF alone, for a tree before routing")
     args = parser.parse_args()
+    if args.clock_only:
+        args.views = ["func_ss", "func_ff"]
 
     inputs = (args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef, args.tile_sdc)
     absent = [str(path) for path in inputs if not path.is_file()]
@@ -591,21 +595,29 @@ def main():
         if view:
             views[name] = view
             judge_design(view)
+            if args.clock_only:
+                continue
             judge_slack(view)
             if tile:
                 judge_budgets(view, tile, groups)
+        elif args.clock_only:
+            report(False, name, "no report")
     skipped = [name for name in VIEWS if name not in args.views]
-    if skipped:
+    if skipped and not args.clock_only:
         report(False, "views", f"{' '.join(skipped)} not run")
 
-    judge_lanes(views)
+    if not args.clock_only:
+        judge_lanes(views)
     for view in views.values():
         judge_clock(view)
 
     if failures:
         print(f"FLAT FAIL: {len(failures)} failures", flush=True)
         sys.exit(1)
-    print("FLAT PASS: all views, lanes, clock figures and port budgets within limits", flush=True)
+    if args.clock_only:
+        print("FLAT PASS: clock insertion and skew at func SS and FF within limits", flush=True)
+    else:
+        print("FLAT PASS: all views, lanes, clock figures and port budgets within limits", flush=True)
 
 
 if __name__ == "__main__":

@@ -196,13 +196,13 @@ top-report: $(TOP)/reports/place_func.rpt $(TOP)/reports/place_shift.rpt
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
 
 $(TOP)/4_1_tree.odb: $(TOP)/3_place.odb $(FLOW_SCRIPTS)/cts.tcl \
-  $(FLOW_SCRIPTS)/fre_top_clock.tcl $(TOP_TIMING)
+  $(FLOW_SCRIPTS)/fre_top_clock.tcl $(FLOW_SCRIPTS)/clock_corrections.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,cts,LIB_CORNERS='SS FF')
 
-$(TOP)/4_cts.odb: $(TOP)/4_1_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(TOP_TIMING)
+$(TOP)/4_cts.odb $(TOP)/4_cts.v $(TOP)/4_cts_estimate_SS.spef &: $(TOP)/4_1_tree.odb $(FLOW_SCRIPTS)/cts_repair.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,cts_repair,LIB_CORNERS='SS FF')
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TOP_TIMING)
+$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.v $(TOP)/5_1_grt_estimate_SS.spef &: $(TOP)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,global_route,LIB_CORNERS='SS FF')
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TOP_SETTINGS)
@@ -210,7 +210,8 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TOP_
 
 # ECO on the routed top: clock leaves, slew, hold and setup on extracted parasitics, then the
 # guides of the changed nets again and a new detailed route; the stage places the fillers too.
-$(TOP)/5_3_eco.odb $(TOP)/6_1_fill.odb &: $(TOP)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(TOP_TIMING)
+$(TOP)/5_3_eco.odb $(TOP)/6_1_fill.odb &: $(TOP)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+  $(FLOW_SCRIPTS)/clock_corrections.tcl $(TOP_TIMING)
 	$(call flow_stage,fre_top,eco,LIB_CORNERS='SS FF')
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_1_fill.odb \

@@ -129,6 +129,9 @@ export CLOCK_SRAM_LEAD_PS = 40
 # Leaves of the register branch whose registers arrive more than this after the registers' mean
 # get a buffer of their own, fed from an earlier net of the branch (fre_top_clock.tcl).
 export CLOCK_LEAF_LATE_PS = 30
+# A subtree whose registers all arrive more than this before the registers' mean on the tree's
+# placement estimates gets measured delay buffers at the tree stage, as in the ECO (cts.tcl).
+export CLOCK_TREE_EARLY_PS = 25
 # A leaf further than this, in um, from the centre of its registers moves to that centre.
 export CLOCK_LEAF_REACH = 15
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -148,10 +151,10 @@ export HOLD_MARGIN = 15
 export HOLD_DELAY_CELLS = HB*
 export HOLD_MAX_BUFFER_PERCENT = 40
 
-# ECO on the routed top (eco.tcl). Hold is repaired with a margin on the extracted parasitics,
-# whose figures equalled sign-off's on the first routed top. Setup on the write port read
-# 25 ps better in the flow than in sign-off there, so setup is repaired with that margin.
-export ECO_HOLD_MARGIN = 5
+# ECO on the routed top (eco.tcl). Hold is repaired on the extracted parasitics with the flow's
+# margin of 15 ps. Setup on the write port read 25 ps better in the flow than in sign-off on the
+# first routed top, so setup is repaired with that margin.
+export ECO_HOLD_MARGIN = 15
 export ECO_SETUP_MARGIN = 25
 # A clock pin may take 60 ps at the typical corner, about 73 ps at the slow one. Slow leaves
 # grow from 50 ps, and the tree's largest buffer may take one size more: in the second top,
@@ -185,7 +188,8 @@ export ECO_SLEW_PS = 290
 export ECO_REPAIR_SLEW_MARGIN = 20
 export ECO_ROUTED_SLEW_PS = 305
 export ECO_ROUTED_HOLD_PS = 15
-# A second hold repair, and route, where the new route leaves less hold slack than this, ps;
-# its margin covers the next route's change (eco.tcl)
-export ECO_ROUTED_HOLD_REPAIR_PS = 0
-export ECO_ROUTED_HOLD_MARGIN = 10
+# A second hold repair, and route, where the new route leaves less hold slack than this, ps.
+# The tile keeps about 10 ps beyond the 8 ps uncertainty at FF, and the top ended at +2.0 ps in
+# top-route-10 with this repair held back to 0 ps.
+export ECO_ROUTED_HOLD_REPAIR_PS = 10
+export ECO_ROUTED_HOLD_MARGIN = 15

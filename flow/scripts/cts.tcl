@@ -42,6 +42,22 @@ if {[info exists ::env(CLOCK_PLAN)]} {
   hang_late_leaves
   balance_branches [tile_insertion]
   legalize
+  # The steps above place each correction by a fixed estimate (30 ps a repeater), and on the
+  # tree of top-route-10 they left clk_late_2's leaves 37 ps before the registers' mean and the
+  # leaves behind two clock net repeaters 50 to 65 ps after it on these same placement
+  # estimates (skew through both levels 102.2 ps at SS on them). So the early subtrees are
+  # delayed by measured buffers, as in the ECO, the late leaves are hung again, and the
+  # branches balanced again, each measured on the estimates.
+  if {[info exists ::env(CLOCK_TREE_EARLY_PS)]} {
+    source [file dirname [info script]]/clock_corrections.tcl
+    estimate_parasitics -placement
+    delay_early_branches $::env(CLOCK_TREE_EARLY_PS) $::env(ECO_EARLY_BRANCH_BUFFER) \
+      $::env(ECO_EARLY_BRANCH_MAX) clk_tree_early
+    legalize
+    hang_late_leaves [llength [get_cells -quiet clk_late_*]]
+    balance_branches [tile_insertion]
+    legalize
+  }
   # The steps above move registers' clock arrivals after the constraints were read, and the
   # port budgets count from the register that lay nearest the mean then: in the top's trial
   # of the late-leaf step, that register ended 11.7 ps before the final mean, and in

@@ -37,5 +37,9 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# Flat timing reads the tree on these estimates for the skew through both levels.
+estimate_parasitics -placement -spef_file $build/4_cts_estimate.spef
+write_verilog $build/4_cts.v
+
 write_db $build/4_cts.odb
 report_clock_latency -include_internal_latency

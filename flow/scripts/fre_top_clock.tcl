@@ -169,6 +169,7 @@ proc branch_arrivals {tile_insertion} {
 proc balance_branches {tile_insertion} {
   global block
   set added 0
+  set first [llength [get_cells -quiet clk_delay_*]]
   while {$added < 40} {
     estimate_parasitics -placement
     lassign [branch_arrivals $tile_insertion] registers tiles
@@ -187,7 +188,7 @@ proc balance_branches {tile_insertion} {
       }
     }
     set dbu [$block getDbUnitsPerMicron]
-    set delay [clock_buffer clk_delay_$added $::env(CLOCK_TRUNK_BUFFER) \
+    set delay [clock_buffer clk_delay_[expr {$first + $added}] $::env(CLOCK_TRUNK_BUFFER) \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $input]
     move_pins [lmap driver $drivers {$driver findITerm A}] $delay
     incr added
@@ -568,7 +569,7 @@ proc branch_candidates {} {
   return $candidates
 }
 
-proc hang_late_leaves {} {
+proc hang_late_leaves {{first 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set step $::env(CLOCK_TRUNK_STEP)
@@ -614,7 +615,7 @@ proc hang_late_leaves {} {
 
   # A buffer for each group at its leaves' centre; the target is the arrival at the leaves'
   # inputs less their registers' lateness
-  set index 0
+  set index $first
   set plan {}
   foreach group $groups {
     set xs [lmap leaf $group {lindex $leaf 2}]
@@ -634,9 +635,10 @@ proc hang_late_leaves {} {
       $index $x $y [llength $group] [expr {[tcl::mathop::+ {*}$inputs] / [llength $group]}] $target]
     incr index
   }
-  if {$index == 0} {
+  if {$index == $first} {
     return
   }
+  set best_feeds {}
   for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -693,6 +695,22 @@ proc hang_late_leaves {} {
       dict set plan $index [list $x $y $target [expr {$arrival - $predicted}]]
       puts [format "fre_top_clock: pass %d, clk_late_%d fed by %s, leaf inputs at %.1f ps, target %.1f ps" \
         $pass $index $feed $arrival $target]
+      if {![dict exists $best_feeds $index] || abs($arrival - $target) < [lindex [dict get $best_feeds $index] 1]} {
+        dict set best_feeds $index [list $feed [expr {abs($arrival - $target)}]]
+      }
+    }
+  }
+
+  # The second pass may choose worse than the first: on the tree of top-route-10, a second
+  # late step took clk_late_6 from 7.0 to 33.0 ps off its target. Each buffer keeps the feed
+  # that measured nearest.
+  dict for {index entry} $plan {
+    lassign [dict get $best_feeds $index] feed error
+    set buffer [$block findInst clk_late_$index]
+    set input [$buffer findITerm A]
+    if {[[tree_net $input] getName] ne $feed} {
+      attach_clock_pin $input [$block findNet $feed]
+      puts [format "fre_top_clock: clk_late_%d back on %s, %.1f ps from its target" $index $feed $error]
     }
   }
 }

@@ -63,4 +63,7 @@ report_worst_slack -min
 report_tns -min
 report_wire_length -net * -global_route -summary
 
+estimate_parasitics -global_routing -spef_file $build/5_1_grt_estimate.spef
+write_verilog $build/5_1_grt.v
+
 write_db $build/5_1_grt.odb
