@@ -217,21 +217,20 @@ def compare(corner, pins, liberty, routed):
             report(False, subject, f"{len(wrong_clock)} arcs against another clock than {'/'.join(sorted(clocks))}, "
                    f"first {' '.join(wrong_clock[0])}")
             continue
-        # The model is written without the SDC's derates, as timing models are: the integrator
-        # applies its own on-chip variation to the model's arcs. So it is judged against the
-        # routed timing without derates, and the derated figure is printed beside it.
-        differences = {key: liberty[key] - routed[key][1] for key in keys_liberty}
+        # The engine's model carries the engine's own derates, so it is judged against the
+        # routed timing with them, and the plain figure is printed beside it.
+        differences = {key: liberty[key] - routed[key][0] for key in keys_liberty}
         worst = max(sorted(differences), key=lambda key: abs(differences[key]))
-        derated = min(liberty[key] - routed[key][0] for key in keys_liberty)
+        plain = max((liberty[key] - routed[key][1] for key in sorted(keys_liberty)), key=abs)
         kinds = sorted({key[0] for key in keys_liberty})
         ports = len({key[1] for key in keys_liberty})
         ports = f"{ports} port{'s' if ports != 1 else ''}"
         kind, port, clock, edge = worst
         report(abs(differences[worst]) <= TOLERANCE_PS, subject,
                f"{len(keys_liberty)} arcs ({', '.join(kinds)}) on {ports}, worst {kind} {port} {edge} against "
-               f"{clock}: Liberty {liberty[worst]:.1f} ps, routed without derates {routed[worst][1]:.1f} ps, "
-               f"difference {differences[worst]:+.1f} ps (tolerance {TOLERANCE_PS:.0f}); against the derated "
-               f"timing down to {derated:+.1f} ps")
+               f"{clock}: Liberty {liberty[worst]:.1f} ps, routed with derates {routed[worst][0]:.1f} ps "
+               f"(without {routed[worst][1]:.1f} ps), difference {differences[worst]:+.1f} ps (tolerance "
+               f"{TOLERANCE_PS:.0f}); against the timing without derates {plain:+.1f} ps at most")
 
 
 def main():

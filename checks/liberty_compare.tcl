@@ -37,75 +37,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 read_sdc $root/constraints/fre_top.sdc
 read_spef $::env(LIBERTY_SPEF)
 
-proc ps {seconds} {
-  return [format %.3f [sta::time_sta_ui $seconds]]
-}
-
-# Port arcs in the terms of write_timing_model: for an input, the clock latency and check
-# margin at the worst register against the data delay from the port; for an output, the
-# latest arrival from the launching edge at 0.
-proc port_arcs {} {
-  set arcs {}
-  set clocks [get_clocks {clk pclk}]
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {clk pclk}} {
-      continue
-    }
-    set direction [get_property $port direction]
-    foreach rf {rise fall} {
-      if {$direction eq "input"} {
-        foreach side {max min} {
-          set check [dict get {max setup min hold} $side]
-          foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side \
-                              -group_path_count 1 -endpoint_path_count 1] {
-            if {[$path_end is_path_delay] || ![$path_end is_check]} {
-              continue
-            }
-            set start [lindex [get_property $path_end points] 0]
-            set delay [expr {[ps [$path_end data_arrival_time]] - [get_property $start arrival]}]
-            set latency [ps [$path_end target_clk_delay]]
-            set margin [ps [$path_end margin]]
-            if {$check eq "setup"} {
-              set value [expr {$delay - $latency + $margin}]
-            } else {
-              set value [expr {$latency - $delay + $margin}]
-            }
-            dict set arcs "$check $name [get_name [$path_end target_clk]] $rf" $value
-          }
-        }
-      } else {
-        foreach clock $clocks {
-          foreach path_end [find_timing_paths -from $clock -${rf}_to $port -path_delay max \
-                              -group_path_count 1 -endpoint_path_count 1] {
-            dict set arcs "clock_to_output $name [get_name $clock] $rf" [ps [$path_end data_arrival_time]]
-          }
-        }
-      }
-    }
-  }
-  return $arcs
-}
-
 # The routed timing with the SDC's on-chip variation, and again without it, which is how
 # write_timing_model times the block
-set routed [port_arcs]
-unset_timing_derate
-set nominal [port_arcs]
-
-set report [open $::env(LIBERTY_REPORT) w]
-puts $report "corner $corner"
-dict for {key value} $routed {
-  set plain -
-  if {[dict exists $nominal $key]} {
-    set plain [format %.3f [dict get $nominal $key]]
-  }
-  puts $report "arc $key [format %.3f $value] $plain"
-}
-dict for {key value} $nominal {
-  if {![dict exists $routed $key]} {
-    puts $report "arc $key - [format %.3f $value]"
-  }
-}
-puts $report end
-close $report
+source $root/scripts/port_arcs.tcl
+write_port_arcs $::env(LIBERTY_REPORT) $corner

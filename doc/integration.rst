@@ -221,7 +221,9 @@ For example, ``wr_data`` must reach its pin at most 530 ps after the edge reache
 
 Both clocks take a setup uncertainty of 35 ps and a hold uncertainty of 8 ps in both modes. On-chip variation is 5% early and late on cells and nets, and 10% on the SRAMs, which have only a typical model. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, so the core should drive each input with at least that buffer's strength close to the pin. ``rst_n`` and ``presetn`` have no port delay. Each reaches only the first flop of its synchronizer, within a bound of 1,176 ps from the pin and with no hold check.
 
-The engine's Liberty models are written, as timing models are, without the SDC's on-chip variation. Our Liberty check (``make check-liberty``) holds every setup, hold and clock-to-output arc within 10 ps of the routed engine's own timing without derates. With the engine's 5% derates the routed timing is up to 48.5 ps slower at SS and 34.1 ps at FF than the bare arcs (run top-route-3). The core's late derate on cell delays covers the clock-to-output arcs, but not the setup and hold arcs of the inputs, so the core must keep that margin on the engine's inputs or derate the model's check arcs as well (run record "Engine Liberty against its routed timing").
+The engine's Liberty models carry the engine's own on-chip variation on its paths inside the block, 5% early and late on cells and nets and 10% on the SRAMs, as set in its SDC. ``write_timing_model`` sets the derates aside, so the make rule times every port arc of the routed engine with the derates and without, and adds the difference to the model's setup and hold arcs and to every entry of its clock-to-output tables. The derates move an arc by up to 49.2 ps at SS and 33.8 ps at FF. The core's own derate should then apply to the core's side of each path only, and not to the engine's arcs, which would derate the engine twice. Each clock-to-output table is moved by the difference measured at the SDC's 5 fF load, and the insertion arcs of ``clk`` and ``pclk`` and the bounds of ``rst_n`` and ``presetn`` are left as written. Our Liberty check (``make check-liberty``) holds every setup, hold and clock-to-output arc within 10 ps of the routed engine's timing with its derates.
+
+The tile's views carry no derates, because the top's SDC derates the tile's arcs together with the top's own cells, so nothing is derated twice.
 
 Power grid
 ----------
@@ -449,7 +451,7 @@ Every view is built by the Makefile from a clean checkout, for the tile and for 
    * - Netlist
      - ``write_verilog`` on the routed database, after scan insertion and every ECO
    * - SS and FF Liberty
-     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode. Each corner is written in a session of its own, because with both loaded the fast model got the slow clock-to-output, and from the SDC without driving cells, which the command would otherwise count into every arc. The tile also has a TT model. The command sets the SDC's derates aside, so the engine's arcs hold no on-chip variation of its own paths (run record "Engine Liberty against its routed timing")
+     - ``write_timing_model`` on the routed database with extracted parasitics, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in the ``func`` mode. Each corner is written in a session of its own, because with both loaded the fast model got the slow clock-to-output, and from the SDC without driving cells, which the command would otherwise count into every arc. The tile also has a TT model. The command sets the SDC's derates aside, so the engine's model then gets them from ``scripts/liberty_derate.py`` as the port budgets section describes, while the tile's stays without them
    * - SPEF
      - ``extract_parasitics`` with the kit's extraction rules, then ``write_spef``. The kit's rules hold one corner, so the same parasitics are handed off as ``fre_tile_ss.spef`` and ``fre_tile_ff.spef`` (and likewise for ``fre_top``)
    * - SDC

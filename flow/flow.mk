@@ -224,11 +224,19 @@ $(TOP)/reports/final_%.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPT
 	$(call flow_stage,fre_top,final_report,$(call report_view,$*),_$*)
 
 # Views of the routed engine for core integration, one corner a session
-$(TOP)/fre_top_ss.lib $(TOP)/fre_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TOP_TIMING)
-	$(call flow_stage,fre_top,abstract,LIB_CORNER=SS,_ss)
+# The engine's model carries the derates of its own SDC (ABSTRACT_DERATE), so that an integrator
+# derates only its own side. The tile's model stays underated because the top's SDC derates it.
+ENGINE_MODEL := $(FLOW_SCRIPTS)/abstract.tcl scripts/port_arcs.tcl scripts/liberty_derate.py $(TOP_TIMING)
+derate_engine_model = python3 scripts/liberty_derate.py --liberty $(TOP)/fre_top_$1_underated.lib \
+  --arcs $(TOP)/fre_top_$1_arcs.txt --out $(TOP)/fre_top_$1.lib
 
-$(TOP)/fre_top_ff.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(FLOW_SCRIPTS)/abstract.tcl $(TOP_TIMING)
-	$(call flow_stage,fre_top,abstract,LIB_CORNER=FF,_ff)
+$(TOP)/fre_top_ss.lib $(TOP)/fre_top.lef &: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ENGINE_MODEL)
+	$(call flow_stage,fre_top,abstract,LIB_CORNER=SS ABSTRACT_DERATE=1,_ss)
+	$(call derate_engine_model,ss)
+
+$(TOP)/fre_top_ff.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ENGINE_MODEL)
+	$(call flow_stage,fre_top,abstract,LIB_CORNER=FF ABSTRACT_DERATE=1,_ff)
+	$(call derate_engine_model,ff)
 
 .PHONY: top-cts top-groute-final top-route top-eco top-final top-final-report
 top-cts: $(TOP)/4_cts.odb

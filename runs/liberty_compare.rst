@@ -138,3 +138,56 @@ What was not compared
 - The shift mode, which has no model of its own.
 - Clock-to-output at the early side. The model carries one delay for each output, the latest, which an integrator's hold check at FF also uses.
 - The tile's Liberty, which flat timing judges against the tile's own netlist.
+
+The engine's model with its own derates
+---------------------------------------
+
+An integrator's derate on cell delays does not reach the setup and hold arcs of a timing model, so the bare arcs left the engine's own variation, up to 49 ps at SS, uncovered at the inputs. The engine's model now carries it. In the same session that writes the model, the make rule times every port arc with the SDC's derates and without (``scripts/port_arcs.tcl``, which the check also reads), and ``scripts/liberty_derate.py`` adds each arc's difference to its setup or hold value and to every entry of its clock-to-output tables. The tile's model stays as written, because the top's SDC derates it.
+
+The check now judges each arc against the routed timing with the derates, and prints the plain figure beside it. On the databases of top-route-10 it passes with the derated models, and fails every group at both corners on the models as written before. The table gives each group's worst difference from the derated timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS, bare model (ps)
+     - SS, derated model (ps)
+     - FF, bare model (ps)
+     - FF, derated model (ps)
+   * - ``wr_data``
+     - -43.9
+     - 0.0
+     - -24.8
+     - 0.0
+   * - ``wr_valid``, ``wr_last``, ``wr_ready``
+     - -41.6
+     - -0.7
+     - -24.8
+     - -0.7
+   * - ``cmd_*``
+     - -44.4
+     - 0.0
+     - -26.7
+     - 0.0
+   * - ``hold``
+     - -42.8
+     - 0.0
+     - -25.5
+     - 0.0
+   * - ``res_*``
+     - -44.1
+     - -6.4
+     - -26.2
+     - -7.8
+   * - APB, against ``pclk``
+     - -32.7
+     - -0.7
+     - -17.9
+     - -0.6
+   * - scan
+     - -49.6
+     - -3.1
+     - -34.2
+     - -2.3
+
+The inputs now agree exactly, because the derate difference of each arc comes from the same timing that the check reads. What is left is the model's own approximation at the outputs, where ``res_data[29]`` at FF stays 7.8 ps optimistic against the 10 ps tolerance. Each clock-to-output table moves by the difference measured at the SDC's 5 fF load, so the tables are exact only at that load. The insertion arcs of ``clk`` and ``pclk`` and the ``rst_n`` and ``presetn`` bounds are not derated, and the model's header names them. The planted fault of the negative test, the ``hold`` setup arc 50 ps more optimistic, still fails the check.

@@ -33,7 +33,22 @@ if {$source eq "final"} {
   error "abstract.tcl: ABSTRACT_SOURCE is final or place, not $source"
 }
 
-write_timing_model -library_name ${prefix}_$lower $build/${prefix}_$lower.lib
+# write_timing_model sets the SDC's derates aside. With ABSTRACT_DERATE = 1 (the engine's rule)
+# the model is written under an underated name, and every port arc is timed with the derates and
+# without, for scripts/liberty_derate.py to add the difference to the model. The tile's model
+# stays underated because the top's SDC derates it.
+set derate [expr {[info exists ::env(ABSTRACT_DERATE)] && $::env(ABSTRACT_DERATE)}]
+set model $build/${prefix}_$lower.lib
+if {$derate} {
+  set model $build/${prefix}_${lower}_underated.lib
+}
+write_timing_model -library_name ${prefix}_$lower $model
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$prefix.lef
+}
+
+# Port arcs last, since they remove the derates
+if {$derate} {
+  source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/scripts/port_arcs.tcl
+  write_port_arcs $build/${prefix}_${lower}_arcs.txt $corner
 }
