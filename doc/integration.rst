@@ -437,7 +437,7 @@ The tile's chain lengths follow from its frozen RTL. The one RTL change after th
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a clean checkout, for the tile and for the top, and ``make views`` collects them in ``build/views``. Nothing in this list is kept in the repository.
+Every view is built by the Makefile from a clean checkout, for the tile and for the top, and ``make views`` collects them in ``build/views``. The engine's LEF, its SS and FF Liberty and the SDC of each mode are also kept in the repository under ``views/``, copied unchanged by ``make views-commit``. Sign-off's ``rebuilt`` check compares these copies with the views built from the layout, and fails a release whose committed views differ from it, with Liberty figures allowed 1% or 0.5 ps. The GDS, the SPEF and the netlists are kept in ``build/views`` only.
 
 .. list-table::
    :header-rows: 1

@@ -309,6 +309,15 @@ $(VIEWS)/%_func.sdc $(VIEWS)/%_shift.sdc: build/%/6_final.odb build/%/6_final.sp
 .PHONY: views
 views: $(VIEW_FILES)
 
+# The engine's views that integration reads, kept in views/ and judged by sign-off against the
+# ones built from the layout
+COMMITTED_VIEWS := $(addprefix fre_top,.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
+
+.PHONY: views-commit
+views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
 # CI holds the top's floorplan to its targets too: the top from its synthesized netlist through
 # floorplan, macro placement, power grid, placement, scan stitching and repair, against the views
 # of the tile that CI placed (same outline and pins as the routed tile's), in a folder of its own.

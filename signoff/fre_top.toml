@@ -62,3 +62,17 @@ scheme = "qualified"
 from = ["u_status.snapshot"]
 to = ["u_apb_regs.snapshot_q"]
 reason = "the snapshot is held while its acknowledge is high, and pclk copies it through a clock gate enabled by the synchronized acknowledge"
+
+# Committed hand-off views against the ones built from this layout
+
+[[rebuilt]]
+committed = "views/fre_top.lef"
+built = "build/views/fre_top.lef"
+
+[[rebuilt]]
+committed = "views/fre_top_*.lib"
+built = "build/views/fre_top_*.lib"
+
+[[rebuilt]]
+committed = "views/fre_top_*.sdc"
+built = "build/views/fre_top_*.sdc"

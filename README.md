@@ -86,9 +86,11 @@ Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same out
 | GDS, the top with the tile merged | `fre_tile.gds`, `fre_top.gds` |
 | LEF abstracts with pins, obstructions by layer and power pins | `fre_tile.lef`, `fre_top.lef` |
 | Netlists with the scan chains, the top with the tile as a cell | `fre_tile.v`, `fre_top.v` |
-| Liberty, one corner a session, without the clock port's driving cell | `fre_top_ss.lib`, `fre_top_ff.lib`, `fre_tile_ss.lib`, `fre_tile_tt.lib`, `fre_tile_ff.lib` |
+| Liberty, one corner a session, without the clock port's driving cell, the engine's with its own derates | `fre_top_ss.lib`, `fre_top_ff.lib`, `fre_tile_ss.lib`, `fre_tile_tt.lib`, `fre_tile_ff.lib` |
 | SPEF at SS and FF (the kit's extraction rules have one corner, so both hold the same parasitics) | `fre_tile_ss.spef`, `fre_tile_ff.spef`, `fre_top_ss.spef`, `fre_top_ff.spef` |
 | SDC of each mode | `fre_tile_func.sdc`, `fre_tile_shift.sdc`, `fre_top_func.sdc`, `fre_top_shift.sdc` |
+
+The engine's LEF, Liberty and SDC are also committed in `views/` (`make views-commit`), and sign-off's `rebuilt` check fails a release whose copies differ from the ones built from its layout.
 
 The FRE integration notes give the pins, the clock entry, the power grid, the port budgets by mode, the scan chains, the resets and the halo, and which figures rest on the SRAM's typical-only model.
 
@@ -102,9 +104,10 @@ The FRE integration notes give the pins, the clock entry, the power grid, the po
 | `constraints/` | SDC of each level, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
 | `checks/` | four-state, scan shift, flat timing, context count and Liberty checks |
-| `scripts/` | floorplan and cell count checks, layout pictures and the congestion map |
+| `scripts/` | floorplan and cell count checks, layout pictures, the congestion map, and the port arcs and derates of the engine's model |
 | `signoff/` | sign-off configuration of each level, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
+| `views/` | the engine's LEF, SS and FF Liberty and SDC of each mode, as `make views-commit` copies them |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Tools
