@@ -12,7 +12,7 @@ CI_OUT := build/ci
 .PHONY: help model-check function-tile function-top early-tile early-top ci ci-function ci-flow
 
 help:
-	@echo "targets: signoff views ci model-check function-tile function-top flow-place check-floorplan checks checks-negative early-tile early-top"
+	@echo "targets: signoff views views-commit ci model-check function-tile function-top flow-place check-floorplan checks checks-negative early-tile early-top"
 
 # Reference model and its generated cases
 model-check:
