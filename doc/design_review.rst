@@ -66,6 +66,6 @@ Before any design work, the plan was reviewed by reviewers who had no part in it
      - The first row of vector k is sent in cycle m, and its last row comes under ``hold`` in cycle m+1, which fails the vector and releases its bank. In cycle m+2 the refill's one row is taken, and vector k+1 comes as one row under ``hold``. The refill then waits behind the re-read of vector k's row, so the first row of vector k+2 in cycle m+3, which keeps every rule, fails as early: its read of row 0 would meet the waiting write
      - medium
      - A re-read whose vector has failed since the row was read is void and gives way to a waiting write. The flag is derived from the ``cmd_q`` registers and registered once more in the feeder, so nothing new sits behind the write port's or the command port's inputs. A write now waits only behind a drained vector's last row, and a first row that meets it also breaks a rule of its own
-     - ``test=rules``, for the drained case and for two void cases: a last row under ``hold`` as above, and a first row under ``hold`` while a vector is open followed by two held cycles. In both, the refill's row is taken in cycle m+2, ``wr_ready`` must be high in cycle m+3, ERROR must show only ``hold`` in the first case and ``open`` with ``hold`` in the second, and the refill's own one-row vector must be exact. On the RTL before this change both cases fail the run
+     - ``test=rules``, for the drained case and for two void cases: a last row under ``hold`` as above, and a first row under ``hold`` while a vector is open followed by two held cycles. In both, the refill's row is taken in cycle m+2, ``wr_ready`` must be high in cycle m+3, ERROR must show only ``hold`` in the first case and ``open`` with ``hold`` in the second, and the refill's own one-row vector must be exact. On the RTL before this change both cases fail the run. The held closes of ``test=random``, ``test=errors`` and ``test=stress`` reach the same void re-reads in random traffic, and with the void flag taken out of the feeder these runs fail on ``wr_ready`` too
 
-The other bench runs (``test=special``, ``test=random``, ``test=errors``, ``test=stress``, ``test=backtoback`` and ``test=apb``) cover normal operation and random rule breaking, and are not tied to one finding.
+The other bench runs (``test=special``, ``test=backtoback`` and ``test=apb``) cover normal operation and are not tied to one finding. Apart from their held closes, ``test=random``, ``test=errors`` and ``test=stress`` cover normal operation and random rule breaking.

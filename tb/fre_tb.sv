@@ -328,6 +328,7 @@ module fre_tb;
   bit wr_ready_sampled;
   int latency_misses;
   int skipped_rereads;
+  int void_rereads;
   int latency_histogram[64];
   bit trace;
 
@@ -743,6 +744,10 @@ module fre_tb;
     read_void = read_kind == READ_KNOWN && fail_cycle[read_vector % RING] <= cycle - 2;
     write_waits = write_pending && frozen_next && read_kind == READ_KNOWN && !read_void && read_bank == write_bank;
     if (write_pending && frozen_next && read_kind == READ_SKIPPED && read_bank == write_bank) skipped_rereads++;
+    if (write_pending && frozen_next && read_kind == READ_KNOWN && read_void && read_bank == write_bank) begin
+      void_rereads++;
+      if (trace) $display("trace %0d: write goes ahead of a void re-read of vector %0d", cycle, read_vector);
+    end
 
     // Outputs
     ready_expected = write_ready_expected() && !write_waits;
@@ -946,7 +951,13 @@ module fre_tb;
     cmd_mask = plan_mask(vector, command_row);
     cmd_tag = vector.tag;
     cmd_seed = vector.seed;
-    if (command_row == vector.hold_row) hold = 1'b1;
+    if (command_row == vector.hold_row) begin
+      hold = 1'b1;
+      if (vector.hold_after > 0) begin
+        hold_window_start.push_back(at_edge + 1);
+        hold_window_end.push_back(at_edge + vector.hold_after);
+      end
+    end
     if (command_row == 0 && vector.hold_length > 0) begin
       hold_window_start.push_back(at_edge + vector.command_rows - 1 + vector.hold_offset);
       hold_window_end.push_back(at_edge + vector.command_rows - 2 + vector.hold_offset + vector.hold_length);
@@ -1695,14 +1706,47 @@ module fre_tb;
     check_all_registers();
   endtask
 
-  task automatic random_traffic(input int count, input bit errors);
+  // A held close fails a vector with a command under hold right after its last row was read, and
+  // the hold lasts into the cycle that takes the refill's first row, which then meets a void
+  // re-read. The vector after it is short, so the writer already waits for the bank. The command
+  // is the vector's own last row or, when the vector is left open, the next first row.
+  task automatic random_traffic(input int count, input bit errors, input int held_close_rate);
     plan_t vector;
+    int short_rows;
+    bit held_first;
+    bit left_open;
+    short_rows = 0;
+    held_first = 1'b0;
+    left_open = 1'b0;
     for (int index = 0; index < count; index++) begin
       vector = random_vector(test_random, random_length(test_random));
       if (chance(test_random, 80)) vector.command_rows = 1 + int'(below(test_random, vector.rows));
       if (chance(test_random, 20)) vector.gap = int'(below(test_random, 40));
       if (vector.rows == 256 && chance(test_random, 300)) vector.wr_last_low = 1'b1;
-      if (errors && index < count - 1 && chance(test_random, 150)) begin
+
+      // Short vector after a held close
+      if (short_rows > 0) begin
+        vector.rows = 1 + int'(below(test_random, short_rows));
+        vector.command_rows = vector.rows;
+        vector.gap = 0;
+        if (held_first) begin
+          vector.hold_row = 0;
+          vector.hold_after = 1 + int'(below(test_random, 3));
+        end
+        short_rows = 0;
+        held_first = 1'b0;
+      end else if (index < count - 2 && chance(test_random, held_close_rate)) begin
+        if (vector.rows < 6) vector.rows = 6 + int'(below(test_random, 27));
+        vector.command_rows = vector.rows;
+        short_rows = vector.rows / 2 < 8 ? vector.rows / 2 : 8;
+        held_first = chance(test_random, 500);
+        if (held_first) begin
+          vector.no_last = 1'b1;
+        end else begin
+          vector.hold_row = vector.command_rows - 1;
+          vector.hold_after = 1 + int'(below(test_random, 3));
+        end
+      end else if (errors && index < count - 1 && chance(test_random, 150)) begin
         case (below(test_random, 6))
           0: begin
             vector.early = 1'b1;
@@ -1715,15 +1759,17 @@ module fre_tb;
             vector.no_last = 1'b1;
             vector.command_rows = 1 + int'(below(test_random, vector.rows));
           end
-          default: vector.orphans = 1 + int'(below(test_random, 3));
+          // Orphans wait until no vector is open, which never comes after a vector left open
+          default: if (!left_open) vector.orphans = 1 + int'(below(test_random, 3));
         endcase
       end
+      left_open = vector.no_last;
       push_vector(vector);
       while (plan.size() - first_count > 12) @(posedge clk);
     end
   endtask
 
-  task automatic test_random_traffic(input int count, input bit errors, input bit stress);
+  task automatic test_random_traffic(input int count, input bit errors, input bit stress, input int held_close_rate);
     writer_gap_rate = stress ? 200 : 60;
     row_gap_rate = stress ? 60 : 20;
     vector_gap_rate = 100;
@@ -1733,10 +1779,12 @@ module fre_tb;
     writer_mode = WRITER_AUTO;
     if (command_mode != COMMAND_AUTO) resume_auto();
     apb_background = 1'b1;
-    random_traffic(count, errors);
+    random_traffic(count, errors, held_close_rate);
     hold_rate = 0;
     ready_mode = READY_HIGH;
     wait_idle(400000, "random traffic");
+    $display("random traffic: %0d writes went ahead of a void re-read", void_rereads);
+    if (void_rereads == 0) fail("random traffic: no write went ahead of a void re-read");
     check_all_registers();
     apb_clear();
     check_all_registers();
@@ -2828,6 +2876,7 @@ module fre_tb;
     latency_count = 0;
     latency_misses = 0;
     skipped_rereads = 0;
+    void_rereads = 0;
     for (int cycles = 0; cycles < 64; cycles++) latency_histogram[cycles] = 0;
     results_seen = 0;
     reset_model();
@@ -2870,9 +2919,9 @@ module fre_tb;
           lone_specials();
         end
         "carry": test_cases('{"tests/cases/carry.hex"});
-        "random": test_random_traffic(500, 1'b0, 1'b0);
-        "errors": test_random_traffic(500, 1'b1, 1'b0);
-        "stress": test_random_traffic(300, 1'b0, 1'b1);
+        "random": test_random_traffic(500, 1'b0, 1'b0, 20);
+        "errors": test_random_traffic(500, 1'b1, 1'b0, 40);
+        "stress": test_random_traffic(300, 1'b0, 1'b1, 30);
         "backtoback": test_back_to_back();
         "workload": test_workload();
         "hold": test_hold();
@@ -2889,6 +2938,7 @@ module fre_tb;
           $display("%0d results without hold came %0d cycles after the last row command", latency_histogram[cycles], cycles);
       fail($sformatf("%0d results came at the wrong cycle", latency_misses));
     end
+    $display("COVER void_reread %0d", void_rereads);
     $display("test %s: %0d results, %0d APB reads, %0d clk cycles", test_name, results_seen, apb_reads, cycle);
     finish_run();
   end
