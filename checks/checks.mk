@@ -8,7 +8,7 @@ SCAN_TOP_DB := build/fre_top/6_final.odb
 
 .PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 .PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
-.PHONY: check-contexts-negative check-liberty-negative
+.PHONY: check-contexts-negative check-liberty-negative check-bench-negative
 
 checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 
@@ -60,7 +60,7 @@ check-liberty: $(LIBERTY_INPUTS)
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
 checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative \
-  check-contexts-negative check-liberty-negative
+  check-contexts-negative check-liberty-negative check-bench-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -157,6 +157,23 @@ check-contexts-negative:
 	grep 'contexts 1 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
 	grep 'contexts 3 test=rules: FAIL' $(CONTEXTS_BAD)/run.log
 	grep 'CONTEXTS FAIL: .* runs failed' $(CONTEXTS_BAD)/run.log
+
+# The bench's random traffic without its held closes, at the built size. The three random runs
+# must fail for reaching no void re-read, while the rules run, with void re-reads of its own, passes.
+BENCH_BAD := $(CHECKS_OUT)/bench_negative
+check-bench-negative:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)
+	cp -r rtl tb tests design.json $(BENCH_BAD)/
+	sed -i "s/chance(test_random, held_close_rate)/1'b0/" $(BENCH_BAD)/tb/fre_tb.sv
+	! diff -q tb/fre_tb.sv $(BENCH_BAD)/tb/fre_tb.sv >/dev/null
+	! python3 checks/contexts.py --root $(BENCH_BAD) --contexts 2 --threads $(CONTEXTS_THREADS) \
+	  --out $(BENCH_BAD)/run > $(BENCH_BAD)/run.log 2>&1
+	grep 'contexts 2 test=random,seed=1: FAIL, .*random traffic: no write went ahead of a void re-read' $(BENCH_BAD)/run.log
+	grep 'contexts 2 test=errors,seed=2: FAIL, .*random traffic: no write went ahead of a void re-read' $(BENCH_BAD)/run.log
+	grep 'contexts 2 test=stress,seed=3: FAIL, .*random traffic: no write went ahead of a void re-read' $(BENCH_BAD)/run.log
+	grep 'contexts 2 test=rules: pass' $(BENCH_BAD)/run.log
+	grep 'CONTEXTS FAIL: 3 of 12 runs failed' $(BENCH_BAD)/run.log
 
 # The hold input's setup arc at SS made 50 ps more optimistic in a copy of the Liberty. The
 # check must name that arc at least 40 ps optimistic, even while the other arcs fail too.
