@@ -45,6 +45,7 @@ LINES = {
     "path": rf"path (max|min) (\w+) {NAME} {NAME} {NUMBER} {NUMBER} (check|path_delay|other)",
     "arrival": rf"arrival {NAME} (\d+) (\d+) (\d+) {VALUE} {VALUE} {VALUE} {NAME} {NAME}",
     "sram": rf"sram {NAME} {VALUE}",
+    "spare": rf"spare {NAME}",
     "reference": rf"reference {NAME} {NAME} {VALUE} {VALUE}",
     "boundary": rf"boundary {NAME} {NAME} {VALUE} {VALUE} {VALUE} {VALUE}",
     "missing": rf"missing {NAME}",
@@ -94,6 +95,7 @@ class View:
     paths: list = field(default_factory=list)
     arrival: dict = field(default_factory=dict)
     srams: dict = field(default_factory=dict)
+    spares: list = field(default_factory=list)
     references: dict = field(default_factory=dict)
     boundary: dict = field(default_factory=dict)
     missing: list = field(default_factory=list)
@@ -246,6 +248,8 @@ def read_report(name, path):
             view.arrival[values[0]] = values[1:]
         elif kind == "sram":
             view.srams[values[0]] = None if values[1] == "-" else float(values[1])
+        elif kind == "spare":
+            view.spares.append(values[0])
         elif kind == "reference":
             view.references[(values[0], values[1])] = (value_of(values[2]), value_of(values[3]))
         elif kind == "boundary":
@@ -400,6 +404,9 @@ def judge_clock(view):
         report(False, f"clock {view.name}", "; ".join(problems))
         return
     skew = latest[0] - earliest[0]
+    if view.spares:
+        print(f"FLAT NOTE clock {view.name}: {len(view.spares)} spare flops (spare_*) left out, their clock "
+              f"tied low until a fix uses them, first {view.spares[0]}", flush=True)
     if latest[0] > INSERTION_LIMIT_PS:
         problems.append(f"insertion over {INSERTION_LIMIT_PS:.0f} ps")
     if skew > SKEW_LIMIT_PS:

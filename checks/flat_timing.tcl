@@ -170,6 +170,11 @@ foreach pin [sta::all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
+  # Spare flops have their clock tied low until a fix uses them.
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $name]} {
+    puts $report "spare $name"
+    continue
+  }
   set level top
   regexp {^(g_tile\[\d+\]\.u_tile)/} $name -> level
   dict lappend levels $level $name
