@@ -54,12 +54,13 @@ ci-flow:
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
-# Layout pictures of the placed levels, committed under doc/
+# Layout pictures of the placed levels with their spare groups in red, committed under doc/
 .PHONY: pictures
 pictures: $(TILE)/3_place.odb $(TOP)/3_place.odb
-	$(PYTHON_EXE) scripts/layout_picture.py --db $(TILE)/3_place.odb --out doc/fre_tile_placed.png --width 600
+	$(PYTHON_EXE) scripts/layout_picture.py --db $(TILE)/3_place.odb --out doc/fre_tile_placed.png --width 600 \
+	  --mark 'spare_*'
 	$(PYTHON_EXE) scripts/layout_picture.py --db $(TOP)/3_place.odb --out doc/fre_top_placed.png --width 900 \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
+	  --mark 'spare_*' --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE)/fre_tile.lef
 
 # Picture of the routed top, committed under doc/
 .PHONY: picture-routed

@@ -20,7 +20,9 @@ The band
 
 M6 is the only east-west layer over an upright SRAM. Across every vertical cut of the band, M6 is 37% to 62% used, the fullest cut being just east of the merge root at the centre. The map below shows the fullest of 3 x 3 gcells on M6. The tiles are red because the tile abstract blocks M6 there, and the red horizontal lines in the band are the M6 power straps. The band itself stays below capacity, so the five-segment partials and the mirrored east tiles answer DR-6, and finding DR-6 is closed by this run.
 
-.. image:: top_global_route_m6.png
+.. figure:: top_global_route_m6.png
+
+   Fullest M6 use of 3 x 3 gcells after global route, run top-groute-1 (commit b1ccfe4). It shows that run's trial floorplan, not the current one.
 
 The overflow
 ------------
