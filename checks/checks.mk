@@ -114,6 +114,10 @@ check-cells-negative: build/fre_tile/6_final.odb build/fre_top/6_final.odb
 	! openroad -python -exit -no_splash scripts/check_cells.py --judge cells \
 	  --tile build/fre_tile/6_final.odb --top build/fre_tile/6_final.odb > $(CELLS_BAD)/cells.log 2>&1
 	grep 'check_cells: FAIL, the check could not run' $(CELLS_BAD)/cells.log
+	openroad -python -exit -no_splash checks/spares_negative.py strip build/fre_tile/6_final.odb $(CELLS_BAD)/spares.odb
+	! openroad -python -exit -no_splash scripts/check_cells.py --judge cells \
+	  --tile $(CELLS_BAD)/spares.odb --top build/fre_top/6_final.odb > $(CELLS_BAD)/spares.log 2>&1
+	grep 'check_cells: FAIL spares fre_tile' $(CELLS_BAD)/spares.log
 
 # Flat timing at func and SS only, which the check itself also reports as incomplete.
 # cut: lane 1 of every tile loses hold at its input gate, and tile 3 loses hold at its port.

@@ -388,3 +388,9 @@ ci-top-place: $(CI_TOP)/3_place.odb
 	  echo "check_floorplan passed cells inside a 2 um halo"; exit 1; fi
 	grep -q 'FAIL keep-outs: [1-9][0-9]* cells inside' $(CI_TOP)/north_halo.log
 	@echo "check_floorplan failed the strip's cells inside a 2 um north halo, as it must"
+	openroad -python -exit -no_splash checks/spares_negative.py chain $< $(CI_TOP)/chained_spare.odb
+	if openroad -python -exit -no_splash scripts/check_floorplan.py --db $(CI_TOP)/chained_spare.odb \
+	  --config flow/fre_top/config.mk --limits signoff/fre_top.limits.toml > $(CI_TOP)/chained_spare.log 2>&1; then \
+	  echo "check_floorplan passed a chained spare flop"; exit 1; fi
+	grep -q 'spare flop spare_negative is chained' $(CI_TOP)/chained_spare.log
+	@echo "check_floorplan failed a spare flop in a chain, as it must"
