@@ -9,6 +9,12 @@
 # names are removed, on the old guides, and the detailed router routes the level again, which
 # routes those nets anew and must end with no markers. The check's count after the new route
 # is written to the log for the record; it is not a pass or fail of its own.
+#
+# On a level whose other nets keep their wires, the new route can stop with DRT-1231 (a pin
+# without an access point) on a net that it did not reroute: the tile with spare groups of
+# release 1.3 stopped so on the scan enable pin of a lane register. The wires of that pin's net
+# then go too, and the router starts again, in the same session and, should the session end,
+# in the next one, which reads the nets named so far from recheck_access_nets.txt.
 
 source [file dirname [info script]]/load.tcl
 read_db $build/5_2_route.odb
@@ -30,6 +36,15 @@ drt::check_drc -output_file $build/reports/recheck_before.rpt
 lassign [marker_nets $build/reports/recheck_before.rpt] count names
 puts "route_recheck: $count marks on [llength $names] nets before"
 
+set access_file $build/reports/recheck_access_nets.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_nets [split [string trim [read $handle]] \n]
+  close $handle
+  puts "route_recheck: [llength $access_nets] nets of pins without access points in an earlier try: $access_nets"
+  set names [lsort -unique [concat $names $access_nets]]
+}
+
 set removed 0
 foreach name $names {
   set net [$block findNet $name]
@@ -44,7 +59,35 @@ foreach name $names {
 puts "route_recheck: wires of $removed nets removed"
 
 if {$removed > 0} {
-  detailed_route -output_drc $build/reports/recheck_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  for {set try 1} {1} {incr try} {
+    set text_file $build/reports/recheck_route_try$try.log
+    if {![catch {tee -file $text_file {detailed_route -output_drc $build/reports/recheck_route_drc.rpt \
+        -drc_report_iter_step 10 -verbose 1}} message]} {
+      break
+    }
+    set handle [open $text_file]
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
+    close $handle
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $try >= 4} {
+      error "route_recheck: the new route stopped ($message) in try $try"
+    }
+    foreach line $pins {
+      regexp {^Pin (\S+) does} $line -> pin
+      set pin [string map {\\ {}} $pin]
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route_recheck: no net on pin $pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set handle [open $access_file a]
+      puts $handle [$net getName]
+      close $handle
+      puts "route_recheck: try $try stopped on $pin without an access point; wires of [$net getName] removed"
+    }
+  }
   lassign [marker_nets $build/reports/recheck_route_drc.rpt] markers -
   puts "route_recheck: $markers markers after the new route"
   if {$markers > 0} {
