@@ -434,6 +434,11 @@ Chain 2j enters tile j at its ``scan_in[0]`` and chain 2j+1 at its ``scan_in[1]`
 
 The tile's chain lengths follow from its frozen RTL. The one RTL change after the freeze left the top's flop count as it was.
 
+Spare cells
+-----------
+
+The engine carries groups of spare cells at both levels for fixes in the metal layers alone: each tile @TILE_SPARES_SHORT@ and the top @TOP_SPARES_SHORT@ (specification, section "Spare cells"). Every spare is named ``spare_*``, has its inputs tied low to a tie cell of its group and its outputs open, and the spare flops are in no scan chain and off the clock tree. They are part of the engine's netlist, GDS and power figures, and its LEF and Liberty do not change with them. A later fix by metal changes no cell's place or master, so the engine's outline, pins and base layers stay as released, and the integrator receives new metal layers, a new netlist and new views.
+
 Hand-off views
 --------------
 

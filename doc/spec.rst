@@ -544,7 +544,34 @@ Three steps follow the tree builder. Each clock gate whose registers arrive more
 
 The skew limit is not split between the levels. It is measured through both, so the tile's own skew adds to whatever the top leaves.
 
-The tiles' registers arrive up to about 55 ps after the mean of the top's registers at SS, so the top's tree may bring none of its registers much more than 45 ps before that mean. The tree is built and balanced on placement estimates, and the ECO after routing corrects it on the extracted wires: a leaf whose registers lie in groups far apart gets a buffer of its own for each distant group, a subtree whose registers all arrive more than 25 ps before the mean gets buffers ahead of it, and a port register still more than 45 ps from the mean moves to a timely leaf of its branch (run record "Early branches, split leaves, and the tenth clean build").
+The tiles' registers arrive up to about 55 ps after the mean of the top's registers at SS, so the top's tree may bring none of its registers much more than 45 ps before that mean. The tree stage holds the tree to that on its placement estimates: after the first balance, every subtree whose registers all arrive more than 25 ps before the mean gets delay buffers at its root, chosen by their measured delay, the late leaves are hung again, and the two branches are balanced once more. The tree stage and the global route each write their netlist and parasitic estimates, and the project's flat check (``make check-tree-skew``) times the clock through both levels on each of them with the routed tile linked in, against the same 100 ps and 595 ps as after the route. The ECO after routing keeps its three corrections as a safety net on the extracted wires: a leaf whose registers lie in groups far apart gets a buffer of its own for each distant group, a subtree whose registers all arrive more than 25 ps before the mean gets buffers ahead of it, and a port register still more than 45 ps from the mean moves to a timely leaf of its branch (run record "Early branches, split leaves, and the tenth clean build"). The run record of each clean build gives how many buffers and moves each of them made.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix can be made in the metal layers alone. Each group is placed at detailed placement, after the repairs and the scan stitching and before legalization (``flow/scripts/spares.tcl``), at a row site chosen so that every register of the level has a group within the reach below. The sites are chosen by a greedy cover over a 10 um grid of row starts, so the groups follow the registers: in a tile they spread over the whole core, and at the top they stand in the feeder columns between the SRAMs, along the north strip, at the merge root and the control at the centre, and by the APB registers at the west end. Legalization moves a group by a few um at most, so every register keeps a group within about 20 um of wire.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Each group holds
+     - Reach at placement
+     - Groups, cells, area (top-route-11)
+   * - ``fre_tile``
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1`` (a two-input mux with an inverter on its select), 2 ``SDFHx1``, and a ``TIELOx1``, all LVT
+     - 15 um
+     - @TILE_SPARES@
+   * - ``fre_top``
+     - ``NAND2x1``, ``NOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1``, ``SDFHx1``, and a ``TIELOx1``, all LVT
+     - 17 um
+     - @TOP_SPARES@
+
+Every instance is named ``spare_G_I``, with G the group and I the cell's place in the list above, and the tie cell ``spare_G_tie``. Every input of a group, the flops' clock, scan enable, scan input and data included, is tied to the group's ``TIELOx1`` on the net ``spare_G_low``, and every output is left open. The gates and the tie nets are marked dont-touch, so that no repair resizes or removes them. The spare flops are ``SDFHx1``, the scan chains' own flop. They are added after the stitching, so they are in no scan chain, and with their clock tied low they are off the clock tree: the tree builder sees no sink there, and the project's own checks count them apart (``check_cells`` counts spare cells apart from the design's, the scan check leaves them out of the chain count, and the flat timing check names them and leaves them out of the clock's arrival).
+
+A metal-only fix starts from the released layout and changes no cell's master or place. It takes the spare cells it needs from the nearest group, disconnects their inputs from ``spare_G_low`` and connects them, and their outputs, to the design's nets. A spare flop is clocked by joining its clock pin to the nearest leaf net of the clock tree, a leaf buffer's output, whose load then grows by one clock pin (about 0.6 fF). A new register joins no scan chain; its scan enable and scan input stay tied low. Every touched net is rerouted incrementally, and sign-off's ``frozen`` check with ``base_layers`` kept judges the result, excepting ``spare_*`` by name. The spare outputs that a fix leaves open keep their constant value.
+
+The spares come out of the white space. Each level's footprint and the die keep their outline, and the project's cell check counts spares apart, so the planned cell counts keep their meaning.
 
 Tile ports and budgets
 ----------------------

@@ -72,9 +72,12 @@ if {$removed > 0} {
       error "route_recheck: the new route stopped ($message) in try $try"
     }
     foreach line $pins {
+      # The router prints the database's own name, escapes included.
       regexp {^Pin (\S+) does} $line -> pin
-      set pin [string map {\\ {}} $pin]
       set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "route_recheck: no net on pin $pin"
       }
