@@ -104,10 +104,11 @@ $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(TILE_T
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(TILE_SETTINGS)
 	$(call flow_stage,fre_tile,detail_route)
 
-# A second session reads the nets that the first named for pins without access points.
+# Up to three sessions: each reads the nets that the ones before named for pins without access points.
 $(TILE)/5_3_route.odb: $(TILE)/5_2_route.odb $(FLOW_SCRIPTS)/route_recheck.tcl $(TILE_SETTINGS)
 	rm -f $(TILE)/reports/recheck_access_nets.txt
-	$(call flow_stage,fre_tile,route_recheck) || $(call flow_stage,fre_tile,route_recheck,,_2)
+	$(call flow_stage,fre_tile,route_recheck) || $(call flow_stage,fre_tile,route_recheck,,_2) || \
+	  $(call flow_stage,fre_tile,route_recheck,,_3)
 
 $(TILE)/6_1_fill.odb: $(TILE)/5_3_route.odb $(FLOW_SCRIPTS)/fill.tcl $(TILE_SETTINGS)
 	$(call flow_stage,fre_tile,fill)

@@ -12,9 +12,10 @@
 #
 # On a level whose other nets keep their wires, the new route can stop with DRT-1231 (a pin
 # without an access point) on a net that it did not reroute: the tile with spare groups of
-# release 1.3 stopped so on the scan enable pin of a lane register. The wires of that pin's net
-# then go too, and the router starts again, in the same session and, should the session end,
-# in the next one, which reads the nets named so far from recheck_access_nets.txt.
+# release 1.3 stopped so on the scan enable pin of a lane register. The session then writes
+# that pin's net to recheck_access_nets.txt and stops, and the next session (flow.mk runs up to
+# three) removes the wires of those nets too. A new route in the same session does not serve:
+# the router keeps the stopped route's state, and in a trial it stayed at 239 violations.
 
 source [file dirname [info script]]/load.tcl
 read_db $build/5_2_route.odb
@@ -59,17 +60,15 @@ foreach name $names {
 puts "route_recheck: wires of $removed nets removed"
 
 if {$removed > 0} {
-  for {set try 1} {1} {incr try} {
-    set text_file $build/reports/recheck_route_try$try.log
-    if {![catch {tee -file $text_file {detailed_route -output_drc $build/reports/recheck_route_drc.rpt \
-        -drc_report_iter_step 10 -verbose 1}} message]} {
-      break
-    }
+  set text_file $build/reports/recheck_route.log
+  set route [list detailed_route -output_drc $build/reports/recheck_route_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1]
+  if {[catch {tee -file $text_file $route} message]} {
     set handle [open $text_file]
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
     close $handle
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $try >= 4} {
-      error "route_recheck: the new route stopped ($message) in try $try"
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error "route_recheck: the new route stopped ($message)"
     }
     foreach line $pins {
       # The router prints the database's own name, escapes included.
@@ -81,15 +80,12 @@ if {$removed > 0} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "route_recheck: no net on pin $pin"
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
       set handle [open $access_file a]
-      puts $handle [$net getName]
+      puts $handle [[$iterm getNet] getName]
       close $handle
-      puts "route_recheck: try $try stopped on $pin without an access point; wires of [$net getName] removed"
+      puts "route_recheck: the new route stopped on $pin without an access point; its net [[$iterm getNet] getName] goes to the next session"
     }
+    error "route_recheck: pins without access points, the next session removes their nets' wires too"
   }
   lassign [marker_nets $build/reports/recheck_route_drc.rpt] markers -
   puts "route_recheck: $markers markers after the new route"
