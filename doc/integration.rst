@@ -437,7 +437,7 @@ The tile's chain lengths follow from its frozen RTL. The one RTL change after th
 Spare cells
 -----------
 
-The engine carries groups of spare cells at both levels for fixes in the metal layers alone: each tile @TILE_SPARES_SHORT@ and the top @TOP_SPARES_SHORT@ (specification, section "Spare cells"). Every spare is named ``spare_*``, has its inputs tied low to a tie cell of its group and its outputs open, and the spare flops are in no scan chain and off the clock tree. They are part of the engine's netlist, GDS and power figures, and its LEF and Liberty do not change with them. A later fix by metal changes no cell's place or master, so the engine's outline, pins and base layers stay as released, and the integrator receives new metal layers, a new netlist and new views.
+The engine carries groups of spare cells at both levels for fixes in the metal layers alone: each tile 25 groups of 15 cells (48.5 um2, 1.1% of its cell area) and the top 41 groups of 12 cells (57.4 um2, 2.1%) (specification, section "Spare cells"). Every spare is named ``spare_*``, has its inputs tied low to a tie cell of its group and its outputs open, and the spare flops are in no scan chain and off the clock tree. They are part of the engine's netlist, GDS and power figures, and its LEF and Liberty do not change with them. A later fix by metal changes no cell's place or master, so the engine's outline, pins and base layers stay as released, and the integrator receives new metal layers, a new netlist and new views.
 
 Hand-off views
 --------------

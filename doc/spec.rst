@@ -557,21 +557,23 @@ Both levels carry groups of spare cells, so that a late fix can be made in the m
    * - Level
      - Each group holds
      - Reach at placement
-     - Groups, cells, area (top-route-11)
+     - Groups, cells, area (trial top-spare-1, placed)
    * - ``fre_tile``
      - 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1`` (a two-input mux with an inverter on its select), 2 ``SDFHx1``, and a ``TIELOx1``, all LVT
      - 15 um
-     - @TILE_SPARES@
+     - 25 groups, 375 cells, 48.5 um2, 1.13% of the tile's cell area; every register within 14.8 um of a group's centre
    * - ``fre_top``
      - ``NAND2x1``, ``NOR2x1``, 2 ``INVx2``, ``BUFx2``, ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``, ``AO22x1``, ``SDFHx1``, and a ``TIELOx1``, all LVT
      - 17 um
-     - @TOP_SPARES@
+     - 41 groups, 492 cells, 57.4 um2, 2.07% of the top's cell area; every register within 16.4 um of a group's centre
 
 Every instance is named ``spare_G_I``, with G the group and I the cell's place in the list above, and the tie cell ``spare_G_tie``. Every input of a group, the flops' clock, scan enable, scan input and data included, is tied to the group's ``TIELOx1`` on the net ``spare_G_low``, and every output is left open. The gates and the tie nets are marked dont-touch, so that no repair resizes or removes them. The spare flops are ``SDFHx1``, the scan chains' own flop. They are added after the stitching, so they are in no scan chain, and with their clock tied low they are off the clock tree: the tree builder sees no sink there, and the project's own checks count them apart (``check_cells`` counts spare cells apart from the design's, the scan check leaves them out of the chain count, and the flat timing check names them and leaves them out of the clock's arrival).
 
 A metal-only fix starts from the released layout and changes no cell's master or place. It takes the spare cells it needs from the nearest group, disconnects their inputs from ``spare_G_low`` and connects them, and their outputs, to the design's nets. A spare flop is clocked by joining its clock pin to the nearest leaf net of the clock tree, a leaf buffer's output, whose load then grows by one clock pin (about 0.6 fF). A new register joins no scan chain; its scan enable and scan input stay tied low. Every touched net is rerouted incrementally, and sign-off's ``frozen`` check with ``base_layers`` kept judges the result, excepting ``spare_*`` by name. The spare outputs that a fix leaves open keep their constant value.
 
-The spares come out of the white space. Each level's footprint and the die keep their outline, and the project's cell check counts spares apart, so the planned cell counts keep their meaning.
+The spares come out of the white space. Each level's footprint and the die keep their outline, and the project's cell check counts spares apart, so the planned cell counts keep their meaning. The tile's groups take about 1% of its cell area. The top's registers lie in long thin areas, the north strip and the feeder columns, so the same reach takes 41 groups, and the top's groups hold one flop and one NAND2 and NOR2 each to stay near 2%. The cell check holds each level between 0.5% and 2.5%, with every register within 20 um of a group's centre.
+
+A fix also clears the dont-touch mark of the spare cells and the tie net that it uses, since the database refuses to disconnect a pin from a dont-touch net.
 
 Tile ports and budgets
 ----------------------

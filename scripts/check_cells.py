@@ -113,7 +113,7 @@ def main():
         expect(f"spares {name}", spares["groups"] > 0 and low <= spares["share"] <= high
                and spares["reach"] <= SPARE_REACH_UM,
                f"{spares['groups']} groups, {spares['cells']:,} cells, {spares['area']:.1f} um2 "
-               f"({spares['share']:.2%} of the level's cells, {low:.1%} to {high:.0%}), every register within "
+               f"({spares['share']:.2%} of the level's cells, {low:.1%} to {high:.1%}), every register within "
                f"{spares['reach']:.1f} um of a group's centre (at most {SPARE_REACH_UM:.0f})")
 
     if args.judge == "cells":

@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Both levels give SIGNOFF PASS in the clean build top-route-10 (commit 00ceb72), and every own check passes there, so the design is signed off.** `signoff run --release` passes at both levels on its databases, and release 1.2 is taken from them. Nothing is open in `signoff/pending` or `tb/pending`.
+**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. Its clean build, top-route-11, is open in `signoff/pending` (see Status); the figures of the new flow below come from its trial top-spare-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
