@@ -111,6 +111,8 @@ while {[dict size $uncovered] > 0} {
 # Groups: cells side by side from the site, inputs tied low, left to the legalizer
 set group 0
 set spare_area 0
+set held {}
+set held_nets {}
 foreach key $chosen {
   lassign [dict get $sites $key] x y orient
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
@@ -140,11 +142,25 @@ foreach key $chosen {
     set spare_area [expr {$spare_area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
     # A flop under dont_touch stops the clock tree builder, so only the gates are held.
     if {![[$cell getMaster] isSequential]} {
-      $cell setDoNotTouch 1
+      lappend held $cell
     }
   }
-  $tie_net setDoNotTouch 1
+  lappend held_nets $tie_net
   incr group
+}
+# Supply pins first: global_connect skips a cell under dont_touch, and in the first trial
+# the tile's 325 held spares kept their VDD and VSS pins on no net (sign-off's grid check).
+global_connect
+foreach cell $held {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "spares: [$cell getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+  $cell setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 puts [format "spares: %d groups of %d cells for %d registers within %.0f um, %.1f um2" \
   $group [expr {[llength $group_masters] + 1}] [llength $registers] $::env(SPARE_REACH_UM) \
