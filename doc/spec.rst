@@ -567,6 +567,14 @@ Both levels carry groups of spare cells, so that a late fix can be made in the m
      - 17 um
      - 41 groups, 492 cells, 57.4 um2, 2.07% of the top's cell area; every register within 16.4 um of a group's centre
 
+.. figure:: fre_tile_placed.png
+
+   The placed tile of trial top-spare-1, its 25 spare groups in red (``make pictures``).
+
+.. figure:: fre_top_placed.png
+
+   The placed top of trial top-spare-1, its 41 spare groups in red: along the north strip, in the feeder columns between the SRAMs, at the centre and at the west end (``make pictures``).
+
 Every instance is named ``spare_G_I``, with G the group and I the cell's place in the list above, and the tie cell ``spare_G_tie``. Every input of a group, the flops' clock, scan enable, scan input and data included, is tied to the group's ``TIELOx1`` on the net ``spare_G_low``, and every output is left open. The gates and the tie nets are marked dont-touch, so that no repair resizes or removes them. The spare flops are ``SDFHx1``, the scan chains' own flop. They are added after the stitching, so they are in no scan chain, and with their clock tied low they are off the clock tree: the tree builder sees no sink there, and the project's own checks count them apart (``check_cells`` counts spare cells apart from the design's, the scan check leaves them out of the chain count, and the flat timing check names them and leaves them out of the clock's arrival).
 
 A metal-only fix starts from the released layout and changes no cell's master or place. It takes the spare cells it needs from the nearest group, disconnects their inputs from ``spare_G_low`` and connects them, and their outputs, to the design's nets. A spare flop is clocked by joining its clock pin to the nearest leaf net of the clock tree, a leaf buffer's output, whose load then grows by one clock pin (about 0.6 fF). A new register joins no scan chain; its scan enable and scan input stay tied low. Every touched net is rerouted incrementally, and sign-off's ``frozen`` check with ``base_layers`` kept judges the result, excepting ``spare_*`` by name. The spare outputs that a fix leaves open keep their constant value.

@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. Its clean build, top-route-11, is open in `signoff/pending` (see Status); the figures of the new flow below come from its trial top-spare-1.
+**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. It has no clean build yet: its trial top-spare-1 stopped at the top's global route with congestion, and the items open are in `signoff/pending` (see Status). The figures in the table are release 1.2's, except the rows on spares and the tree stage, which come from trial top-spare-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,10 +29,16 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | Top utilization | 54% | 55.1% placed | top-route-10 |
 | SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-10 |
 | Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-10 |
+| Spare cells (release 1.3 flow) | about 1% of each level's cell area, every register within about 20 um of a group | tile 25 groups, 48.5 um2, 1.13%, reach 14.8 um; top 41 groups, 57.4 um2, 2.07%, reach 16.4 um (placed) | trial top-spare-1 |
+| Skew through both levels at the tree stage (release 1.3 flow) | at most 100 ps at SS, with margin | 84.4 ps at SS, 58.0 ps at FF on placement estimates; after global route not measured | trial top-spare-1 |
 
-Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean clone of commit 00ceb72, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Early branches, split leaves, and the tenth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
+Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean clone of commit 00ceb72 and the build of release 1.2, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Early branches, split leaves, and the tenth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
 ## Status
+
+The flow at this commit is release 1.3's and is not yet signed off (run record "Spare cells, the tree stage, and trial top-spare-1"). In trial top-spare-1 the tile with its spare groups reached GDS and passed every sign-off check but grid and static drop, which failed on the supply pins of its dont-touch spares; `spares.tcl` now connects them before it holds them, which is checked at placement but not yet through sign-off. The top passed placement and its tree stage, where the skew through both levels read 84.4 ps at SS on the estimates (102.2 ps on top-route-10's tree), and then its global route overflowed (148, at the ends of the north strip) where top-route-10 had none. With the north strip's spares removed the overflow stayed (136), and its cause is open. The committed views in `views/` are release 1.2's.
+
+What follows describes release 1.2.
 
 Run top-route-10 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 00ceb72 in a clean clone, from 20:47 to 23:31 (164 minutes). Both levels give SIGNOFF PASS, and the make ends with exit 0: every own check passed, every negative test ran after its database, and each planted fault failed its check. `signoff run --release` then passed at both levels on the same databases.
 
@@ -54,13 +60,23 @@ Closed:
 - one uninterrupted `make -k -j3 signoff` from a clean clone that passes in full (top-route-10), and `signoff run --release` at both levels on its databases;
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
-Open: nothing in `signoff/pending` or `tb/pending`.
+Closed in the flow of release 1.3, not yet in a clean build:
+- spare groups at both levels with tied inputs, open outputs, `spare_*` names, no scan chain and no clock, counted apart by `check_cells` and kept out of the chains by the floorplan check, each with a negative test;
+- the engine's Liberty with its own derates (`scripts/liberty_derate.py`), judged against the routed timing with the derates in (on top-route-10: worst -6.4 ps at SS, -7.8 ps at FF), and its committed views with `[[rebuilt]]` entries;
+- the tree stage's corrections and `make check-tree-skew` on the tree stage's and the global route's estimates, with a negative test;
+- the bench's random runs through the void re-read (`COVER void_reread`, 9, 44 and 6 with the sign-off seeds), which fail when none is reached, with a negative test;
+- the tile's route recheck through DRT-1231, by a second session.
+
+Open, in `signoff/pending`: release 1.3's clean build, the top's global route overflow, the committed views of release 1.3, the tile's grid and static drop with the spares' supply pins connected, the skew through both levels after global route, and the top's hold margin on the final route.
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps (+10.1 ps in top-route-9): the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 0 ps;
 - the top's worst slew at SS is 304.1 ps, at a column driver's input, against 320 ps;
 - the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
-- the engine's Liberty models carry no on-chip variation, as timing models are written; with the engine's 5% derates the routed timing is up to 48.5 ps slower at SS than the bare arcs (top-route-3), and a core's derate on cell delays does not reach the inputs' setup and hold arcs, so the core must keep that margin (run record "Engine Liberty against its routed timing");
+- release 1.2's Liberty models carry no on-chip variation; the flow now adds the engine's derates to them, and that derated model is judged by a check that shares its arc procedure (`scripts/port_arcs.tcl`) with the generator, moves each clock-to-output table by the difference measured at 5 fF only, leaves the `clk` and `pclk` insertion arcs and the `rst_n` and `presetn` bounds as written, and gives the core one clock-to-output arc with the late derate, which is optimistic for the core's hold checks on the engine's outputs;
+- the LEF and SDC in `views/` carry no header naming their generator; `views/README.rst` names it;
+- the top's spare groups take 2.07% of its cell area, about twice the 1% aimed at, since its registers lie in long thin areas;
+- a spare flop has no reset (the scan flop has none), so a fix that needs one builds it from a spare gate on its data input;
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the held closes that take `test=random` and `test=stress` through the void re-read set ERROR.hold (and some ERROR.open) early in each run, so a hold or open bit set wrongly by legal traffic shows there only before the first one, and otherwise in the legal runs such as `test=hold` with its random hold;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
@@ -68,7 +84,7 @@ Weak points that are not misses:
 
 ## Release 1.2
 
-Release 1.2 is the build of run top-route-10 from commit 00ceb72. The later commits change only documents, run records, the routed picture and the pending list, so every later commit builds the same flow as 00ceb72.
+Release 1.2 is the build of run top-route-10 from commit 00ceb72, which stays as it was and builds as it did. The commits after 0acdc12 belong to release 1.3 and change the flow (spares, the tree stage, the derated Liberty, the route recheck), so they do not build release 1.2's layout.
 
 | Level | Verdict | Open |
 |---|---|---|
@@ -86,11 +102,11 @@ Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same out
 | GDS, the top with the tile merged | `fre_tile.gds`, `fre_top.gds` |
 | LEF abstracts with pins, obstructions by layer and power pins | `fre_tile.lef`, `fre_top.lef` |
 | Netlists with the scan chains, the top with the tile as a cell | `fre_tile.v`, `fre_top.v` |
-| Liberty, one corner a session, without the clock port's driving cell, the engine's with its own derates | `fre_top_ss.lib`, `fre_top_ff.lib`, `fre_tile_ss.lib`, `fre_tile_tt.lib`, `fre_tile_ff.lib` |
+| Liberty, one corner a session, without the clock port's driving cell, the engine's with its own derates (release 1.3 flow) | `fre_top_ss.lib`, `fre_top_ff.lib`, `fre_tile_ss.lib`, `fre_tile_tt.lib`, `fre_tile_ff.lib` |
 | SPEF at SS and FF (the kit's extraction rules have one corner, so both hold the same parasitics) | `fre_tile_ss.spef`, `fre_tile_ff.spef`, `fre_top_ss.spef`, `fre_top_ff.spef` |
 | SDC of each mode | `fre_tile_func.sdc`, `fre_tile_shift.sdc`, `fre_top_func.sdc`, `fre_top_shift.sdc` |
 
-The engine's LEF, Liberty and SDC are also committed in `views/` (`make views-commit`), and sign-off's `rebuilt` check fails a release whose copies differ from the ones built from its layout.
+The engine's LEF, Liberty and SDC are also committed in `views/` (`make views-commit`), and sign-off's `rebuilt` check fails a release whose copies differ from the ones built from its layout. The copies there now are release 1.2's, written from top-route-10's databases, with the derates added by the flow of release 1.3.
 
 The FRE integration notes give the pins, the clock entry, the power grid, the port budgets by mode, the scan chains, the resets and the halo, and which figures rest on the SRAM's typical-only model.
 
@@ -123,7 +139,7 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
     make -k -j3 signoff    # both levels from a clean checkout to GDS, signoff at each level, and our own checks
     make checks            # four-state, scan shift, flat timing, cell count and Liberty checks
     make checks-negative   # the same checks on planted faults, which must fail
-    make pictures          # layout pictures of the placed levels under doc/
+    make pictures          # layout pictures of the placed levels under doc/, spare groups in red
     make picture-routed    # the routed top's picture under doc/
 
 Build outputs go to `build/`.
