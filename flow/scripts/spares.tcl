@@ -99,7 +99,38 @@ while {[dict size $uncovered] > 0} {
     }
   }
   if {$best eq {}} {
-    error "spares: [dict size $uncovered] registers lie beyond $::env(SPARE_REACH_UM) um of every row site"
+    # A register beyond the reach of every row site wide enough for a group (in the top placed
+    # against the tile's placement views, two such lay in the band) gets a group at the
+    # nearest such site; check_cells judges the distance.
+    set index [lindex [dict keys $uncovered] 0]
+    lassign [lindex $registers $index] rx ry
+    set nearest {}
+    set nearest_d2 {}
+    dict for {key site} $sites {
+      lassign $site sx sy
+      set cx [expr {$sx + $group_width / 2}]
+      set cy [expr {$sy + [[lindex $group_masters 0] getHeight] / 2}]
+      set d2 [expr {double($rx - $cx) * ($rx - $cx) + double($ry - $cy) * ($ry - $cy)}]
+      if {$nearest eq {} || $d2 < $nearest_d2} {
+        set nearest $key
+        set nearest_d2 $d2
+      }
+    }
+    if {$nearest eq {}} {
+      error "spares: no row site holds a group"
+    }
+    puts [format "spares: register at (%.1f, %.1f) um lies %.1f um from the nearest row site for a group" \
+      [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] [expr {sqrt($nearest_d2) / $dbu}]]
+    dict unset uncovered $index
+    if {$nearest in $chosen} {
+      continue
+    }
+    if {[dict exists $covers $nearest]} {
+      set best $nearest
+    } else {
+      lappend chosen $nearest
+      continue
+    }
   }
   foreach index [dict get $covers $best] {
     dict unset uncovered $index

@@ -77,6 +77,7 @@ Weak points that are not misses:
 - the LEF and SDC in `views/` carry no header naming their generator; `views/README.rst` names it;
 - the top's spare groups take 2.07% of its cell area, about twice the 1% aimed at, since its registers lie in long thin areas;
 - a spare flop has no reset (the scan flop has none), so a fix that needs one builds it from a spare gate on its data input;
+- a register that no row site wide enough for a group reaches within the level's reach gets a group at the nearest such site: in CI's top, placed against the tile's placement views, two registers in the band lay 18.7 and 22.7 um from theirs (none in trial top-spare-1's top), and `check_cells` holds the routed levels to 20 um;
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
 - the held closes that take `test=random` and `test=stress` through the void re-read set ERROR.hold (and some ERROR.open) early in each run, so a hold or open bit set wrongly by legal traffic shows there only before the first one, and otherwise in the legal runs such as `test=hold` with its random hold;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
