@@ -131,7 +131,7 @@ The one exception is a void row. The re-read row is void when a row command afte
 Row commands
 ------------
 
-A vector is opened by a row command with ``cmd_first`` and closed by one with ``cmd_last``. Only one vector is open at a time. The n-th first row is paired with the written vector W n, whatever becomes of either, and the rows of the vector are the rows of W n in order, one per row command. The tag and the seed are taken from the first row. A masked element is not a term. A row with every element masked is still a row, and a first row with every element masked still clears the vector's accumulators.
+A vector is opened by a row command with ``cmd_first`` and closed by one with ``cmd_last``. Only one vector is open at a time. First rows are paired with written vectors in order: the n-th first row is paired with the written vector W n, whatever becomes of either, and the rows of the vector are the rows of W n in order, one per row command. Only a first row beyond the pairing limit (see "Broken rules") is paired with no written vector and left out of this count. The tag and the seed are taken from the first row. A masked element is not a term. A row with every element masked is still a row, and a first row with every element masked still clears the vector's accumulators.
 
 The core must follow four issue rules:
 
@@ -185,10 +185,13 @@ A broken rule never hangs the engine and never changes the result of another vec
    * - Row without ``cmd_first`` while no vector is open
      - The command is ignored
      - 5 ``orphan``
+   * - First row in cycle n while the first rows paired before it are 1,024 more than the written vectors that ended by cycle n-1 (the pairing limit)
+     - The vector fails. It is paired with no written vector, so the next first row is paired with the written vector that this one would have had. It takes no context, reads no bank and releases none when it is closed, and among its later rows only a 257th counts as beyond
+     - 0 ``early``
 
 A vector's rows are sent to the tiles and read from its bank up to the row at which the vector fails. The row that fails it and every later row are not sent. They read nothing from the SRAM and are never re-read after a hold, so they never make a write wait. The rows sent before the failure are added into the vector's context, which is never sent to the drain and is overwritten by the next vector that takes it. No row of a dropped vector is sent, and no orphan command. ROWS counts the rows sent, so a five-row vector whose third row comes under ``hold`` adds two to ROWS, and a vector that fails at its first row adds nothing.
 
-A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. The pairing count saturates when first rows run 512 written vectors ahead of the writer. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
+A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
 
 Hold
 ----

@@ -29,9 +29,11 @@ module fre_control #(
   // feeder
   output logic                 read_bank,
   output logic [7:0]           read_address,
-  output logic                 first_now,
   output logic                 open_q,
-  output logic                 open_next,
+  output logic                 paired_first,
+  output logic                 paired_open,
+  output logic                 paired_open_next,
+  input  logic                 pairing_full,
   input  logic                 next_written,
   input  logic                 open_written,
   input  logic [1:0][8:0]      length,
@@ -63,6 +65,7 @@ module fre_control #(
   logic                open_bank_q;
   logic                open_fail_q;
   logic                open_drop_q;
+  logic                open_paired_q;
   logic [1:0]          open_context_q;
   logic [8:0]          last_row_q;
   logic [1:0]          next_context_q;
@@ -94,6 +97,8 @@ module fre_control #(
   logic [1:0]          context_after;
   logic [5:0]          errors;
   logic                allocate_now;
+  logic                first_now;
+  logic                open_next;
 
   // A gap counter holds the non-held cycles since a drained last row, up to the cycle before. The
   // cycle before itself is added here from hold_q, so the check needs no port input.
@@ -123,7 +128,7 @@ module fre_control #(
   // first row, and the vector also breaks a rule of its own.
   assign early = ~next_written | write_waiting[first_bank_q];
   assign next_index = last_row_q[8] ? last_row_q : last_row_q + 9'd1;
-  assign beyond = next_index[8] | (open_written & (next_index >= length[open_bank_q]));
+  assign beyond = next_index[8] | (paired_open & open_written & (next_index >= length[open_bank_q]));
   assign context_after = (next_context_q == 2'(CONTEXT_LAST)) ? 2'd0 : next_context_q + 2'd1;
 
   // command decode
@@ -143,6 +148,13 @@ module fre_control #(
   assign allocate_now = first_now & ~queue_full;
 
   assign open_next = first_now ? ~cmd_last : (open_q & ~(next_row & cmd_last));
+
+  // A first row that comes while the paired first rows are at their limit ahead of the writer is
+  // paired with no written vector. It fails as early (next_written is low), and the bank pointer
+  // and the feeder's counts both pass it by, so they keep the same pairing at any lead.
+  assign paired_first = first_now & ~pairing_full;
+  assign paired_open = open_q & open_paired_q;
+  assign paired_open_next = first_now ? (~cmd_last & ~pairing_full) : (paired_open & ~(next_row & cmd_last));
 
   // Every condition is checked on its own, so one command can set several bits. The rows after
   // the first of a vector dropped for a full queue are not checked.
@@ -199,6 +211,7 @@ module fre_control #(
       open_q <= 1'b0;
       open_fail_q <= 1'b0;
       open_drop_q <= 1'b0;
+      open_paired_q <= 1'b0;
       first_bank_q <= 1'b0;
       next_context_q <= 2'd0;
     end else begin
@@ -206,9 +219,12 @@ module fre_control #(
       if (first_now) begin
         open_fail_q <= first_fail;
         open_drop_q <= queue_full;
-        first_bank_q <= ~first_bank_q;
+        open_paired_q <= ~pairing_full;
       end else if (next_row && !open_drop_q && next_fail) begin
         open_fail_q <= 1'b1;
+      end
+      if (paired_first) begin
+        first_bank_q <= ~first_bank_q;
       end
       if (first_now && first_sent) begin
         next_context_q <= context_after;

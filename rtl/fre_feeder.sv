@@ -22,10 +22,11 @@ module fre_feeder (
   input  logic                 read_valid,
   input  logic                 read_bank,
   input  logic [7:0]           read_address,
-  input  logic                 first_now,
-  input  logic                 open_now,
-  input  logic                 open_next,
+  input  logic                 paired_first,
+  input  logic                 paired_open,
+  input  logic                 paired_open_next,
   input  logic                 sent_void,
+  output logic                 pairing_full,
   output logic                 next_written,
   output logic                 open_written,
   output logic [1:0][8:0]      length,
@@ -49,9 +50,9 @@ module fre_feeder (
   logic                written_end_q;
   logic                end_pending_q;
   logic                first_pending_q;
-  logic [9:0]          ended_q;
-  logic [9:0]          opened_q;
-  logic signed [9:0]   pairing;
+  logic [10:0]         ended_q;
+  logic [10:0]         opened_q;
+  logic signed [10:0]  pairing;
   logic                again_valid_q;
   logic                again_bank_q;
   logic [7:0]          again_address_q;
@@ -72,7 +73,6 @@ module fre_feeder (
   logic                write_bank_next;
   logic                blocked_next;
   logic                bank_free_next;
-  logic                pairing_min;
   logic [1:0]          bank_read;
   logic [1:0]          bank_write;
   logic [1:0]          bank_enable;
@@ -149,42 +149,42 @@ module fre_feeder (
     end
   end
 
-  // Pairing: written vectors ended minus first rows seen. Both counts take their events one cycle
-  // late from registers and add the pending one back, so no port input reaches an incrementer. It
-  // never exceeds 2, and first rows stop counting at its minimum instead of wrapping if the commands
-  // run that far ahead of the writer.
-  assign pairing = (ended_q + {9'd0, end_pending_q}) - (opened_q + {9'd0, first_pending_q});
-  assign pairing_min = (pairing == -10'sd512);
+  // Pairing: written vectors ended minus paired first rows. Both counts take their events one
+  // cycle late from registers and add the pending one back, so no port input reaches an
+  // incrementer. The difference never exceeds 2, and at its minimum (1,024 first rows ahead)
+  // the command path pairs no further first row, so the counts and the bank pointer agree.
+  assign pairing = (ended_q + {10'd0, end_pending_q}) - (opened_q + {10'd0, first_pending_q});
+  assign pairing_full = (pairing == {1'b1, 10'd0});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       end_pending_q <= 1'b0;
       first_pending_q <= 1'b0;
-      ended_q <= 10'd0;
-      opened_q <= 10'd0;
+      ended_q <= 11'd0;
+      opened_q <= 11'd0;
     end else begin
       end_pending_q <= written_end;
-      first_pending_q <= first_now & ~pairing_min;
-      ended_q <= ended_q + {9'd0, end_pending_q};
-      opened_q <= opened_q + {9'd0, first_pending_q};
+      first_pending_q <= paired_first;
+      ended_q <= ended_q + {10'd0, end_pending_q};
+      opened_q <= opened_q + {10'd0, first_pending_q};
     end
   end
 
-  assign next_written = (pairing > 10'sd0);
-  assign open_written = (pairing >= 10'sd0);
+  assign next_written = (pairing > 11'sd0);
+  assign open_written = (pairing >= 11'sd0);
 
   // Ready for the next cycle. The fill bank is taken while the vector two before it is unclosed,
   // that is while pairing > 1 - open. The port inputs only select among compares of registers.
   always_comb begin
-    case ({open_next, written_end, first_now})
-      3'b100: bank_free_next = (pairing <= 10'sd0);
-      3'b110: bank_free_next = (pairing <= -10'sd1);
-      3'b101: bank_free_next = (pairing <= 10'sd1);
-      3'b111: bank_free_next = (pairing <= 10'sd0);
-      3'b000: bank_free_next = (pairing <= 10'sd1);
-      3'b010: bank_free_next = (pairing <= 10'sd0);
+    case ({paired_open_next, written_end, paired_first})
+      3'b100: bank_free_next = (pairing <= 11'sd0);
+      3'b110: bank_free_next = (pairing <= -11'sd1);
+      3'b101: bank_free_next = (pairing <= 11'sd1);
+      3'b111: bank_free_next = (pairing <= 11'sd0);
+      3'b000: bank_free_next = (pairing <= 11'sd1);
+      3'b010: bank_free_next = (pairing <= 11'sd0);
       3'b001: bank_free_next = 1'b1;
-      default: bank_free_next = (pairing <= 10'sd1);
+      default: bank_free_next = (pairing <= 11'sd1);
     endcase
   end
 
@@ -278,12 +278,12 @@ module fre_feeder (
   // bank state for the status register
   always_comb begin
     fill_state = (fill_row != 8'd0) ? FILLING : FREE;
-    if (pairing > (open_now ? 10'sd0 : 10'sd1)) begin
-      fill_state = (open_now && pairing == 10'sd1) ? READ : FULL;
+    if (pairing > (paired_open ? 11'sd0 : 11'sd1)) begin
+      fill_state = (paired_open && pairing == 11'sd1) ? READ : FULL;
     end
     other_state = FREE;
-    if (pairing >= (open_now ? 10'sd0 : 10'sd1)) begin
-      other_state = (open_now && pairing == 10'sd0) ? READ : FULL;
+    if (pairing >= (paired_open ? 11'sd0 : 11'sd1)) begin
+      other_state = (paired_open && pairing == 11'sd0) ? READ : FULL;
     end
   end
 

@@ -60,9 +60,11 @@ module fre_top (
 
   logic                read_bank;
   logic [7:0]          read_address;
-  logic                first_now;
   logic                open;
-  logic                open_next;
+  logic                paired_first;
+  logic                paired_open;
+  logic                paired_open_next;
+  logic                pairing_full;
   logic                next_written;
   logic                open_written;
   logic [1:0][8:0]     length;
@@ -143,9 +145,11 @@ module fre_top (
     .hold_q(hold_q),
     .read_bank(read_bank),
     .read_address(read_address),
-    .first_now(first_now),
     .open_q(open),
-    .open_next(open_next),
+    .paired_first(paired_first),
+    .paired_open(paired_open),
+    .paired_open_next(paired_open_next),
+    .pairing_full(pairing_full),
     .next_written(next_written),
     .open_written(open_written),
     .length(length),
@@ -179,10 +183,11 @@ module fre_top (
     .read_valid(row_valid),
     .read_bank(read_bank),
     .read_address(read_address),
-    .first_now(first_now),
-    .open_now(open),
-    .open_next(open_next),
+    .paired_first(paired_first),
+    .paired_open(paired_open),
+    .paired_open_next(paired_open_next),
     .sent_void(sent_void),
+    .pairing_full(pairing_full),
     .next_written(next_written),
     .open_written(open_written),
     .length(length),
