@@ -191,7 +191,7 @@ A broken rule never hangs the engine and never changes the result of another vec
 
 A vector's rows are sent to the tiles and read from its bank up to the row at which the vector fails. The row that fails it and every later row are not sent. They read nothing from the SRAM and are never re-read after a hold, so they never make a write wait. The rows sent before the failure are added into the vector's context, which is never sent to the drain and is overwritten by the next vector that takes it. No row of a dropped vector is sent, and no orphan command. ROWS counts the rows sent, so a five-row vector whose third row comes under ``hold`` adds two to ROWS, and a vector that fails at its first row adds nothing.
 
-A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
+A vector dropped under rule 3 takes no context, is never sent to the drain and does not count as the previous vector in rule 2. Its first row is checked as any first row is, so it can also set ``early``, ``hold`` and ``open``, and ``drain`` for a busy context (the one next in turn) or, when it is also the last row, for rule 2. Its later rows set no bit, not even ``hold``. Every other condition of a command is checked independently, so one command can set several bits (an orphan command under ``hold`` sets ``hold`` and ``orphan``), and the checks go on for every row of a vector that has already failed. A failed vector's result can be handed over before its last row, but never before the results of earlier vectors. When the command that fails it comes in cycle c, the result is offered from cycle c+3, or from the cycle after the handshake of the result before it if that is later. Outstanding results are counted at the start of the cycle: a result handed over in cycle n frees its place for a first row in cycle n+1. A vector that fails at its first row (``early``, ``drain``, ``hold``) takes no context.
 
 Hold
 ----
@@ -203,9 +203,9 @@ Results and timing
 
 A vector that does not fail returns its exact sum rounded once. NaN, or both infinities, give ``0x7FC00000``. Invalid is raised for a signaling NaN term or for +Inf with -Inf. A single infinity gives that infinity with no flag. Overflow gives the signed infinity with overflow and inexact. A zero sum is -0 only when every term, the seed included, is -0.
 
-The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge R = n+1. With no hold and an empty result queue, ``res_valid`` of that vector rises at edge R+16 = n+17 and is first sampled high at edge n+18. The latency is therefore 16 cycles from the read of the last row, against a limit of 21. Each cycle of hold while the vector is in the row path adds one cycle. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
+The SRAM reads a row at the edge after its command is sampled, so the last row of a vector sampled at edge n is read at edge R = n+1. With no hold and an empty result queue, ``res_valid`` of that vector rises at edge R+16 = n+17 and is first sampled high at edge n+18. The latency is therefore 16 cycles from the read of the last row, against a limit of 21. The queue counts as empty when the result before was handed over in cycle n+17 or earlier. Each cycle with ``hold`` high after cycle n adds one cycle, until the last row has had four cycles with ``hold`` low after cycle n. A hold before cycle n only delays the last row command itself. With two contexts, back-to-back vectors of 256 rows sustain one row of 32 elements per cycle, 32,000 elements per 1,000 cycles.
 
-The result queue holds eight results. While ``res_ready`` is low, results wait there, and the row path keeps running.
+The result queue holds eight results. While ``res_ready`` is low, results wait there, and the row path keeps running. A result that waits behind others is offered in the cycle after the handshake of the one before it.
 
 Clocks and resets
 -----------------
@@ -213,10 +213,10 @@ Clocks and resets
 ``rst_n`` and ``presetn`` are asynchronous inputs. Each is synchronized by two flops in its own domain and then acts as a synchronous reset.
 
 ``clk`` domain
-  The domain is in reset from the second ``clk`` edge after ``rst_n`` falls. It leaves reset so that the first cycle in which it takes a transfer is the cycle that ends at the third edge at which ``rst_n`` is sampled high. In reset, ``wr_ready`` and ``res_valid`` are low, commands and ``hold`` are ignored, every vector in flight is lost without a result, both banks are free, the result queue is empty, and the counters and ERROR and FLAGS bits are zero. After the reset the numbering starts again: the next written vector is W0 in bank A, and the next first row is paired with it. Contexts start again at 0. ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 8 ``pclk`` cycles.
+  The domain is in reset from the second ``clk`` edge after ``rst_n`` falls. A transfer or command in the cycle that ends at that edge is still taken, and the reset loses it with the rest. It leaves reset so that the first cycle in which it takes a transfer is the cycle that ends at the third edge at which ``rst_n`` is sampled high. In reset, ``wr_ready`` and ``res_valid`` are low, commands and ``hold`` are ignored, every vector in flight is lost without a result, both banks are free, the result queue is empty, and the counters and ERROR and FLAGS bits are zero. After the reset the numbering starts again: the next written vector is W0 in bank A, and the next first row is paired with it. Contexts start again at 0. ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 8 ``pclk`` cycles.
 
 ``pclk`` domain
-  The domain is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge at which ``presetn`` is sampled high. In reset, ``pready`` is low and no transfer is taken, and CONTROL and every snapshot register read as zero afterwards until the first snapshot. ``presetn`` must stay low for at least 8 ``pclk`` cycles.
+  The domain is in reset from the second ``pclk`` edge after ``presetn`` falls until the second edge at which ``presetn`` is sampled high. The first transfer completes in the cycle that ends at the third edge at which ``presetn`` is sampled high, and an access phase that began in reset waits until then with ``pready`` low. In reset, ``pready`` is low and no transfer is taken, and CONTROL and every snapshot register read as zero afterwards until the first snapshot. ``presetn`` must stay low for at least 8 ``pclk`` cycles.
 
 A reset of one domain alone leaves the other running. A ``presetn`` reset alone does not touch the engine, its counters or its ERROR and FLAGS bits, and a clear that it interrupts either has acted or not acted. A ``rst_n`` reset alone leaves the APB registers readable. While the ``clk`` domain is in reset, STATUS.clk_reset reads 1 and the other registers keep their last snapshot. A clear that was pending is cancelled, and CONTROL.clear reads 0 again. Neither reset lets a clear act after it ends, and the outcome of a reset never depends on clears before it. An APB read is never held waiting for the ``clk`` domain.
 
@@ -244,11 +244,11 @@ The registers are on APB4 in the ``pclk`` domain. Every transfer completes with 
    * - 0x008
      - CONTROL
      - RW
-     - [0] clear: write 1 (with ``pstrb[0]``) to clear the counters and the ERROR and FLAGS bits. Reads 1 until the clear has acted. A write while a clear is pending, or while STATUS.clk_reset is 1, has no effect
+     - [0] clear: write 1 (with ``pstrb[0]``) to clear the counters and the ERROR and FLAGS bits. Reads 1 until the clear has acted. A write while a clear is pending, or while STATUS.clk_reset is 1, has no effect. A clear acts at most two ``pclk`` cycles and three ``clk`` cycles after the ``pclk`` edge that completes its write
    * - 0x00C
      - STATUS
      - RO
-     - [0] clk_reset (live), [1] a vector is open, [3:2] bank A, [5:4] bank B (0 free, 1 filling, 2 full, 3 read), [9:6] outstanding results
+     - [0] clk_reset (live), [1] a vector is open, [3:2] bank A, [5:4] bank B (0 free, 1 filling, 2 full, 3 read), [9:6] outstanding results. clk_reset shows the reset of the ``clk`` domain to every read that completes more than three ``pclk`` cycles after the ``clk`` edge at which the domain enters or leaves reset. A bank is filling while a written vector in it has begun and not ended. Once that written vector has ended, the bank is full until the first row of the vector paired with it, and read while that vector is open, failed and dropped vectors included. Otherwise it is free
    * - 0x010
      - ERROR
      - RO
@@ -274,7 +274,7 @@ The registers are on APB4 in the ``pclk`` domain. Every transfer completes with 
      - RO
      - Vectors dropped under rule 3
 
-Counters are 32 bits and wrap. Every register except ID, CONFIG, CONTROL and STATUS.clk_reset is a snapshot of the ``clk`` domain. The ``pclk`` side takes snapshots continuously by a request and acknowledge handshake, so a read shows the ``clk`` state of at most 16 ``pclk`` cycles earlier. An event in the cycle in which a clear acts counts after the clear. A snapshot taken in that cycle may show the state before or after the clear.
+Counters are 32 bits and wrap. Every register except ID, CONFIG, CONTROL and STATUS.clk_reset is a snapshot of the ``clk`` domain, taken at one ``clk`` edge. A snapshot taken at edge m shows STATUS.open, the bank states and the outstanding results with the events of cycle m-1 and earlier, and the counters, ERROR and FLAGS with those of cycle m-2 and earlier, so the fields of one snapshot are never more than one cycle apart. The ``pclk`` side takes snapshots continuously by a request and acknowledge handshake, so a read shows a snapshot taken at most ten ``pclk`` cycles before the edge that completes the read. If ``clk`` stops, the ten cycles count back instead from its last edge before the stop, for every read up to eight ``pclk`` cycles after its next edge. A reset of the ``clk`` domain counts as such a stop, from the edge at which the domain enters reset to the edge at which it leaves. An event in the cycle in which a clear acts counts after the clear. A snapshot taken in that cycle may show the state before or after the clear.
 
 Clear and snapshot handshakes
   Both use a level request from ``pclk`` and a level acknowledge from ``clk``. The ``pclk`` side raises a request only while it sees the acknowledge low. While the ``clk`` domain is in reset its acknowledges are low and the ``pclk`` side, which sees that reset through a synchronizer, drops both requests. After its reset, the ``clk`` side acts on a request only once it has seen it low. A clear acts once, in one ``clk`` cycle, and CONTROL.clear reads 0 within 8 ``pclk`` cycles after that.
