@@ -274,7 +274,9 @@ The command port has no ready, so the core's sequencer keeps four issue rules, a
 - Rule 3 comes from the eight-entry result queue.
 - Rule 4 keeps ``cmd_q`` empty at every frozen edge.
 
-The n-th first row is always paired with the n-th written vector, whatever becomes of either. A vector whose first row comes while its written vector is still being filled fails. Its bank is released once, after both the vector is closed and its written vector has ended, and the rows written in between are never read. Releasing the bank at the close alone would free a bank that is still filling, which either leaves a bank that no command will drain (a hang with ``wr_ready`` low) or makes every later result one vector late.
+The n-th paired first row is always paired with the n-th written vector, whatever becomes of either. A vector whose first row comes while its written vector is still being filled fails. Its bank is released once, after both the vector is closed and its written vector has ended, and the rows written in between are never read. Releasing the bank at the close alone would free a bank that is still filling, which either leaves a bank that no command will drain (a hang with ``wr_ready`` low) or makes every later result one vector late.
+
+The feeder counts the pairing as the written vectors ended less the first rows paired, in two 11-bit counters that wrap, and the row command path keeps the bank pointer of the next first row. The difference lies between -1,024 and 2. At -1,024 the command path pairs no further first row: such a row fails as ``early``, its bank pointer does not move and the feeder does not count it, so the count and the pointer name the same written vector at any lead. Without that, a first row that one of them counted and the other did not would leave every later pairing one vector off until reset.
 
 Hold and the re-read
 --------------------
