@@ -52,6 +52,7 @@ module fre_tb;
   real watchdog_ns;
 
   localparam int RING = 64;
+  localparam int PAIRING_LIMIT = 1024;
   localparam int CASE_WORDS = 1 << 18;
 
   // Random streams
@@ -240,6 +241,7 @@ module fre_tb;
   int open_row;
   bit open_failed;
   bit open_dropped;
+  bit open_paired;
   bit open_has_entry;
   int unsigned open_serial;
   int open_context;
@@ -355,6 +357,7 @@ module fre_tb;
     open_row = 0;
     open_failed = 1'b0;
     open_dropped = 1'b0;
+    open_paired = 1'b0;
     open_has_entry = 1'b0;
     open_context = -1;
     drain_valid = 1'b0;
@@ -417,7 +420,7 @@ module fre_tb;
       state = BANK_FREE;
     end else if (first_count <= index) begin
       state = BANK_FULL;
-    end else if (vector_open && open_index == index) begin
+    end else if (vector_open && open_paired && open_index == index) begin
       state = BANK_READ;
     end else begin
       state = BANK_FREE;
@@ -456,7 +459,7 @@ module fre_tb;
   function automatic bit write_ready_expected();
     if (written_row > 0) return 1'b1;
     if (written_count < 2) return 1'b1;
-    return first_count > written_count - 2 && !(vector_open && open_index == written_count - 2);
+    return first_count > written_count - 2 && !(vector_open && open_paired && open_index == written_count - 2);
   endfunction
 
   function automatic bit context_free(input int context_index);
@@ -508,16 +511,18 @@ module fre_tb;
       context_drained[open_context] = drained;
       context_nonheld[open_context] = 0;
     end
-    last_cycle_of[open_index % RING] = cycle;
-    outcome_failed[open_index % RING] = open_failed;
-    outcome_dropped[open_index % RING] = open_dropped;
+    if (open_paired) begin
+      last_cycle_of[open_index % RING] = cycle;
+      outcome_failed[open_index % RING] = open_failed;
+      outcome_dropped[open_index % RING] = open_dropped;
+    end
     vector_open = 1'b0;
   endfunction
 
   // A vector can fail before its last row, and its error result may then come before the row
   function automatic void mark_open_failed();
     int position;
-    if (!open_failed) fail_cycle[open_index % RING] = cycle;
+    if (!open_failed && open_paired) fail_cycle[open_index % RING] = cycle;
     open_failed = 1'b1;
     position = entry_position(open_serial);
     if (open_has_entry && position >= 0 && position < expected.size()) expected[position].failed = 1'b1;
@@ -537,17 +542,22 @@ module fre_tb;
         close_vector();
       end
       vector_open = 1'b1;
-      open_index = first_count;
-      first_count++;
-      first_cycle[open_index % RING] = cycle;
+
+      // A first row at the pairing limit takes no written vector, so the next one takes W n instead
+      open_paired = first_count - written_count < PAIRING_LIMIT;
+      open_index = open_paired ? first_count : -1;
+      if (open_paired) begin
+        first_count++;
+        first_cycle[open_index % RING] = cycle;
+      end
       open_row = 1;
       open_failed = 1'b0;
       open_dropped = 1'b0;
       open_has_entry = 1'b0;
       open_context = -1;
       // The last row of W n may still wait behind a re-read after a command under hold
-      late_write = write_pending && write_vector == open_index && write_last && write_waits;
-      early = written_count <= open_index || late_write;
+      late_write = open_paired && write_pending && write_vector == open_index && write_last && write_waits;
+      early = !open_paired || written_count <= open_index || late_write;
       context_busy = !context_free(next_context);
       drain_broken = cmd_last && !drain_rule_met();
       if (early) set_error(ERROR_EARLY);
@@ -557,10 +567,10 @@ module fre_tb;
         set_error(ERROR_QUEUE);
         open_dropped = 1'b1;
         model_dropped = model_dropped + 1;
-        outcome_dropped[open_index % RING] = 1'b1;
+        if (open_paired) outcome_dropped[open_index % RING] = 1'b1;
       end else begin
         open_failed = early || hold || context_busy || drain_broken;
-        fail_cycle[open_index % RING] = open_failed ? cycle : 64'h7FFF_FFFF_FFFF_FFFF;
+        if (open_paired) fail_cycle[open_index % RING] = open_failed ? cycle : 64'h7FFF_FFFF_FFFF_FFFF;
         open_has_entry = 1'b1;
         open_serial = next_serial;
         next_serial++;
@@ -596,8 +606,9 @@ module fre_tb;
       if (hold) set_error(ERROR_HOLD);
       return;
     end else if (!open_dropped) begin
-      // While W n is still written, only a 257th row is beyond it
-      beyond = written_count > open_index ? open_row >= written_rows[open_index % RING] : open_row >= 256;
+      // While W n is still written, or for a vector with none, only a 257th row is beyond
+      beyond = open_paired && written_count > open_index ? open_row >= written_rows[open_index % RING]
+                                                         : open_row >= 256;
       if (beyond) set_error(ERROR_EARLY);
       if (hold) set_error(ERROR_HOLD);
       drain_broken = cmd_last && !drain_rule_met();
@@ -609,7 +620,9 @@ module fre_tb;
       open_row++;
     end
     if (!hold) begin
-      next_read_kind = open_dropped || open_failed ? READ_SKIPPED : READ_KNOWN;
+      if (!open_paired) next_read_kind = READ_NONE;
+      else if (open_dropped || open_failed) next_read_kind = READ_SKIPPED;
+      else next_read_kind = READ_KNOWN;
       next_read_bank = open_index % 2;
       next_read_vector = open_index;
     end
@@ -683,9 +696,10 @@ module fre_tb;
     end
     if (!expected[0].reported && (res_tag != expected[0].tag || res_data != expected[0].data
                                   || res_flags != expected[0].flags)) begin
-      fail($sformatf("vector %0d: result %08h tag %02h flags %03b, expected %08h tag %02h flags %03b%s",
+      fail($sformatf("vector %0d: result %08h tag %02h flags %03b, expected %08h tag %02h flags %03b%s%s",
                      expected[0].index, res_data, res_tag, res_flags, expected[0].data, expected[0].tag,
-                     expected[0].flags, expected[0].failed ? " (failed vector)" : ""));
+                     expected[0].flags, expected[0].failed ? " (failed vector)" : "",
+                     expected[0].index < 0 ? " (unpaired)" : ""));
       expected[0].reported = 1'b1;
     end
     if (res_ready) begin
@@ -1978,6 +1992,190 @@ module fre_tb;
     check_all_registers();
   endtask
 
+  // rst_n alone with both ports quiet, so written vectors and first rows are numbered from 0 again
+  task automatic restart_numbering();
+    command_mode = COMMAND_MANUAL;
+    quiet_cycles(1);
+    begin_rst_n(clk_reset_length());
+    wait (rst_n === 1'b1);
+    do @(negedge clk); while (clk_in_reset);
+    if (written_count != 0 || first_count != 0 || plan.size() != 0) fail("bench model: numbering not restarted by rst_n");
+  endtask
+
+  // First rows of one-row vectors (or of open vectors), each as soon as fewer than eight results
+  // are outstanding
+  task automatic early_vectors(input int count, input bit last);
+    int sent;
+    sent = 0;
+    while (sent < count) begin
+      @(negedge clk);
+      junk_command();
+      hold = 1'b0;
+      if (expected.size() < QUEUE_DEPTH) begin
+        command_now(1'b1, last, next_tag, 1'b0);
+        next_tag = next_tag + 8'd1;
+        sent++;
+      end
+    end
+    quiet_cycles(1);
+  endtask
+
+  // With res_ready low, one-row first rows every cycle until one meets eight outstanding results
+  task automatic drop_at_full_queue();
+    logic [31:0] dropped_before;
+    dropped_before = model_dropped;
+    ready_mode = READY_LOW;
+    forever begin
+      @(negedge clk);
+      command_now(1'b1, 1'b1, next_tag, 1'b0);
+      next_tag = next_tag + 8'd1;
+      if (expected.size() >= QUEUE_DEPTH) break;
+    end
+    quiet_cycles(1);
+    ready_mode = READY_HIGH;
+    if (model_dropped != dropped_before + 1) fail("bench model: no first row dropped at a full queue");
+  endtask
+
+  task automatic wait_results(input string what);
+    int waited;
+    waited = 0;
+    while (expected.size() > 0) begin
+      @(negedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: %0d results still outstanding", what, expected.size()));
+        return;
+      end
+    end
+  endtask
+
+  // One-row written vectors with full masks, offered back to back. Each must be taken in the cycle
+  // after the one before.
+  task automatic stream_one_row_vectors(input int count, input string what);
+    plan_t vector;
+    int start;
+    start = written_count;
+    for (int index = 0; index < count; index++) begin
+      vector = random_vector(test_random, 1);
+      vector.mask_kind = MASK_FULL;
+      vector.special_rate = 0;
+      push_vector(vector);
+    end
+    wait_written(start + 1);
+    for (int index = 2; index <= count; index++) begin
+      @(negedge clk);
+      if (written_count != start + index) begin
+        fail($sformatf("%s: W%0d not taken in the cycle after W%0d ended", what, start + index - 1, start + index - 2));
+        return;
+      end
+    end
+  endtask
+
+  // STATUS[5:1] once the snapshots have caught up with a quiet engine, judged by the model and
+  // against the value that the case expects
+  task automatic expect_status(input logic [5:1] wanted, input string what);
+    logic [31:0] value;
+    apb_take();
+    settle();
+    apb_check(ADDR_STATUS, value);
+    if (value[5:1] != wanted) fail($sformatf("%s: STATUS reads %03h, expected %02h in bits 5 to 1", what, value, {wanted, 1'b0}));
+  endtask
+
+  // Pairing limit: first rows far ahead of the writer, one beyond the limit in the last two cases
+  task automatic pairing_cases();
+    int start;
+    longint cycles;
+    int elements_per_kcycle;
+    logic [7:0] tag;
+
+    // 513 early first rows pair with W0 to W512, so W0 to W514 are taken back to back, and
+    // 256-row vectors after them run on both ports without a gap
+    restart_numbering();
+    early_vectors(513, 1'b1);
+    stream_one_row_vectors(515, "515 written vectors after 513 early first rows");
+    start = plan.size();
+    back_to_back(256, 6);
+    cycles = first_cycle[(start + 5) % RING] - first_cycle[(start + 2) % RING];
+    elements_per_kcycle = int'(longint'(3 * 256 * 32 * 1000) / cycles);
+    $display("256-row vectors after 513 early first rows: %0d elements per 1,000 cycles", elements_per_kcycle);
+    if (elements_per_kcycle < (contexts == 1 ? 8192 * 1000 / 260 : 32000))
+      fail($sformatf("256-row vectors after 513 early first rows: %0d elements per 1,000 cycles", elements_per_kcycle));
+    close_scenario(6'b000001, "515 written vectors after 513 early first rows");
+
+    // The same first rows with W0 to W512 written: both banks are free, and a first row for W513
+    // fails as early
+    restart_numbering();
+    early_vectors(513, 1'b1);
+    stream_one_row_vectors(513, "513 written vectors after 513 early first rows");
+    wait_results("513 early first rows");
+    expect_status({BANK_FREE, BANK_FREE, 1'b0}, "513 written vectors after 513 early first rows");
+    expect_error_bits(6'b000001, "513 early first rows");
+    apb_clear();
+    @(negedge clk);
+    command_now(1'b1, 1'b1, next_tag, 1'b0);
+    next_tag = next_tag + 8'd1;
+    cmd_mask = 32'hFFFF_FFFF;
+    cmd_seed = 32'h0;
+    quiet_cycles(1);
+    expect_outcomes(513, "F", "first row for W513 before it is written");
+    wait_results("first row for W513 before it is written");
+    expect_status({BANK_FREE, BANK_FREE, 1'b0}, "first row for W513 before it is written");
+    legal_vectors(3, 4);
+    close_scenario(6'b000001, "first row for W513 before it is written");
+
+    // 1,024 early first rows, one of them dropped, which still pairs. The next is beyond the limit,
+    // like those that fill the queue again and one more that is dropped. Once the writer has caught
+    // up, the next first row takes W1024.
+    restart_numbering();
+    early_vectors(600, 1'b1);
+    drop_at_full_queue();
+    early_vectors(PAIRING_LIMIT - first_count, 1'b1);
+    tag = next_tag;
+    early_vectors(1, 1'b1);
+    if (first_count != PAIRING_LIMIT || open_paired) fail("bench model: a first row beyond the pairing limit was paired");
+    drop_at_full_queue();
+    if (first_count != PAIRING_LIMIT) fail("bench model: a dropped first row beyond the pairing limit was paired");
+    wait_results("first rows beyond the pairing limit");
+
+    // An odd count beyond the limit, so a bank pointer that also counted them would point at W1025
+    if ((next_tag - tag) % 2 == 0) early_vectors(1, 1'b1);
+    wait_results("first rows beyond the pairing limit");
+    expect_error_bits(6'b000101, "first rows beyond the pairing limit");
+    stream_one_row_vectors(PAIRING_LIMIT + 2, "written vectors after first rows beyond the pairing limit");
+    expect_status({BANK_FULL, BANK_FULL, 1'b0}, "written vectors after first rows beyond the pairing limit");
+    run_plan(400, "first rows after the writer caught up");
+    expect_outcomes(PAIRING_LIMIT, "--", "first rows after the writer caught up");
+    close_scenario(6'b000101, "first rows beyond the pairing limit");
+
+    // A first row beyond the limit that closes the open paired V1023 and stays open while the writer
+    // catches up. Its rows are beyond only at the 257th, and closing it frees no bank for W1026.
+    restart_numbering();
+    early_vectors(PAIRING_LIMIT - 1, 1'b1);
+    early_vectors(1, 1'b0);
+    tag = next_tag;
+    early_vectors(1, 1'b0);
+    if (first_count != PAIRING_LIMIT || open_paired || !vector_open || model_error != 6'b010001)
+      fail("bench model: the first row beyond the pairing limit did not close V1023 and open unpaired");
+    expect_outcomes(PAIRING_LIMIT - 1, "F", "first row beyond the pairing limit while V1023 is open");
+    wait_results("first row beyond the pairing limit while V1023 is open");
+    check_all_registers();
+    stream_one_row_vectors(PAIRING_LIMIT + 2, "written vectors while a vector beyond the pairing limit is open");
+    expect_status({BANK_FULL, BANK_FULL, 1'b1}, "written vectors while a vector beyond the pairing limit is open");
+    expect_error_bits(6'b010001, "first row beyond the pairing limit while V1023 is open");
+    apb_clear();
+    push_rows(2, 2);
+    for (int row = 1; row < 256; row++) command_cycle(1'b0, 1'b0, tag, 1'b0);
+    quiet_cycles(1);
+    expect_error_bits(6'b000000, "256 rows of a vector beyond the pairing limit");
+    command_cycle(1'b0, 1'b1, tag, 1'b0);
+    quiet_cycles(4);
+    if (written_count != PAIRING_LIMIT + 2) fail("bench model: W1026 taken before the first row for W1024");
+    expect_status({BANK_FULL, BANK_FULL, 1'b0}, "257 rows of a vector beyond the pairing limit");
+    expect_error_bits(6'b000001, "257 rows of a vector beyond the pairing limit");
+    run_plan(2000, "vectors after a vector beyond the pairing limit");
+    expect_outcomes(PAIRING_LIMIT, "----", "vectors after a vector beyond the pairing limit");
+    close_scenario(6'b000001, "257 rows of a vector beyond the pairing limit");
+  endtask
+
   task automatic test_rules();
     int base;
     writer_mode = WRITER_AUTO;
@@ -2273,6 +2471,8 @@ module fre_tb;
     for (int row = 1; row < 6; row++) command_cycle(1'b0, row == 5, plan[base + 1].tag, 1'b0);
     close_scenario(6'b011000, "first row while open, with hold high");
     expect_outcomes(base, "FF--", "first row while open, with hold high");
+
+    pairing_cases();
   endtask
 
   // ------------------------------------------------------------------
