@@ -4,7 +4,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. It has no clean build yet: its trial top-spare-1 stopped at the top's global route with congestion, and the items open are in `signoff/pending` (see Status). The figures in the table are release 1.2's, except the rows on spares and the tree stage, which come from trial top-spare-1.
+**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. It also carries the RTL fix of the pairing limit (run record "RTL changes after the freeze"), which release 1.2's layout does not have. Release 1.3 has no clean build yet, and the items open are in `signoff/pending` (see Status). The figures in the table are release 1.2's, except the rows on spares and the tree stage, which come from trial top-spare-1 and run top-pairing-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean c
 
 ## Status
 
-The flow at this commit is release 1.3's and is not yet signed off (run record "Spare cells, the tree stage, and trial top-spare-1"). In trial top-spare-1 the tile with its spare groups reached GDS and passed every sign-off check but grid and static drop, which failed on the supply pins of its dont-touch spares; `spares.tcl` now connects them before it holds them, which is checked at placement but not yet through sign-off. The top passed placement and its tree stage, where the skew through both levels read 84.4 ps at SS on the estimates (102.2 ps on top-route-10's tree), and then its global route overflowed (148, at the ends of the north strip) where top-route-10 had none. With the north strip's spares removed the overflow stayed (136), and its cause is open. The committed views in `views/` are release 1.2's.
+The flow at this commit is release 1.3's and is not yet signed off (run records "Spare cells, the tree stage, and trial top-spare-1" and "The pairing limit laid out"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, and then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its tile passes every sign-off check, grid and static drop among them now that the spares' supply pins are connected, and its top routed globally with no overflow (trial top-spare-1's overflow of 148 came from a resumed build and did not recur from an empty folder). The top's run through the ECO, its sign-off and the own checks are recorded in the run record where they finished. The committed views in `views/` are release 1.2's.
 
 What follows describes release 1.2.
 
@@ -46,7 +46,7 @@ The outline is the one derived for the top's 54% utilization (run record "The to
 
 Top-route-9 had missed only the clock skew through both levels (116.8 ps at SS against 100 ps): two groups of the top's register leaves, which the clock stage hangs on buffers of their own from a branch that its estimate ranks nearest, came 29 to 62 ps before the top's mean on the routed wires, while the tiles' registers arrive up to 55 ps after it. The ECO now corrects the tree on the extracted wires before it repairs hold: a subtree whose registers all arrive more than 25 ps early gets buffers ahead of it, and a leaf with a clock pin over 60 ps at SS gets a buffer of its own for each distant group of its registers (run record "Early branches, split leaves, and the tenth clean build"). The skew through both levels is now 76.0 ps at SS, and the top's clock-pin slew at TT 36.3 ps.
 
-RTL freeze is declared at commit b1ccfe4. Two RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, and one size parameter for every level. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
+RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit, at which a first row 1,024 vectors ahead of the writer is paired with no written vector and the feeder's count and the bank pointer stay in step. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
 Closed:
 - specification, interface specification, design review table, integration notes and release notes (`doc/`, this file);
@@ -65,9 +65,10 @@ Closed in the flow of release 1.3, not yet in a clean build:
 - the engine's Liberty with its own derates (`scripts/liberty_derate.py`), judged against the routed timing with the derates in (on top-route-10: worst -6.4 ps at SS, -7.8 ps at FF), and its committed views with `[[rebuilt]]` entries;
 - the tree stage's corrections and `make check-tree-skew` on the tree stage's and the global route's estimates, with a negative test;
 - the bench's random runs through the void re-read (`COVER void_reread`, 9, 44 and 6 with the sign-off seeds), which fail when none is reached, with a negative test;
-- the tile's route recheck through DRT-1231, by a second session.
+- the tile's route recheck through DRT-1231, by a second session;
+- the tile's grid and static drop with the spares' supply pins connected (run top-pairing-1).
 
-Open, in `signoff/pending`: release 1.3's clean build, the top's global route overflow, the committed views of release 1.3, the tile's grid and static drop with the spares' supply pins connected, the skew through both levels after global route, and the top's hold margin on the final route.
+Open, in `signoff/pending`: release 1.3's clean build, the committed views of release 1.3, the skew through both levels after global route, the top's hold margin on the final route, and the pairing limit's layout in a clean build and a release.
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps (+10.1 ps in top-route-9): the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 0 ps;
@@ -79,6 +80,8 @@ Weak points that are not misses:
 - a spare flop has no reset (the scan flop has none), so a fix that needs one builds it from a spare gate on its data input;
 - a register that no row site wide enough for a group reaches within the level's reach gets a group at the nearest such site: in CI's top, placed against the tile's placement views, two registers in the band lay 18.7 and 22.7 um from theirs (none in trial top-spare-1's top), and `check_cells` holds the routed levels to 20 um;
 - the tile's clock insertion is 165 to 213 ps against its planned share of about 150 ps;
+- the bench accepts a register read that matches the `clk` state of up to 16 `pclk` cycles (and four `clk` cycles) before it, and five `pclk` cycles for STATUS.clk_reset, looser than the ten and three cycles that the interface specification now states;
+- one mutant of the pairing fix (`paired_open_next` without `pairing_full`) cannot be caught at the ports, since it changes only compares that are all true in that cycle;
 - the held closes that take `test=random` and `test=stress` through the void re-read set ERROR.hold (and some ERROR.open) early in each run, so a hold or open bit set wrongly by legal traffic shows there only before the first one, and otherwise in the legal runs such as `test=hold` with its random hold;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
 - the top's static drop on VSS (1.33%) leaves 0.17 points against 1.5%.
