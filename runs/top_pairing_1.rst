@@ -35,9 +35,20 @@ The top's 41 spare groups hold 492 cells (57.4 um2). Its global route ended with
 
 Trial top-spare-1 had overflowed by 148 at the ends of the north strip. That trial was a clean build resumed with later scripts, and its tile and top came from different commits; from an empty folder the overflow did not recur, and its cause in the trial is not known. After the global route, setup read +1.45 ps and hold -2.87 ps (TNS -9.54 ps) on its estimates, before the routed repairs.
 
+The skew through both levels, from ``checks/flat_timing.py --clock-only`` with the routed tile linked in (the check that ``make check-tree-skew`` runs), on the tree stage's placement estimates and on the global routes:
+
+.. code-block:: text
+
+   4_cts    FLAT PASS clock func_ss: insertion 504.3 to 573.2 ps, skew 68.9 ps over 32758 registers
+   4_cts    FLAT PASS clock func_ff: insertion 325.1 to 373.5 ps, skew 48.4 ps over 32758 registers
+   5_1_grt  FLAT PASS clock func_ss: insertion 479.3 to 560.4 ps, skew 81.1 ps over 32758 registers
+   5_1_grt  FLAT PASS clock func_ff: insertion 299.5 to 362.6 ps, skew 63.1 ps over 32758 registers
+
+So the tree meets the 100 ps at SS before routing with 19 ps to spare after global route, and 441 spare flops are left out of it (their clock is tied low until a fix uses one). The latest registers after global route are write-data registers of the north strip, the earliest the APB snapshot registers.
+
 The ECO's tree steps, kept as a safety net, changed little on this tree: three clock drivers upsized for clock-pin slew, no leaf buffer for spread registers, no early subtree delayed (15 early subtrees, 14 of them on the APB snapshot clock, were left because they also clock other loads), and no port register moved. Its slew repair then changed 16 driver sizes, and its repairs gave 369 new or resized cells before its new route.
 
 Not done
 --------
 
-The top's ECO route, its final stage and GDS, its sign-off run and the own checks had not ended when this record was written, so the top's routed slack, its hold margin on the final parasitics, the skew through both levels after routing and the top's sign-off verdict are not known for this run. No ``--release`` run was made.
+The top's ECO route, its final stage and GDS, its sign-off run and the own checks had not ended when this record was written, so the top's routed slack, its hold margin on the final parasitics, the skew through both levels on the routed wires and the top's sign-off verdict are not known for this run. No ``--release`` run was made.

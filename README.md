@@ -30,7 +30,7 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-10 |
 | Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-10 |
 | Spare cells (release 1.3 flow) | about 1% of each level's cell area, every register within about 20 um of a group | tile 25 groups, 48.5 um2, 1.13%, reach 14.8 um; top 41 groups, 57.4 um2, 2.07%, reach 16.4 um (placed) | trial top-spare-1 |
-| Skew through both levels at the tree stage (release 1.3 flow) | at most 100 ps at SS, with margin | 84.4 ps at SS, 58.0 ps at FF on placement estimates; after global route not measured | trial top-spare-1 |
+| Skew through both levels before routing (release 1.3 flow) | at most 100 ps at SS, with margin | 68.9 ps at SS, 48.4 ps at FF at the tree stage; 81.1 ps at SS, 63.1 ps at FF after global route (estimates) | top-pairing-1 |
 
 Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean clone of commit 00ceb72 and the build of release 1.2, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Early branches, split leaves, and the tenth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
@@ -68,7 +68,7 @@ Closed in the flow of release 1.3, not yet in a clean build:
 - the tile's route recheck through DRT-1231, by a second session;
 - the tile's grid and static drop with the spares' supply pins connected (run top-pairing-1).
 
-Open, in `signoff/pending`: release 1.3's clean build, the committed views of release 1.3, the skew through both levels after global route, the top's hold margin on the final route, and the pairing limit's layout in a clean build and a release.
+Open, in `signoff/pending`: release 1.3's clean build, the committed views of release 1.3, the top's hold margin on the final route, and the pairing limit's layout in a clean build and a release.
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps (+10.1 ps in top-route-9): the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 0 ps;
