@@ -193,3 +193,8 @@ export ECO_ROUTED_HOLD_PS = 15
 # top-route-10 with this repair held back to 0 ps.
 export ECO_ROUTED_HOLD_REPAIR_PS = 10
 export ECO_ROUTED_HOLD_MARGIN = 15
+# Endpoints under this setup slack on the new route, ps, in the flow's terms (the main clock's
+# inputs with their 30 ps margin), take SLVT cells on their worst path (eco.tcl). In run
+# top-pairing-1, one RVT hold cell on wr_valid's stem left four paths 30.4 ps short after the new
+# route; as SLVT it left +29.3 ps with the hold slack unchanged at 14.0 ps.
+export ECO_ROUTED_SETUP_PS = 0

@@ -598,6 +598,127 @@ if {[info exists ::env(ECO_ROUTED_HOLD_REPAIR_PS)]} {
   }
 }
 
+# Setup on the new wires
+# The repairs above time the nets that they change on wire-load estimates, and the new route
+# takes other detours: in run top-pairing-1 the hold repair put an HB4xp67 on wr_valid's stem,
+# setup read +27.4 ps before the new route (the flow's 30 ps input margin included) and -30.4 ps
+# after it, on the paths from wr_valid to u_feeder's fill_bank_q and length registers (-1.0 ps
+# in sign-off). Where the new route leaves an endpoint under ECO_ROUTED_SETUP_PS of setup slack,
+# the cells of its worst path take their SLVT twins, whose layout and pins are those of the LVT
+# and RVT cells, so no wire moves. The largest delay goes first, registers and clock cells keep
+# theirs, and a swap that leaves the cell's output under ECO_ROUTED_HOLD_PS of hold slack at
+# either corner is undone. The rounds end when every endpoint meets the target or no cell of a
+# failing path can change.
+proc latest_arrival {pin} {
+  set latest 0
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if {[string is double -strict $arrival]} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+proc stage_delay {pin} {
+  # Delay of the cell that drives pin, from its latest input to pin, at the slow corner
+  set inst [get_cells -of_objects $pin]
+  set out [latest_arrival $pin]
+  set latest 0
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    set latest [expr {max($latest, [latest_arrival $input])}]
+  }
+  return [expr {$out - $latest}]
+}
+proc swap_setup_paths {target hold rounds} {
+  set swapped 0
+  set done {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $target -sort_by_slack]
+    puts [format "eco: setup round %d, %d endpoints under %.1f ps" $round [llength $ends] $target]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # The paths' pins are read before any other timing query, which ends the paths.
+    set path_pins {}
+    foreach end $ends {
+      set pins {}
+      foreach pin [[$end path] pins] {
+        lappend pins [get_full_name $pin]
+      }
+      lappend path_pins [list [get_full_name [$end pin]] $pins]
+    }
+    set paths {}
+    foreach path $path_pins {
+      lassign $path endpoint pins
+      # The path's drivers that may change
+      set candidates {}
+      foreach pin [get_pins -quiet $pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master]} {
+          continue
+        }
+        set db_inst [[ord::get_db_block] findInst $name]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isSequential]} {
+          continue
+        }
+        set db_net [[$db_inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+          continue
+        }
+        lappend candidates [list $name $master [get_full_name $pin] [stage_delay $pin]]
+      }
+      lappend paths [list $endpoint $candidates]
+    }
+    set changed 0
+    foreach path $paths {
+      lassign $path endpoint candidates
+      if {[get_property [get_pins $endpoint] slack_max] >= $target} {
+        continue
+      }
+      # Slowest first
+      foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+        lassign $candidate name master pin delay
+        if {[dict exists $done $name]} {
+          continue
+        }
+        dict set done $name 1
+        regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt
+        replace_cell [get_cells $name] ${stem}SL
+        set slack_min [get_property [get_pins $pin] slack_min]
+        if {$slack_min < $hold} {
+          replace_cell [get_cells $name] $master
+          puts [format "eco: %s kept %s, %.1f ps of hold slack as SLVT" $name $master $slack_min]
+          continue
+        }
+        incr swapped
+        incr changed
+        set slack [get_property [get_pins $endpoint] slack_max]
+        puts [format "eco: %s (%s, %.1f ps) took SLVT for %s, now %.1f ps" $name $master $delay \
+          $endpoint $slack]
+        if {$slack >= $target} {
+          break
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped cells took SLVT for setup"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if {[info exists ::env(ECO_ROUTED_SETUP_PS)]} {
+  swap_setup_paths $::env(ECO_ROUTED_SETUP_PS) $::env(ECO_ROUTED_HOLD_PS) 10
+  write_db $build/5_3_eco.odb
+}
+
 # Fillers, as in fill.tcl
 set fillers {}
 foreach vt $::env(ASAP7_USE_VT) {
