@@ -48,7 +48,44 @@ So the tree meets the 100 ps at SS before routing with 19 ps to spare after glob
 
 The ECO's tree steps, kept as a safety net, changed little on this tree: three clock drivers upsized for clock-pin slew, no leaf buffer for spread registers, no early subtree delayed (15 early subtrees, 14 of them on the APB snapshot clock, were left because they also clock other loads), and no port register moved. Its slew repair then changed 16 driver sizes, and its repairs gave 369 new or resized cells before its new route.
 
+The top's ECO route
+-------------------
+
+The ECO's hold repair, on the routed wires at SS and FF together, inserted 115 hold cells for 371 endpoints (worst -16.3 ps, TNS -919.9 ps); setup read +23.4 ps before it and +27.4 ps after the setup repair, both in the flow's terms, in which the main clock's inputs carry a margin of 30 ps. The new detailed route of all 26,235 signal and clock nets took 68 minutes on 8 threads and ended with 0 markers. On the new wires:
+
+.. code-block:: text
+
+   eco: new route
+   worst slack max -30.44
+   tns max -289.51
+   worst slack min 13.99
+   eco: 1 drivers of pins over 305 ps on the new wires, 1 took SLVT
+   eco: 14.0 ps of hold slack on the new route
+
+The final stage, GDS and the top's views followed. The final reports of the flow, with one corner loaded, read setup -1.0 ps (4 endpoints, TNS -3.0 ps) and hold +38.2 ps at SS, and setup +262.1 ps and hold +12.1 ps at FF, with no slew or capacitance miss. Sign-off's timing groups (``signoff run --only timing``) agree on setup:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 270 s
+           fail setup/func/SS: -0.000956 ns (at least 0), wr_valid to u_feeder.fill_bank_q$_SDFFE_PN0P_/D; 4 of 10090 endpoints miss, by 0.002967 ns in all
+
+Every hold item, every electrical item and the parasitics passed there. The failing paths run from ``wr_valid`` through ``input1137``, the hold cell ``hold9324`` (HB4xp67, RVT, 153.9 ps) that the ECO's hold repair had put on the port's stem for the SRAMs' write-data hold, and the write port's decode to ``u_feeder.fill_bank_q`` and three ``u_feeder.length`` registers. The hold repair timed that cell on wire-load estimates (EST-0027); on the new wires it drives a 90 ps slew into a net that the new route took on a longer detour, and the path lost 58 ps.
+
+The setup step on the new route
+-------------------------------
+
+The ECO now ends with a setup step (commit 24c5ada, on for the top only with ``ECO_ROUTED_SETUP_PS = 0``): each endpoint under the target on the new route has the cells of its worst path, largest delay first, take their SLVT twins, which have the layout and pins of the LVT and RVT cells, so that no wire moves; registers and clock cells keep theirs, and a swap that leaves the cell's output under 15 ps of hold slack at either corner is undone. On this run's routed database (``5_3_eco.odb`` with the new route's parasitics, both corners loaded, in a session of its own) the step changed one cell:
+
+.. code-block:: text
+
+   eco: setup round 1, 15 endpoints under 0.0 ps
+   eco: hold9324 (HB4xp67_ASAP7_75t_R, 149.2 ps) took SLVT for u_feeder.fill_bank_q$_SDFFE_PN0P_/D, now 33.0 ps
+   eco: setup round 2, 0 endpoints under 0.0 ps
+   eco: 1 cells took SLVT for setup
+   worst slack max 29.32
+   worst slack min 13.99
+
 Not done
 --------
 
-The top's ECO route, its final stage and GDS, its sign-off run and the own checks had not ended when this record was written, so the top's routed slack, its hold margin on the final parasitics, the skew through both levels on the routed wires and the top's sign-off verdict are not known for this run. No ``--release`` run was made.
+The top's full sign-off run and the own checks were not run on this build before the ECO was run again with the setup step, so the skew through both levels on the routed wires and the top's sign-off verdict are not known for its first ECO. No ``--release`` run was made.
