@@ -85,7 +85,80 @@ The ECO now ends with a setup step (commit 24c5ada, on for the top only with ``E
    worst slack max 29.32
    worst slack min 13.99
 
+The ECO again, with the setup step
+----------------------------------
+
+The clone then took commit 24c5ada and ran the top's ECO again on the same detailed route (``make -o flow/fre_top/config.mk views``, which kept the top's earlier stages, whose inputs had changed only by the new variable). It repeated the first ECO exactly up to the new step, the same 369 cells and the same new route with -30.44 ps, 0 markers, 80 minutes in all, and the step then made the one swap of the trial above:
+
+.. code-block:: text
+
+   eco: after the ECO
+   worst slack max 29.32
+   tns max 0.00
+   worst slack min 13.99
+
+The final stage, GDS and views followed. Those views are the ones committed in ``views/`` (commit a529d22).
+
+Sign-off
+--------
+
+The tile's sign-off run, with the pending rows of commit 884af47 (none for the tile):
+
+.. code-block:: text
+
+   figures: bench_elements_per_kcycle=32000 bench_latency_cycles=16 synth_cells=29508 die_area_um2=7763.2 core_area_um2=7361.3 cell_area_um2=4746.8 wire_length_um=1.4563e+05 power_mw=5.8986 period_ns=1.176 setup_slack_ns=0.012644 hold_slack_ns=0.011433 timed_endpoints=15028 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS fre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's first sign-off run after the new ECO, with release 1.2's views still committed, was stopped during its DRC: every other check it had ended passed, and ``rebuilt`` was open on its pending row. With this build's views committed (commit a529d22) the top's whole run gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 182 s
+   PASS  clocks       16 of 16 items passed, 1095 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  drc          3 of 3 items passed, 3248 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_elements_per_kcycle=32000 bench_latency_cycles=16 synth_cells=16449 die_area_um2=1.0993e+05 core_area_um2=1.0836e+05 cell_area_um2=3339.1 wire_length_um=4.0633e+05 power_mw=177.18 period_ns=1.176 setup_slack_ns=0.058811 hold_slack_ns=0.012116 timed_endpoints=20372 exceptions=10 excepted_endpoints=612 max_delays_ns=1.176
+   SIGNOFF PASS fre_top: 31 passed; not applicable: frozen, antenna, faults
+
+Its other items: port skew of ``clk`` 31.8 ps at SS (``u_control.row_mask[30]``), clock-pin slew 45.1 ps at TT, worst slew 314.5 ps at SS (``_23399_/B``, against 320 ps), static drop 0.74% on VDD and 1.39% on VSS, 177.2 mW, setup +58.8 ps at SS, hold +12.1 ps at FF.
+
+Own checks
+----------
+
+``make own-checks`` ran in the same clone on the same databases and ended with exit 0:
+
+.. code-block:: text
+
+   FOURSTATE PASS
+   SCAN PASS: 2 chains of 1848 to 1849 flops in fre_tile
+   SCAN PASS: 17 chains of 190 to 2048 flops in fre_top
+   FLAT PASS setup func_ss: WNS 17.0 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT PASS hold func_ff: WNS 11.4 ps, TNS 0.0 ps, 0 failing endpoints
+   FLAT PASS clock func_ss: insertion 434.6 to 527.2 ps, skew 92.6 ps over 32758 registers
+   FLAT PASS clock func_ff: insertion 275.4 to 343.1 ps, skew 67.7 ps over 32758 registers
+   FLAT PASS: all views, lanes, clock figures and port budgets within limits
+   FLAT PASS: clock insertion and skew at func SS and FF within limits      (tree stage and global route)
+   check_cells: PASS cells all levels: 256,534 placed against about 243,000 (+5.6%, allowed 10%)
+   check_cells: PASS spares fre_top: 41 groups, 492 cells, 57.4 um2 (2.09% of the level's cells, 0.5% to 2.5%), every register within 16.3 um of a group's centre (at most 20)
+   check_cells: PASS SLVT all levels: 29,799 of 294,625 cells (10.1%, at most 25%)
+   check_floorplan: PASS      (both levels)
+   LIBERTY PASS result SS: ... worst clock_to_output res_data[5] fall against clk: Liberty 699.6 ps, routed with derates 705.0 ps (without 671.4 ps), difference -5.4 ps (tolerance 10)
+   LIBERTY PASS result FF: ... worst clock_to_output res_data[5] fall against clk: Liberty 431.5 ps, routed with derates 438.5 ps (without 417.6 ps), difference -7.0 ps (tolerance 10)
+   LIBERTY PASS: every group at SS and FF within 10 ps
+
+On the routed wires the latest registers are the tiles' drain registers and the earliest, as at the tree stage, the APB status snapshot registers; the skew grew from 81.1 ps after global route to 92.6 ps. ``make check-contexts`` was up to date in this clone from an earlier run and was not run again; it passed in top-route-11 on the same RTL and bench.
+
+The negative tests (``make checks-negative``) were not run on this build; those of the four-state check, the bench's void re-read, the contexts and the scan shift failed as planted in the clean build top-route-11.
+
 Not done
 --------
 
-The top's full sign-off run and the own checks were not run on this build before the ECO was run again with the setup step, so the skew through both levels on the routed wires and the top's sign-off verdict are not known for its first ECO. No ``--release`` run was made.
+The top's first ECO had no whole sign-off run and no own checks. No ``--release`` run was made, since this run is not a clean build (``signoff/pending``).
+
+Picture
+-------
+
+``doc/fre_top_routed_pairing.png`` is the routed and filled top of this run, drawn by ``scripts/layout_picture.py`` with the arguments of ``make picture-routed``: four tiles north and four south of the SRAM band, as in release 1.2.

@@ -4,7 +4,9 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, and a top clock tree that is held to the skew through both levels at the tree stage. It also carries the RTL fix of the pairing limit (run record "RTL changes after the freeze"), which release 1.2's layout does not have. Release 1.3 has no clean build yet, and the items open are in `signoff/pending` (see Status). The figures in the table are release 1.2's, except the rows on spares and the tree stage, which come from trial top-spare-1 and run top-pairing-1.
+**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, a top clock tree that is held to the skew through both levels at the tree stage, and an ECO step that gives the worst paths SLVT cells after the new route. It also carries the RTL fix of the pairing limit (run record "RTL changes after the freeze"), which release 1.2's layout does not have.
+
+**Release 1.3's layout, built in run top-pairing-1, gives SIGNOFF PASS at both levels with the sign-off configuration and committed views of commit a529d22, but it is not yet released:** run top-pairing-1 is not one uninterrupted clean build, and the clean build top-route-11 of commit 24c5ada, which gave the tile SIGNOFF PASS and repeated top-pairing-1's databases to the byte through the top's global route, was stopped in the top's detailed route. The items open are in `signoff/pending` (see Status). The first table gives release 1.2's figures; the second gives release 1.3's layout in top-pairing-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,14 +31,35 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 | Top utilization | 54% | 55.1% placed | top-route-10 |
 | SLVT share | at most 25% of cells | tile 10.0%, top 9.9%, all levels 10.0% (routed) | top-route-10 |
 | Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | tile 127.224 x 61.02 um (7,763 um2); die 511.488 x 214.92 um (109,929 um2, 2.38:1) | top-route-10 |
-| Spare cells (release 1.3 flow) | about 1% of each level's cell area, every register within about 20 um of a group | tile 25 groups, 48.5 um2, 1.13%, reach 14.8 um; top 41 groups, 57.4 um2, 2.07%, reach 16.4 um (placed) | trial top-spare-1 |
-| Skew through both levels before routing (release 1.3 flow) | at most 100 ps at SS, with margin | 68.9 ps at SS, 48.4 ps at FF at the tree stage; 81.1 ps at SS, 63.1 ps at FF after global route (estimates) | top-pairing-1 |
 
 Every figure comes from run top-route-10, one `make -k -j3 signoff` in a clean clone of commit 00ceb72 and the build of release 1.2, unless another run is named. The runs are listed in the table of runs under `runs/`, and the run record "Early branches, split leaves, and the tenth clean build" gives the before-and-after figures. SRAM-based figures rest on the `fakeram_256x128` abstract and its typical-only Liberty model and are estimates.
 
+Release 1.3's layout, run top-pairing-1 (the tile as in the clean build top-route-11; the top's ECO of commit 24c5ada), sign-off runs with the configuration of commit a529d22 and own checks on the same databases:
+
+| Target | Specification | Measured |
+|---|---|---|
+| Main clock at SS, routed, extracted, OCV and uncertainty in | no negative slack | tile +12.6 ps; top +58.8 ps; flat through both levels +17.0 ps |
+| Hold at FF, routed, extracted | no negative slack | tile +11.4 ps; top +12.1 ps; flat +11.4 ps |
+| `hold_q` and row command reach every lane in the next cycle, SS and FF | all 32 lanes | all 32 lanes, setup 262.0 to 516.6 ps, hold 52.8 to 150.8 ps (flat timing) |
+| Tile port budgets met in the routed top | every group | every group at SS and FF; row data 533.2 ps against 650 ps, commands 429.6 ps against 600 ps, partials 729.1 ps against 760 ps (flat timing) |
+| Clock insertion through both levels | at most 595 ps | 527.2 ps at SS (flat timing) |
+| Clock skew through both levels | at most 100 ps | 92.6 ps at SS, 67.7 ps at FF (flat timing) |
+| Port skew, each level | at most 5% of the period (58.8 ps) | tile 20.0 ps; top 31.8 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | tile 43.3 ps; top 45.1 ps |
+| Slew at SS | at most 320 ps at every pin | tile 249.4 ps; top 314.5 ps |
+| Static IR drop | at most 1.5% a level | tile 0.23% (VDD), 0.21% (VSS); top 0.74% (VDD), 1.39% (VSS) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (top-pairing-1 and top-route-11) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed |
+| Skew through both levels before routing | at most 100 ps at SS, with margin | 68.9 ps at SS at the tree stage, 81.1 ps after global route (estimates) |
+| Spare cells | about 1% of each level's cell area, every register within about 20 um of a group | tile 25 groups, 375 cells, 48.5 um2; top 41 groups, 492 cells, 57.4 um2 |
+| Placed cells | tile about 28,000, top about 19,000, all levels about 243,000 | tile 29,734, top 18,662, all levels 256,534 |
+| Top utilization | 54% | 55.2% placed |
+| SLVT share | at most 25% of cells | tile 10.2%, top 9.5%, all levels 10.1% (routed) |
+| Outline | about 5:2, tile at most 7,800 um2, die at most 113,000 um2 | as release 1.2 |
+
 ## Status
 
-The flow at this commit is release 1.3's and is not yet signed off (run records "Spare cells, the tree stage, and trial top-spare-1" and "The pairing limit laid out"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, and then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its tile passes every sign-off check, grid and static drop among them now that the spares' supply pins are connected, and its top routed globally with no overflow (trial top-spare-1's overflow of 148 came from a resumed build and did not recur from an empty folder). The top's run through the ECO, its sign-off and the own checks are recorded in the run record where they finished. The committed views in `views/` are release 1.2's.
+The flow at this commit is release 1.3's (run records "Spare cells, the tree stage, and trial top-spare-1", "The pairing limit laid out" and "The eleventh clean build, stopped in the top's detailed route"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its top's first ECO left four write-port paths 1.0 ps short in sign-off, behind a hold cell that the ECO's hold repair had put on `wr_valid`'s stem; the ECO's new setup step (commit 24c5ada) gives that cell its SLVT twin on the new route, and the ECO, run again on the same route, repeated itself up to that step. With the views of that build committed (commit a529d22), both levels give SIGNOFF PASS: the tile with 28 checks passed, the top with 31. The own checks ran on the same databases (four-state, scan shift, flat timing with the port budgets, the tree-skew check, cells and the SLVT share, the floorplan, and the engine's Liberty against its routed timing, worst -7.0 ps at FF), and all passed; the bench at one and three contexts passed in top-route-11 on the same RTL. The clean build top-route-11 of commit 24c5ada gave the tile SIGNOFF PASS with the same figures and wrote the same databases as top-pairing-1, to the byte, through the top's global route; it was stopped in the top's detailed route, since from an empty folder to both sign-off runs the flow now takes about six hours. Release 1.3 is not released until such a build ends and passes.
 
 What follows describes release 1.2.
 
@@ -53,7 +76,7 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-10;
+- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-11;
 - the top: SIGNOFF PASS from the clean builds top-route-9 and top-route-10, with routing and DRC, setup and hold at every corner, slew and capacitance at every pin, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record;
 - the top's 54% utilization: 55.1% placed;
 - through both levels: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-10);
@@ -66,13 +89,18 @@ Closed in the flow of release 1.3, not yet in a clean build:
 - the tree stage's corrections and `make check-tree-skew` on the tree stage's and the global route's estimates, with a negative test;
 - the bench's random runs through the void re-read (`COVER void_reread`, 9, 44 and 6 with the sign-off seeds), which fail when none is reached, with a negative test;
 - the tile's route recheck through DRT-1231, by a second session;
-- the tile's grid and static drop with the spares' supply pins connected (run top-pairing-1).
+- the tile's grid and static drop with the spares' supply pins connected (runs top-pairing-1 and top-route-11);
+- the ECO's setup step on the new route, which swaps the worst paths' cells to their SLVT twins without moving a wire (run top-pairing-1: one cell, setup from -30.4 ps to +29.3 ps in the flow's terms, hold unchanged);
+- the top with the pairing fix: SIGNOFF PASS at both levels on run top-pairing-1, with its views committed, and the flat checks through both levels on it.
 
-Open, in `signoff/pending`: release 1.3's clean build, the committed views of release 1.3, the top's hold margin on the final route, and the pairing limit's layout in a clean build and a release.
+Open, in `signoff/pending`: release 1.3's clean build, and with it the pairing limit's layout in a clean build and a release.
 
 Weak points that are not misses:
-- the top's hold at FF is +2.0 ps (+10.1 ps in top-route-9): the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 0 ps;
-- the top's worst slew at SS is 304.1 ps, at a column driver's input, against 320 ps;
+- the top's hold at FF is +2.0 ps in release 1.2 (+10.1 ps in top-route-9) and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 10 ps;
+- the skew through both levels in top-pairing-1 is 92.6 ps at SS on the routed wires against 100 ps (81.1 ps after global route), with the tiles' drain registers latest and the APB snapshot registers earliest;
+- the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
+- a clean build from an empty folder through both levels' sign-off now takes about six hours (top-route-11), where release 1.2's took 164 minutes;
+- the top's worst slew at SS is 304.1 ps in release 1.2, at a column driver's input, and 314.5 ps in top-pairing-1 (`_23399_/B`), against 320 ps;
 - the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
 - release 1.2's Liberty models carry no on-chip variation; the flow now adds the engine's derates to them, and that derated model is judged by a check that shares its arc procedure (`scripts/port_arcs.tcl`) with the generator, moves each clock-to-output table by the difference measured at 5 fF only, leaves the `clk` and `pclk` insertion arcs and the `rst_n` and `presetn` bounds as written, and gives the core one clock-to-output arc with the late derate, which is optimistic for the core's hold checks on the engine's outputs;
 - the LEF and SDC in `views/` carry no header naming their generator; `views/README.rst` names it;
@@ -84,7 +112,7 @@ Weak points that are not misses:
 - one mutant of the pairing fix (`paired_open_next` without `pairing_full`) cannot be caught at the ports, since it changes only compares that are all true in that cycle;
 - the held closes that take `test=random` and `test=stress` through the void re-read set ERROR.hold (and some ERROR.open) early in each run, so a hold or open bit set wrongly by legal traffic shows there only before the first one, and otherwise in the legal runs such as `test=hold` with its random hold;
 - the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
-- the top's static drop on VSS (1.33%) leaves 0.17 points against 1.5%.
+- the top's static drop on VSS leaves 0.17 points against 1.5% in release 1.2 (1.33%) and 0.11 points in top-pairing-1 (1.39%).
 
 ## Release 1.2
 
@@ -110,7 +138,7 @@ Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same out
 | SPEF at SS and FF (the kit's extraction rules have one corner, so both hold the same parasitics) | `fre_tile_ss.spef`, `fre_tile_ff.spef`, `fre_top_ss.spef`, `fre_top_ff.spef` |
 | SDC of each mode | `fre_tile_func.sdc`, `fre_tile_shift.sdc`, `fre_top_func.sdc`, `fre_top_shift.sdc` |
 
-The engine's LEF, Liberty and SDC are also committed in `views/` (`make views-commit`), and sign-off's `rebuilt` check fails a release whose copies differ from the ones built from its layout. The copies there now are release 1.2's, written from top-route-10's databases, with the derates added by the flow of release 1.3.
+The engine's LEF, Liberty and SDC are also committed in `views/` (`make views-commit`), and sign-off's `rebuilt` check fails a release whose copies differ from the ones built from its layout. The copies there now are written from run top-pairing-1's databases, which hold the pairing fix; those of release 1.2's layout are at commit 53f9626.
 
 The FRE integration notes give the pins, the clock entry, the power grid, the port budgets by mode, the scan chains, the resets and the halo, and which figures rest on the SRAM's typical-only model.
 
