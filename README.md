@@ -61,6 +61,8 @@ Release 1.3's layout, run top-pairing-1 (the tile as in the clean build top-rout
 
 The flow at this commit is release 1.3's (run records "Spare cells, the tree stage, and trial top-spare-1", "The pairing limit laid out" and "The eleventh clean build, stopped in the top's detailed route"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its top's first ECO left four write-port paths 1.0 ps short in sign-off, behind a hold cell that the ECO's hold repair had put on `wr_valid`'s stem; the ECO's new setup step (commit 24c5ada) gives that cell its SLVT twin on the new route, and the ECO, run again on the same route, repeated itself up to that step. With the views of that build committed (commit a529d22), both levels give SIGNOFF PASS: the tile with 28 checks passed, the top with 31. The own checks ran on the same databases (four-state, scan shift, flat timing with the port budgets, the tree-skew check, cells and the SLVT share, the floorplan, and the engine's Liberty against its routed timing, worst -7.0 ps at FF), and all passed; the bench at one and three contexts passed in top-route-11 on the same RTL. The clean build top-route-11 of commit 24c5ada gave the tile SIGNOFF PASS with the same figures and wrote the same databases as top-pairing-1, to the byte, through the top's global route; it was stopped in the top's detailed route, since from an empty folder to both sign-off runs the flow now takes about six hours. Release 1.3 is not released until such a build ends and passes.
 
+The clean build top-route-12 of commit 06388bb (run record "The twelfth clean build, release 1.3") started from an empty folder at 15:29. Its tile gave SIGNOFF PASS with 28 checks passed (setup +13.9 ps, hold +12.0 ps, port skew 20.2 ps, static drop 0.23%). Its tile is not top-pairing-1's to the byte: the detailed placer's mirroring step in the tile's tree stage mirrored one instance more, and the same stage, run again on the same placed database, gave top-pairing-1's database, so the flow is not exactly repeatable from run to run. At the time of this commit the top was in its ECO, whose first new route left 4.1 ps of hold and so repaired hold and routed a second time; the top's sign-off run, the own checks on the routed top and the `--release` runs had not started.
+
 What follows describes release 1.2.
 
 Run top-route-10 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 00ceb72 in a clean clone, from 20:47 to 23:31 (164 minutes). Both levels give SIGNOFF PASS, and the make ends with exit 0: every own check passed, every negative test ran after its database, and each planted fault failed its check. `signoff run --release` then passed at both levels on the same databases.
@@ -93,13 +95,14 @@ Closed in the flow of release 1.3, not yet in a clean build:
 - the ECO's setup step on the new route, which swaps the worst paths' cells to their SLVT twins without moving a wire (run top-pairing-1: one cell, setup from -30.4 ps to +29.3 ps in the flow's terms, hold unchanged);
 - the top with the pairing fix: SIGNOFF PASS at both levels on run top-pairing-1, with its views committed, and the flat checks through both levels on it.
 
-Open, in `signoff/pending`: release 1.3's clean build, and with it the pairing limit's layout in a clean build and a release.
+Open, in `signoff/pending`: release 1.3's clean build (top-route-12 under way), and with it the pairing limit's layout in a clean build and a release.
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps in release 1.2 (+10.1 ps in top-route-9) and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 10 ps;
 - the skew through both levels in top-pairing-1 is 92.6 ps at SS on the routed wires against 100 ps (81.1 ps after global route), with the tiles' drain registers latest and the APB snapshot registers earliest;
 - the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
-- a clean build from an empty folder through both levels' sign-off now takes about six hours (top-route-11), where release 1.2's took 164 minutes;
+- a clean build from an empty folder through both levels' sign-off now takes seven to eight hours (top-route-12), where release 1.2's took 164 minutes;
+- the detailed placer's mirroring step in the tile's tree stage is not repeatable from run to run (one instance of 12,539 in top-route-12), so two clean builds of one commit can give layouts that differ a little, and views committed from one build differ from another's by more than the `rebuilt` check's tolerance;
 - the top's worst slew at SS is 304.1 ps in release 1.2, at a column driver's input, and 314.5 ps in top-pairing-1 (`_23399_/B`), against 320 ps;
 - the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
 - release 1.2's Liberty models carry no on-chip variation; the flow now adds the engine's derates to them, and that derated model is judged by a check that shares its arc procedure (`scripts/port_arcs.tcl`) with the generator, moves each clock-to-output table by the difference measured at 5 fF only, leaves the `clk` and `pclk` insertion arcs and the `rst_n` and `presetn` bounds as written, and gives the core one clock-to-output arc with the late derate, which is optimistic for the core's hold checks on the engine's outputs;
