@@ -273,7 +273,7 @@ One line for each run of the flow that decided something. Slack is setup at the 
    * - top-route-12
      - 06388bb
      - fre_tile and fre_top, clean clone
-     - tile to GDS and SIGNOFF PASS; top in its ECO's second new route at the time of this row, no top sign-off yet
+     - tile to GDS and SIGNOFF PASS; top to GDS after two ECO routes, its sign-off run failing slew at SS (334.4 ps against 320) and rebuilt
      - tile 13.9
      - 0
      - tile 12.0 at FF

@@ -36,11 +36,11 @@ What it built
    * - top detailed route (0 violations)
      - 20:13
    * - top ECO with its new route
-     - first new route 21:23; second hold repair and new route running at the time of this record
+     - 22:26, after a second hold repair and new route
    * - top final database, GDS and views
-     - not yet reached
+     - 22:34 (views)
    * - top sign-off run
-     - not yet reached
+     - running at the time of this record; two checks failed
    * - own checks and negative tests
      - not yet reached
 
@@ -73,7 +73,7 @@ The ECO read the routed top at setup +50.6 ps and hold +1.8 ps in the flow's ter
    eco: 1 drivers of pins over 305 ps on the new wires, 1 took SLVT
    eco: 4.1 ps of hold slack on the new route, second hold repair
 
-Under 10 ps of hold on the new route, the ECO repairs hold a second time and routes the level again: 22 hold cells for 28 endpoints, and a new route of 26,182 nets. top-pairing-1 had left 14.0 ps after its first new route and routed once.
+Under 10 ps of hold on the new route, the ECO repairs hold a second time and routes the level again: 22 hold cells for 28 endpoints, and a new route of 26,182 nets, with 0 markers. top-pairing-1 had left 14.0 ps after its first new route and routed once. After the second route the ECO read setup +58.7 ps and hold +9.5 ps; two drivers had pins over 305 ps on the new wires and only one of them could take an SLVT twin, and the setup step found no endpoint under 0 ps.
 
 
 Sign-off
@@ -88,7 +88,23 @@ The tile's sign-off run in the make:
 
 Its other items: port skew of ``clk`` 20.2 ps at SS, clock-pin slew 42.7 ps at TT, worst slew 262.7 ps at SS, static drop 0.23% on VDD and 0.21% on VSS.
 
-The top's sign-off run had not started at the time of this record. It will judge the top's committed views (``rebuilt``), which are still those of top-pairing-1: since this build's tile differs a little from top-pairing-1's, its top's Liberty models will differ from them by more than the check's 1% or 0.5 ps (the tile's own models differ by up to 3 ps in a setup or hold constraint), so this build's views have to be committed before its top can pass that check.
+The top's sign-off run in the make had these results at the time of this record (DRC still running):
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 5 items passed, 1 s
+           fail views/fre_top_ff.lib: 1 entries differ from build/views/fre_top_ff.lib: (its groups)
+           fail views/fre_top_ss.lib: 1 entries differ from build/views/fre_top_ss.lib: (its groups)
+           fail views/fre_top_func.sdc: differs from build/views/fre_top_func.sdc
+           fail views/fre_top_shift.sdc: differs from build/views/fre_top_shift.sdc
+   FAIL  electrical   11 of 13 items passed, 470 s
+           fail slew/func/SS: 1 pins over; worst column_driver_36/A 0.3344 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 472 s
+   PASS  clocks       16 of 16 items passed, 1067 s
+   PASS  ir           2 of 2 items passed, 722 s
+   PASS  mutants      2 of 2 items passed, 2557 s
+
+``rebuilt`` fails because the committed views are top-pairing-1's, as foreseen above. The slew miss is real: 334.4 ps at SS at the input of one column driver, against 320 ps, on the wires of the ECO's second new route, which the ECO's slew step before the route does not see and its SLVT swap after the route could not mend. So this build does not sign off the top, and release 1.3 stays open.
 
 Own checks
 ----------

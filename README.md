@@ -61,7 +61,7 @@ Release 1.3's layout, run top-pairing-1 (the tile as in the clean build top-rout
 
 The flow at this commit is release 1.3's (run records "Spare cells, the tree stage, and trial top-spare-1", "The pairing limit laid out" and "The eleventh clean build, stopped in the top's detailed route"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its top's first ECO left four write-port paths 1.0 ps short in sign-off, behind a hold cell that the ECO's hold repair had put on `wr_valid`'s stem; the ECO's new setup step (commit 24c5ada) gives that cell its SLVT twin on the new route, and the ECO, run again on the same route, repeated itself up to that step. With the views of that build committed (commit a529d22), both levels give SIGNOFF PASS: the tile with 28 checks passed, the top with 31. The own checks ran on the same databases (four-state, scan shift, flat timing with the port budgets, the tree-skew check, cells and the SLVT share, the floorplan, and the engine's Liberty against its routed timing, worst -7.0 ps at FF), and all passed; the bench at one and three contexts passed in top-route-11 on the same RTL. The clean build top-route-11 of commit 24c5ada gave the tile SIGNOFF PASS with the same figures and wrote the same databases as top-pairing-1, to the byte, through the top's global route; it was stopped in the top's detailed route, since from an empty folder to both sign-off runs the flow now takes about six hours. Release 1.3 is not released until such a build ends and passes.
 
-The clean build top-route-12 of commit 06388bb (run record "The twelfth clean build, release 1.3") started from an empty folder at 15:29. Its tile gave SIGNOFF PASS with 28 checks passed (setup +13.9 ps, hold +12.0 ps, port skew 20.2 ps, static drop 0.23%). Its tile is not top-pairing-1's to the byte: the detailed placer's mirroring step in the tile's tree stage mirrored one instance more, and the same stage, run again on the same placed database, gave top-pairing-1's database, so the flow is not exactly repeatable from run to run. At the time of this commit the top was in its ECO, whose first new route left 4.1 ps of hold and so repaired hold and routed a second time; the top's sign-off run, the own checks on the routed top and the `--release` runs had not started.
+The clean build top-route-12 of commit 06388bb (run record "The twelfth clean build, release 1.3") started from an empty folder at 15:29. Its tile gave SIGNOFF PASS with 28 checks passed (setup +13.9 ps, hold +12.0 ps, port skew 20.2 ps, static drop 0.23%). Its tile is not top-pairing-1's to the byte: the detailed placer's mirroring step in the tile's tree stage mirrored one instance more, and the same stage, run again on the same placed database, gave top-pairing-1's database, so the flow is not exactly repeatable from run to run. Its top's ECO left 4.1 ps of hold after its first new route, so it repaired hold and routed a second time; the top's sign-off run then failed two checks: `rebuilt` (the committed views are top-pairing-1's) and slew at SS, 334.4 ps at `column_driver_36/A` against 320 ps, a pin that the ECO's slew repair, which runs before the new route, did not see. Setup (+58.7 ps in the flow's terms), hold, clocks, IR drop and the mutants passed there. Release 1.3 therefore has no signed-off clean build.
 
 What follows describes release 1.2.
 
