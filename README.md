@@ -95,7 +95,7 @@ Closed in the flow of release 1.3, not yet in a clean build:
 - the ECO's setup step on the new route, which swaps the worst paths' cells to their SLVT twins without moving a wire (run top-pairing-1: one cell, setup from -30.4 ps to +29.3 ps in the flow's terms, hold unchanged);
 - the top with the pairing fix: SIGNOFF PASS at both levels on run top-pairing-1, with its views committed, and the flat checks through both levels on it.
 
-Open, in `signoff/pending`: release 1.3's clean build (top-route-12 under way), and with it the pairing limit's layout in a clean build and a release.
+Open, in `signoff/pending`: release 1.3's clean build (top-route-12's top fails slew at SS and rebuilt), and with it the pairing limit's layout in a clean build and a release.
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps in release 1.2 (+10.1 ps in top-route-9) and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 10 ps;
