@@ -274,7 +274,7 @@ The registers are on APB4 in the ``pclk`` domain. Every transfer completes with 
      - RO
      - Vectors dropped under rule 3
 
-Counters are 32 bits and wrap. Every register except ID, CONFIG, CONTROL and STATUS.clk_reset is a snapshot of the ``clk`` domain, taken at one ``clk`` edge. A snapshot taken at edge m shows STATUS.open, the bank states and the outstanding results with the events of cycle m-1 and earlier, and the counters, ERROR and FLAGS with those of cycle m-2 and earlier, so the fields of one snapshot are never more than one cycle apart. The ``pclk`` side takes snapshots continuously by a request and acknowledge handshake, so a read shows a snapshot taken at most ten ``pclk`` cycles before the edge that completes the read. If ``clk`` stops, the ten cycles count back instead from its last edge before the stop, for every read up to eight ``pclk`` cycles after its next edge. A reset of the ``clk`` domain counts as such a stop, from the edge at which the domain enters reset to the edge at which it leaves. An event in the cycle in which a clear acts counts after the clear. A snapshot taken in that cycle may show the state before or after the clear.
+Counters are 32 bits and wrap. Every register except ID, CONFIG, CONTROL and STATUS.clk_reset is a snapshot of the ``clk`` domain, taken at one ``clk`` edge. A snapshot taken at edge m shows STATUS.open, the bank states and the outstanding results with the events of cycle m-1 and earlier, and the counters, ERROR and FLAGS with those of cycle m-2 and earlier, so the fields of one snapshot are never more than one cycle apart. The ``pclk`` side takes snapshots continuously by a request and acknowledge handshake, so a read shows a snapshot taken at most ten ``pclk`` cycles before the edge that completes the read. If ``clk`` stops, the ten cycles count back instead from its last edge before the stop, for every read up to eight ``pclk`` cycles after its next edge. A reset of the ``clk`` domain counts as such a stop, from the edge at which the domain enters reset to the edge at which it leaves. A stop or reset that begins within five ``pclk`` cycles after the one before it ended continues that one. An event in the cycle in which a clear acts counts after the clear. A snapshot taken in that cycle may show the state before or after the clear.
 
 Clear and snapshot handshakes
   Both use a level request from ``pclk`` and a level acknowledge from ``clk``. The ``pclk`` side raises a request only while it sees the acknowledge low. While the ``clk`` domain is in reset its acknowledges are low and the ``pclk`` side, which sees that reset through a synchronizer, drops both requests. After its reset, the ``clk`` side acts on a request only once it has seen it low. A clear acts once, in one ``clk`` cycle, and CONTROL.clear reads 0 within 8 ``pclk`` cycles after that.
