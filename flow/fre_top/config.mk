@@ -188,11 +188,18 @@ export ECO_SLEW_PS = 290
 export ECO_REPAIR_SLEW_MARGIN = 20
 export ECO_ROUTED_SLEW_PS = 305
 export ECO_ROUTED_HOLD_PS = 15
-# A second hold repair, and route, where the new route leaves less hold slack than this, ps.
+# Another hold repair, and route, where the new route leaves less hold slack than this, ps.
 # The tile keeps about 10 ps beyond the 8 ps uncertainty at FF, and the top ended at +2.0 ps in
 # top-route-10 with this repair held back to 0 ps.
 export ECO_ROUTED_HOLD_REPAIR_PS = 10
 export ECO_ROUTED_HOLD_MARGIN = 15
+# Routes of the ECO at most: the first, and up to two more for hold or for a driver that is
+# still slow after its SLVT swap. Each route of every net takes about an hour on 8 threads.
+export ECO_ROUTES = 3
+# A buffer that repair_design adds in the ECO grows two sizes when its net spans more than this,
+# um: in top-route-12 its BUFx2 buffers 100 to 153 um from their loads read 254 to 352 ps on the
+# new routes.
+export ECO_LONG_WIRE_UM = 90
 # Endpoints under this setup slack on the new route, ps, in the flow's terms (the main clock's
 # inputs with their 30 ps margin), take SLVT cells on their worst path (eco.tcl). In run
 # top-pairing-1, one RVT hold cell on wr_valid's stem left four paths 30.4 ps short after the new

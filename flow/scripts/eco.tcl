@@ -438,10 +438,87 @@ if {[info exists ::env(ECO_SLEW_PS)]} {
   upsize_slow_drivers $::env(ECO_SLEW_PS)
 }
 
+# One driver two sizes up in its own family and threshold voltage; returns the new master, or
+# an empty string where the cell has no larger size
+proc larger_size {master} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} {
+    return ""
+  }
+  set ladder [drive_ladder $family $vt]
+  set index [lsearch -exact $ladder $master]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  return [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
+}
+proc grow_driver {inst} {
+  set next [larger_size [get_property $inst ref_name]]
+  if {$next ne ""} {
+    replace_cell $inst $next
+  }
+  return $next
+}
+
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 if {[info exists ::env(ECO_REPAIR_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN)
 } else {
   repair_design
+}
+
+# Long wires from repair_design's buffers
+# repair_design judges its new buffers on wire estimates, and the new route takes detours that
+# the estimate does not have: in top-route-12 it put a BUFx2 at 127 um from its load, a column
+# driver, and the new routes read 351.9 and 334.4 ps at that pin against 320 ps, the second as
+# SLVT; three more BUFx2 that it placed 100 to 153 um from their loads read 254 to 287 ps. So a
+# buffer that repair_design adds grows two sizes when its net spans more than
+# ECO_LONG_WIRE_UM (half perimeter of its pins).
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[ord::dbu_to_microns $span]}]
+}
+if {[info exists ::env(ECO_LONG_WIRE_UM)]} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} {
+      continue
+    }
+    set span 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set span [expr {max($span, [net_span [$iterm getNet]])}]
+      }
+    }
+    if {$span <= $::env(ECO_LONG_WIRE_UM)} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set next [grow_driver [get_cells [$inst getName]]]
+    if {$next ne ""} {
+      puts [format "eco: %s from %s to %s, %.1f um of net" [$inst getName] $master $next $span]
+      incr grown
+    }
+  }
+  puts "eco: $grown buffers of repair_design grown for their long nets"
 }
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -560,24 +637,61 @@ proc read_new_route {} {
   }
   eco_report "new route"
 }
+# Drivers of pins that read more than limit ps now and that have a larger size; clock drivers
+# are the clock steps' own. A driver that cannot grow is reported and left.
+proc slow_pin_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+        dict set drivers $name $slew
+      }
+    }
+  }
+  set growable {}
+  dict for {name slew} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {[string match clk* $name] || [larger_size $master] eq ""} {
+      puts [format "eco: %s (%s) cannot grow, %.1f ps at a pin" $name $master $slew]
+    } else {
+      dict set growable $name $slew
+    }
+  }
+  return $growable
+}
 if {[info exists ::env(ECO_ROUTED_SLEW_PS)]} {
   read_new_route
   swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
   write_db $build/5_3_eco.odb
 }
 
-# Hold on the new wires
+# Hold and slow drivers on the new wires
 # The repairs above time every net that they change on wire-load estimates (EST-0027), and a
 # port register that moves to another leaf takes a clock wire that no estimate has: in trial
 # top-fix-5, u_clk_reset_sync.q moved to a leaf 55.8 um away, its clock came 15 ps later than
-# the hold repair saw, and its scan input missed hold by 6.2 ps after the new route. So where the
-# new route leaves an endpoint under ECO_ROUTED_HOLD_REPAIR_PS of hold slack, the hold repair
-# runs once more on the new route's parasitics, with ECO_ROUTED_HOLD_MARGIN, and the level is
-# routed again.
+# the hold repair saw, and its scan input missed hold by 6.2 ps after the new route. And a driver
+# that is SLVT already is not mended by the swap above: in top-route-12 a BUFx2 that had taken
+# SLVT on the first new route left 334.4 ps at its load pin on the second. So where the new
+# route leaves an endpoint under ECO_ROUTED_HOLD_REPAIR_PS of hold slack, or a pin over
+# ECO_ROUTED_SLEW_PS after the swap whose driver can grow, the level is repaired and routed
+# again, at most ECO_ROUTES routes in all: those drivers grow two sizes, and the hold repair
+# runs on the new route's parasitics with ECO_ROUTED_HOLD_MARGIN where hold is short.
 if {[info exists ::env(ECO_ROUTED_HOLD_REPAIR_PS)]} {
-  set hold_slack [sta::worst_slack -min]
-  if {$hold_slack < $::env(ECO_ROUTED_HOLD_REPAIR_PS)} {
-    puts [format "eco: %.1f ps of hold slack on the new route, second hold repair" $hold_slack]
+  for {set route 2} {$route <= $::env(ECO_ROUTES)} {incr route} {
+    set hold_slack [sta::worst_slack -min]
+    set slow [slow_pin_drivers $::env(ECO_ROUTED_SLEW_PS)]
+    if {$hold_slack >= $::env(ECO_ROUTED_HOLD_REPAIR_PS) && [dict size $slow] == 0} {
+      puts [format "eco: %.1f ps of hold slack and no pin over %s ps on the new route" \
+        $hold_slack $::env(ECO_ROUTED_SLEW_PS)]
+      break
+    }
+    puts [format "eco: route %d, %.1f ps of hold slack and %d drivers of pins over %s ps" \
+      $route $hold_slack [dict size $slow] $::env(ECO_ROUTED_SLEW_PS)]
     set before {}
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -587,14 +701,20 @@ if {[info exists ::env(ECO_ROUTED_HOLD_REPAIR_PS)]} {
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(GRT_CEILING_LAYER)
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -max_buffer_percent 5
+    dict for {name slew} $slow {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set next [grow_driver $inst]
+      puts [format "eco: %s from %s to %s, %.1f ps at a pin" $name $master $next $slew]
+    }
+    if {$hold_slack < $::env(ECO_ROUTED_HOLD_REPAIR_PS)} {
+      repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -max_buffer_percent 5
+    }
     legalize_changed $before
     route_again
     read_new_route
     swap_slow_drivers $::env(ECO_ROUTED_SLEW_PS) $::env(ECO_ROUTED_HOLD_PS)
     write_db $build/5_3_eco.odb
-  } else {
-    puts [format "eco: %.1f ps of hold slack on the new route" $hold_slack]
   }
 }
 
