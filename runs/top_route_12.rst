@@ -40,9 +40,9 @@ What it built
    * - top final database, GDS and views
      - 22:34 (views)
    * - top sign-off run
-     - running at the time of this record; two checks failed
-   * - own checks and negative tests
-     - not yet reached
+     - stopped in its DRC check, with two checks failed
+   * - own checks on the routed top and their negative tests
+     - not run
 
 Against top-pairing-1
 ---------------------
@@ -88,7 +88,7 @@ The tile's sign-off run in the make:
 
 Its other items: port skew of ``clk`` 20.2 ps at SS, clock-pin slew 42.7 ps at TT, worst slew 262.7 ps at SS, static drop 0.23% on VDD and 0.21% on VSS.
 
-The top's sign-off run in the make had these results at the time of this record (DRC still running):
+The top's sign-off run in the make had these results when the make was stopped, with its DRC check still running:
 
 .. code-block:: text
 
@@ -109,7 +109,7 @@ The top's sign-off run in the make had these results at the time of this record 
 Own checks
 ----------
 
-Done in the make so far, each passed: four-state, scan shift through the tile's chains, the bench at one and three contexts, the floorplan check of both placed levels, the tree-skew check on the tree stage and the global route (above), and the negative tests of the four-state check, the bench's void re-read, the contexts, the scan shift and the tree-skew check, each of which failed as planted, as the make requires. The checks on the routed top (flat timing, scan shift through the top, cells, floorplan, the engine's Liberty) wait for the top's final database.
+Done in the make so far, each passed: four-state, scan shift through the tile's chains, the bench at one and three contexts, the floorplan check of both placed levels, the tree-skew check on the tree stage and the global route (above), and the negative tests of the four-state check, the bench's void re-read, the contexts, the scan shift and the tree-skew check, each of which failed as planted, as the make requires. The make was stopped in the top's sign-off run, so the checks on the routed top (flat timing, scan shift through the top, cells, the engine's Liberty) and their negative tests did not run on this build. Run top-route-13 continues this build with the ECO mended (run record "The thirteenth build, release 1.3").
 
 Time
 ----
