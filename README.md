@@ -4,9 +4,9 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels.** Release 1.3 adds spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, a top clock tree that is held to the skew through both levels at the tree stage, and an ECO step that gives the worst paths SLVT cells after the new route. It also carries the RTL fix of the pairing limit (run record "RTL changes after the freeze"), which release 1.2's layout does not have.
+**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels. Its feeder has the old pairing count, so it keeps the pairing fault that release 1.3 mends (run record "RTL changes after the freeze").**
 
-**Release 1.3's layout, built in run top-pairing-1, gives SIGNOFF PASS at both levels with the sign-off configuration and committed views of commit a529d22, but it is not yet released:** run top-pairing-1 is not one uninterrupted clean build, and the clean build top-route-11 of commit 24c5ada, which gave the tile SIGNOFF PASS and repeated top-pairing-1's databases to the byte through the top's global route, was stopped in the top's detailed route. The items open are in `signoff/pending` (see Status). The first table gives release 1.2's figures; the second gives release 1.3's layout in top-pairing-1.
+**Release 1.3, the RTL and flow of this commit, is not signed off: no clean build of it has yet passed sign-off at both levels.** Its layout built in run top-pairing-1 gives SIGNOFF PASS at both levels, but that run is not one uninterrupted clean build of one commit. The items open are in `signoff/pending` (see Status). The first table gives release 1.2's figures, the second release 1.3's layout in top-pairing-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,49 +59,33 @@ Release 1.3's layout, run top-pairing-1 (the tile as in the clean build top-rout
 
 ## Status
 
-The flow at this commit is release 1.3's (run records "Spare cells, the tree stage, and trial top-spare-1", "The pairing limit laid out" and "The eleventh clean build, stopped in the top's detailed route"). Run top-pairing-1 built a clean clone of commit adf2fc0 from an empty folder, the tile to GDS and the top to global route, then took the pairing fix, which changes only the top's RTL, and built the top again from synthesis. Its top's first ECO left four write-port paths 1.0 ps short in sign-off, behind a hold cell that the ECO's hold repair had put on `wr_valid`'s stem; the ECO's new setup step (commit 24c5ada) gives that cell its SLVT twin on the new route, and the ECO, run again on the same route, repeated itself up to that step. With the views of that build committed (commit a529d22), both levels give SIGNOFF PASS: the tile with 28 checks passed, the top with 31. The own checks ran on the same databases (four-state, scan shift, flat timing with the port budgets, the tree-skew check, cells and the SLVT share, the floorplan, and the engine's Liberty against its routed timing, worst -7.0 ps at FF), and all passed; the bench at one and three contexts passed in top-route-11 on the same RTL. The clean build top-route-11 of commit 24c5ada gave the tile SIGNOFF PASS with the same figures and wrote the same databases as top-pairing-1, to the byte, through the top's global route; it was stopped in the top's detailed route, since from an empty folder to both sign-off runs the flow now takes about six hours. Release 1.3 is not released until such a build ends and passes.
+This commit holds release 1.3's RTL and flow. Release 1.3 adds to release 1.2 the RTL fix of the pairing limit (a first row 1,024 vectors ahead of the writer is paired with no written vector, and the feeder's count and the bank pointer stay in step), spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, a top clock tree held to the skew through both levels at the tree stage, and a top ECO that gives the worst paths SLVT cells after its new route, grows the buffers that its slew repair puts on long nets, and routes again, up to three times, where hold or slew stays short.
 
-The clean build top-route-12 of commit 06388bb (run record "The twelfth clean build, release 1.3") started from an empty folder at 15:29. Its tile gave SIGNOFF PASS with 28 checks passed (setup +13.9 ps, hold +12.0 ps, port skew 20.2 ps, static drop 0.23%). Its tile is not top-pairing-1's to the byte: the detailed placer's mirroring step in the tile's tree stage mirrored one instance more, and the same stage, run again on the same placed database, gave top-pairing-1's database, so the flow is not exactly repeatable from run to run. Its top's ECO left 4.1 ps of hold after its first new route, so it repaired hold and routed a second time; the top's sign-off run then failed two checks: `rebuilt` (the committed views are top-pairing-1's) and slew at SS, 334.4 ps at `column_driver_36/A` against 320 ps, a pin that the ECO's slew repair, which runs before the new route, did not see. Setup (+58.7 ps in the flow's terms), hold, clocks, IR drop and the mutants passed there. Release 1.3 therefore has no signed-off clean build.
+Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release.
 
-What follows describes release 1.2.
+No clean build of release 1.3 has yet passed sign-off at both levels. The latest to reach the top's sign-off, top-route-12 of commit 06388bb, gave the tile SIGNOFF PASS (setup +13.9 ps, hold +12.0 ps), and its top failed slew at SS (334.4 ps at `column_driver_36/A` against 320 ps) and `rebuilt` (run record "The twelfth clean build, release 1.3"). The ECO of this commit, run on that build's routed top (run top-route-13, record "The thirteenth build, release 1.3"), left no pin over 305 ps, setup +51.2 ps and hold +9.4 ps in the flow's terms after three routes; its views were not committed and no top sign-off ran on it. The clean build top-route-15 of commit 3502e0a, whose RTL and flow this commit holds, started from an empty folder at 15:22 (run record "The fifteenth clean build, release 1.3"), is in progress.
 
-Run top-route-10 built both levels from their sources to GDS, the hand-off views, both levels' `signoff run`, our own checks and their negative tests in one uninterrupted `make -k -j3 signoff` of commit 00ceb72 in a clean clone, from 20:47 to 23:31 (164 minutes). Both levels give SIGNOFF PASS, and the make ends with exit 0: every own check passed, every negative test ran after its database, and each planted fault failed its check. `signoff run --release` then passed at both levels on the same databases.
+RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
-The outline is the one derived for the top's 54% utilization (run record "The top's outline at 54%"): the tiles abut, the north strip is ten rows right above the north tiles, and each tile's write-data pins spread over their SRAM pair's width. Each column of tiles gets a buffer of its own for every tile input that goes to all tiles, in the row channel between its SRAMs, and the top's repairs bound the paths into the tiles' row data and command pins by the tile's budgets (run record "Column drivers, a second hold repair, and the ninth clean build").
-
-Top-route-9 had missed only the clock skew through both levels (116.8 ps at SS against 100 ps): two groups of the top's register leaves, which the clock stage hangs on buffers of their own from a branch that its estimate ranks nearest, came 29 to 62 ps before the top's mean on the routed wires, while the tiles' registers arrive up to 55 ps after it. The ECO now corrects the tree on the extracted wires before it repairs hold: a subtree whose registers all arrive more than 25 ps early gets buffers ahead of it, and a leaf with a clock pin over 60 ps at SS gets a buffer of its own for each distant group of its registers (run record "Early branches, split leaves, and the tenth clean build"). The skew through both levels is now 76.0 ps at SS, and the top's clock-pin slew at TT 36.3 ps.
-
-RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case recorded in `runs/` (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit, at which a first row 1,024 vectors ahead of the writer is paired with no written vector and the feeder's count and the bank pointer stay in step. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
+Every ECO and metal change is a stage of the flow (`flow/scripts/eco.tcl`); no patch outside the flow is needed to build either release.
 
 Closed:
 - specification, interface specification, design review table, integration notes and release notes (`doc/`, this file);
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
-- RTL of every unit at full size, `CONTEXTS` = 2 (`rtl/`);
+- RTL of every unit at full size, `CONTEXTS` = 2, with the pairing fix (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- the tile: SIGNOFF PASS from the clean builds top-route-7 to top-route-11;
-- the top: SIGNOFF PASS from the clean builds top-route-9 and top-route-10, with routing and DRC, setup and hold at every corner, slew and capacitance at every pin, clock-pin slew and port skew, IR drop, equivalence with the netlist and the RTL, LVS, the levels check against the tile, the goals and the record;
-- the top's 54% utilization: 55.1% placed;
-- through both levels: setup and hold, clock insertion and skew, every lane's next-cycle paths and every tile port budget (flat timing, top-route-10);
-- one uninterrupted `make -k -j3 signoff` from a clean clone that passes in full (top-route-10), and `signoff run --release` at both levels on its databases;
-- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
+- release 1.2: SIGNOFF PASS and `--release` at both levels from the clean build top-route-10, every own check passing, the flat checks through both levels included;
+- the tile of release 1.3: SIGNOFF PASS from the clean builds top-route-11 and top-route-12, and `--release` on top-route-12's tile with the configuration of this commit (run top-route-13);
+- release 1.3's layout in run top-pairing-1: SIGNOFF PASS at both levels with its views committed, and every own check on the same databases;
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells, spare groups and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, the tree-skew check, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
-Closed in the flow of release 1.3, not yet in a clean build:
-- spare groups at both levels with tied inputs, open outputs, `spare_*` names, no scan chain and no clock, counted apart by `check_cells` and kept out of the chains by the floorplan check, each with a negative test;
-- the engine's Liberty with its own derates (`scripts/liberty_derate.py`), judged against the routed timing with the derates in (on top-route-10: worst -6.4 ps at SS, -7.8 ps at FF), and its committed views with `[[rebuilt]]` entries;
-- the tree stage's corrections and `make check-tree-skew` on the tree stage's and the global route's estimates, with a negative test;
-- the bench's random runs through the void re-read (`COVER void_reread`, 9, 44 and 6 with the sign-off seeds), which fail when none is reached, with a negative test;
-- the tile's route recheck through DRT-1231, by a second session;
-- the tile's grid and static drop with the spares' supply pins connected (runs top-pairing-1 and top-route-11);
-- the ECO's setup step on the new route, which swaps the worst paths' cells to their SLVT twins without moving a wire (run top-pairing-1: one cell, setup from -30.4 ps to +29.3 ps in the flow's terms, hold unchanged);
-- the top with the pairing fix: SIGNOFF PASS at both levels on run top-pairing-1, with its views committed, and the flat checks through both levels on it.
-
-Open, in `signoff/pending`: release 1.3's clean build (top-route-12's top fails slew at SS and rebuilt), and with it the pairing limit's layout in a clean build and a release.
+Open, in `signoff/pending`: release 1.3's clean build (`clean_build`), and with it the pairing limit's layout in a clean build and a release (`pairing_layout`).
 
 Weak points that are not misses:
-- the top's hold at FF is +2.0 ps in release 1.2 (+10.1 ps in top-route-9) and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and its second runs only where the new route leaves less than 10 ps;
+- the top's hold at FF is +2.0 ps in release 1.2 and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and it repairs hold again on a routed level only where the new route leaves less than 10 ps;
 - the skew through both levels in top-pairing-1 is 92.6 ps at SS on the routed wires against 100 ps (81.1 ps after global route), with the tiles' drain registers latest and the APB snapshot registers earliest;
 - the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
-- a clean build from an empty folder through both levels' sign-off now takes seven to eight hours (top-route-12), where release 1.2's took 164 minutes;
+- a clean build from an empty folder through both levels' sign-off takes seven to eight hours with two ECO routes (top-route-12), and the top's ECO alone took 4 hours 3 minutes with three routes (top-route-13), where release 1.2's whole build took 164 minutes;
 - the detailed placer's mirroring step in the tile's tree stage is not repeatable from run to run (one instance of 12,539 in top-route-12), so two clean builds of one commit can give layouts that differ a little, and views committed from one build differ from another's by more than the `rebuilt` check's tolerance;
 - the top's worst slew at SS is 304.1 ps in release 1.2, at a column driver's input, and 314.5 ps in top-pairing-1 (`_23399_/B`), against 320 ps;
 - the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
@@ -114,7 +98,7 @@ Weak points that are not misses:
 - the bench accepts a register read that matches the `clk` state of up to 16 `pclk` cycles (and four `clk` cycles) before it, and five `pclk` cycles for STATUS.clk_reset, looser than the ten and three cycles that the interface specification now states;
 - one mutant of the pairing fix (`paired_open_next` without `pairing_full`) cannot be caught at the ports, since it changes only compares that are all true in that cycle;
 - the held closes that take `test=random` and `test=stress` through the void re-read set ERROR.hold (and some ERROR.open) early in each run, so a hold or open bit set wrongly by legal traffic shows there only before the first one, and otherwise in the legal runs such as `test=hold` with its random hold;
-- the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it, and the ECO may route the level twice;
+- the ECO's new detailed route moves every crossing net's detour, so the top's slew and hold after it depend on the margins taken before it; the ECO may route the level up to three times (`ECO_ROUTES`), each route after the first when hold is under 10 ps or a pin stays over 305 ps after the SLVT swap (top-route-13 routed a third time at +8.9 ps of hold), and what its last route leaves is judged only by sign-off;
 - the top's static drop on VSS leaves 0.17 points against 1.5% in release 1.2 (1.33%) and 0.11 points in top-pairing-1 (1.39%).
 
 ## Release 1.2
