@@ -26,6 +26,19 @@ proc clock_parent {inst} {
   }
   return ""
 }
+# Whether any output pin of inst drives a net with a load
+proc drives_anything {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
 # The sinks below a buffer or gate: {measured other}
 proc clock_sinks {inst measured} {
   set found 0
@@ -48,6 +61,8 @@ proc clock_sinks {inst measured} {
       lappend other {*}$below_other
     } elseif {[dict exists $measured $name]} {
       incr found
+    } elseif {![drives_anything $load]} {
+      # a dummy load of the tree builder (clkload*), whose output is open
     } else {
       lappend other $name
     }
@@ -93,8 +108,11 @@ proc delay_early_branches {limit master most prefix} {
       set driver [clock_parent $driver]
     }
   }
-  # Top buffers of the early subtrees
-  set roots {}
+  # Top buffers of the early subtrees, from the root of the tree down: a buffer whose registers
+  # all arrive early is a root unless a buffer above it already is one. A clock gate is never
+  # a root, and a buffer that also clocks something else is none either; the buffers below
+  # either stay candidates, so an early subtree under a gate or beside an SRAM is still found.
+  set candidates {}
   foreach name [lsort [dict keys $below]] {
     set inst [$block findInst $name]
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -104,8 +122,24 @@ proc delay_early_branches {limit master most prefix} {
     if {[tcl::mathfunc::max {*}$offsets] >= -$limit} {
       continue
     }
-    set parent [clock_parent $inst]
-    if {$parent ne "" && [tcl::mathfunc::max {*}[dict get $below [$parent getName]]] < -$limit} {
+    set depth 0
+    for {set parent [clock_parent $inst]} {$parent ne ""} {set parent [clock_parent $parent]} {
+      incr depth
+    }
+    lappend candidates [list $depth $name $inst]
+  }
+  set roots {}
+  set root_names {}
+  foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+    lassign $candidate depth name inst
+    set covered 0
+    for {set parent [clock_parent $inst]} {$parent ne ""} {set parent [clock_parent $parent]} {
+      if {[dict exists $root_names [$parent getName]]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
       continue
     }
     lassign [clock_sinks $inst $measured] count other
@@ -114,6 +148,7 @@ proc delay_early_branches {limit master most prefix} {
       continue
     }
     lappend roots $inst
+    dict set root_names $name 1
   }
   set index 0
   foreach root $roots {
