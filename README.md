@@ -63,7 +63,7 @@ This commit holds release 1.3's RTL and flow. Release 1.3 adds to release 1.2 th
 
 Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release.
 
-No clean build of release 1.3 has yet passed sign-off at both levels. The latest to reach the top's sign-off, top-route-12 of commit 06388bb, gave the tile SIGNOFF PASS (setup +13.9 ps, hold +12.0 ps), and its top failed slew at SS (334.4 ps at `column_driver_36/A` against 320 ps) and `rebuilt` (run record "The twelfth clean build, release 1.3"). The ECO of this commit, run on that build's routed top (run top-route-13, record "The thirteenth build, release 1.3"), left no pin over 305 ps, setup +51.2 ps and hold +9.4 ps in the flow's terms after three routes; its views were not committed and no top sign-off ran on it. The clean build top-route-15 of commit 3502e0a, whose RTL and flow this commit holds, started from an empty folder at 15:22 (run record "The fifteenth clean build, release 1.3"), is in progress.
+No clean build of release 1.3 has yet passed sign-off at both levels with every own check. The latest, top-route-15 (run record "The fifteenth clean build, release 1.3"), is one uninterrupted `make -k -j3 FLOW_THREADS=14 signoff` of commit 3502e0a from an empty folder, which built both levels to GDS and views in 5 hours 8 minutes. Its tile gives SIGNOFF PASS with 27 checks passed (setup +13.9 ps at SS, hold +12.0 ps at FF). Its top's ECO routed three times and left no pin over 305 ps (setup +51.2 ps, hold +9.4 ps in the flow's terms). With its views committed (commit 032a86e), the top's sign-off run and its `--release` run had passed every check but DRC, still running, when this README was written, and the tile's two runs were running. The own checks pass on its databases but one: flat timing reads the clock skew through both levels at 100.9 ps at SS against 100 ps (68.9 ps at FF), with column 6's write-data registers 41 ps before the top's mean, since the early-branch correction passed over a subtree under a clock gate. Commit b156842 corrects that step; a trial of the top's tree stage with it read 74.0 ps at the tree stage against 82.2 ps, and no routed build has run with it. Release 1.3 is therefore not signed off; the last layout that passed sign-off from a clean build is release 1.2's (commit 00ceb72), without the pairing fix.
 
 RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -75,15 +75,15 @@ Closed:
 - RTL of every unit at full size, `CONTEXTS` = 2, with the pairing fix (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
 - release 1.2: SIGNOFF PASS and `--release` at both levels from the clean build top-route-10, every own check passing, the flat checks through both levels included;
-- the tile of release 1.3: SIGNOFF PASS from the clean builds top-route-11 and top-route-12, and `--release` on top-route-12's tile with the configuration of this commit (run top-route-13);
+- the tile of release 1.3: SIGNOFF PASS from the clean builds top-route-11, top-route-12 and top-route-15, and `--release` on top-route-12's tile (run top-route-13);
 - release 1.3's layout in run top-pairing-1: SIGNOFF PASS at both levels with its views committed, and every own check on the same databases;
 - own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells, spare groups and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, the tree-skew check, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
 
-Open, in `signoff/pending`: release 1.3's clean build (`clean_build`), and with it the pairing limit's layout in a clean build and a release (`pairing_layout`).
+Open, in `signoff/pending`: release 1.3's clean build (`clean_build`), the clock skew through both levels in that build (`flat_skew`, 100.9 ps at SS against 100 ps in top-route-15), and with them the pairing limit's layout in a clean build and a release (`pairing_layout`).
 
 Weak points that are not misses:
 - the top's hold at FF is +2.0 ps in release 1.2 and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and it repairs hold again on a routed level only where the new route leaves less than 10 ps;
-- the skew through both levels in top-pairing-1 is 92.6 ps at SS on the routed wires against 100 ps (81.1 ps after global route), with the tiles' drain registers latest and the APB snapshot registers earliest;
+- the skew through both levels is 92.6 ps at SS in top-pairing-1 and 100.9 ps in top-route-15 (pending) against 100 ps, with the tiles' drain registers latest: the tile's insertion and the top's tree leave little room, so a single early group of top registers decides it;
 - the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
 - a clean build from an empty folder through both levels' sign-off takes seven to eight hours with two ECO routes (top-route-12), and the top's ECO alone took 4 hours 3 minutes with three routes (top-route-13), where release 1.2's whole build took 164 minutes;
 - the detailed placer's mirroring step in the tile's tree stage is not repeatable from run to run (one instance of 12,539 in top-route-12), so two clean builds of one commit can give layouts that differ a little, and views committed from one build differ from another's by more than the `rebuilt` check's tolerance;
