@@ -309,12 +309,12 @@ One line for each run of the flow that decided something. Slack is setup at the 
    * - top-route-15
      - 3502e0a
      - fre_tile and fre_top, clean clone, 14 threads a stage
-     - GDS at both levels; tile SIGNOFF PASS; views committed at 032a86e and sign-off run there; flat skew 100.9 ps at SS against 100 ps
+     - GDS at both levels; tile SIGNOFF PASS and --release; views committed at 032a86e, top --release SIGNOFF FAIL on record only (figures better than recorded); flat skew 100.9 ps at SS against 100 ps
      - tile 13.9, top 51.2 (flow)
      - 0
      - tile 12.0 at FF, top 9.4 (flow)
      - top 0
-     - 0 at the tile
+     - 0 at both levels
      - tile 34,305 placed (sign-off count)
      - tile 4,748 (sign-off's cell area, spares in)
      - The fifteenth clean build, release 1.3

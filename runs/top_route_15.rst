@@ -61,11 +61,18 @@ The views of this build were then committed (commit 032a86e): the LEF is the sam
 - The first two runs of the top at that commit, started side by side with the make's own top sign-off run, ran the machine out of memory: the normal run's process was killed (exit 137) after its first 16 checks had passed. The make's top sign-off run at commit 3502e0a, which would fail ``rebuilt`` in any case since the committed views were then top-pairing-1's, was stopped to free memory, and the normal run was started again.
 - While these ran, a ``make check-cells-negative`` in the clone of the views commit, whose files were all newer than the build, began to rebuild the tile in the same build folder and rewrote its stages from synthesis to the tree stage before it was stopped. The tile's routed database, GDS, netlist, parasitics and views were not touched. Its synthesized netlist, which sign-off reads, was written again by the same synthesis in the build's own clone and came out byte-identical to the one that the make's tile sign-off run recorded (SHA-256 31f4f8f9...), and both tile runs were started again on it. The tile's placement and tree-stage databases in the folder are those of the stopped rebuild; no check reads them.
 
-At the time of this record (22:20), on this build's databases at commit 032a86e, each with its own output folder:
+Results, on this build's databases with the sign-off configuration and committed views of commit 032a86e (the tile's runs ended with the clone at 9bbbca8, whose change touches no sign-off input):
 
-- the top's run: every check so far passed (29 of them, routing, slack, electrical, clocks, IR drop, equivalence, LVS, bench, mutants among them, and ``rebuilt`` against the committed views); DRC was still running;
-- the top's ``--release`` run: the same, with DRC still running;
-- the tile's run and its ``--release`` run: every check so far passed; both were still running.
+.. code-block:: text
+
+   fre_tile            SIGNOFF PASS fre_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   fre_tile --release  SIGNOFF PASS fre_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   fre_top --release   FAIL  record       15 of 17 items passed
+                               fail setup_slack_ns: 0.089258, recorded as 0.053531 (within 0.0235)
+                               fail wire_length_um: 3.9935e+05, recorded as 4.0836e+05 (within 8.17e+03)
+                       SIGNOFF FAIL fre_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, antenna, faults
+
+The top's ``--release`` run passed every other check, ``rebuilt`` and DRC (6,604 s) among them: setup +89.3 ps at SS, hold +9.4 ps at FF, worst slew 296.2 ps at SS at ``column_driver_36/A`` against 320 ps (334.4 ps in top-route-12), port skew 43.5 ps, clock-pin slew 46.2 ps at TT, static drop 1.39%. Its ``record`` check failed because two figures are better than the recorded ones by more than its tolerance: setup slack +89.3 ps against +53.5 ps, and wire length 399,353 um against 408,360 um. The top's normal run at the same commit was still in its DRC check when this record was written; it runs the same ``record`` check. The recorded figures are renewed from this build by ``signoff run --record --only slack,routing``; a sign-off run after that renewal has not yet run.
 
 Own checks
 ----------
