@@ -85,7 +85,7 @@ Weak points that are not misses:
 - the top's hold at FF is +2.0 ps in release 1.2 and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and it repairs hold again on a routed level only where the new route leaves less than 10 ps;
 - the skew through both levels is 92.6 ps at SS in top-pairing-1 and 100.9 ps in top-route-15 (pending) against 100 ps, with the tiles' drain registers latest: the tile's insertion and the top's tree leave little room, so a single early group of top registers decides it;
 - the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
-- a clean build from an empty folder through both levels' sign-off takes seven to eight hours with two ECO routes (top-route-12), and the top's ECO alone took 4 hours 3 minutes with three routes (top-route-13), where release 1.2's whole build took 164 minutes;
+- a clean build from an empty folder to both levels' views takes 5 hours 8 minutes on 14 threads a stage with three ECO routes (top-route-15, the ECO 1 hour 48 minutes), and the top's sign-off run about two hours more with others beside it (DRC 6,604 s), where release 1.2's whole build took 164 minutes;
 - the detailed placer's mirroring step in the tile's tree stage is not repeatable from run to run (one instance of 12,539 in top-route-12), so two clean builds of one commit can give layouts that differ a little, and views committed from one build differ from another's by more than the `rebuilt` check's tolerance;
 - the top's worst slew at SS is 304.1 ps in release 1.2, at a column driver's input, and 314.5 ps in top-pairing-1 (`_23399_/B`), against 320 ps;
 - the ECO measures the delay of its early-branch buffers without the new nets' wires, so a delayed subtree can land some picoseconds from the mean it aims at; the flat check judges the result;
