@@ -20,11 +20,11 @@ fre_top,core_area_um2,108365
 fre_top,die_area_um2,109929
 fre_top,excepted_endpoints,612
 fre_top,exceptions,10
-fre_top,hold_slack_ns,-0.006211
+fre_top,hold_slack_ns,0.009373
 fre_top,max_delays_ns,1.176
 fre_top,period_ns,1.176
 fre_top,power_mw,177.344
-fre_top,setup_slack_ns,0.053531
+fre_top,setup_slack_ns,0.089258
 fre_top,synth_cells,16335
 fre_top,timed_endpoints,20348
-fre_top,wire_length_um,408365
+fre_top,wire_length_um,399353

@@ -72,7 +72,7 @@ Results, on this build's databases with the sign-off configuration and committed
                                fail wire_length_um: 3.9935e+05, recorded as 4.0836e+05 (within 8.17e+03)
                        SIGNOFF FAIL fre_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, antenna, faults
 
-The top's ``--release`` run passed every other check, ``rebuilt`` and DRC (6,604 s) among them: setup +89.3 ps at SS, hold +9.4 ps at FF, worst slew 296.2 ps at SS at ``column_driver_36/A`` against 320 ps (334.4 ps in top-route-12), port skew 43.5 ps, clock-pin slew 46.2 ps at TT, static drop 1.39%. Its ``record`` check failed because two figures are better than the recorded ones by more than its tolerance: setup slack +89.3 ps against +53.5 ps, and wire length 399,353 um against 408,360 um. The top's normal run at the same commit was still in its DRC check when this record was written; it runs the same ``record`` check. The recorded figures are renewed from this build by ``signoff run --record --only slack,routing``; a sign-off run after that renewal has not yet run.
+The top's ``--release`` run passed every other check, ``rebuilt`` and DRC (6,604 s) among them: setup +89.3 ps at SS, hold +9.4 ps at FF, worst slew 296.2 ps at SS at ``column_driver_36/A`` against 320 ps (334.4 ps in top-route-12), port skew 43.5 ps, clock-pin slew 46.2 ps at TT, static drop 1.39%. Its ``record`` check failed because two figures are better than the recorded ones by more than its tolerance: setup slack +89.3 ps against +53.5 ps, and wire length 399,353 um against 408,360 um. The top's normal run at the same commit ended the same way: ``SIGNOFF FAIL fre_top (not signed off): 29 passed; failed: record``. The recorded figures of the top's slack and routing groups were then renewed from this build by ``signoff run --record --only slack,routing`` (setup slack +89.3 ps, hold slack +9.4 ps, wire length 399,353 um, ``runs/signoff.csv``); no sign-off run has yet run after that renewal.
 
 Own checks
 ----------

@@ -63,7 +63,7 @@ This commit holds release 1.3's RTL and flow. Release 1.3 adds to release 1.2 th
 
 Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release.
 
-No clean build of release 1.3 has yet passed sign-off at both levels with every own check. The latest, top-route-15 (run record "The fifteenth clean build, release 1.3"), is one uninterrupted `make -k -j3 FLOW_THREADS=14 signoff` of commit 3502e0a from an empty folder, which built both levels to GDS and views in 5 hours 8 minutes. Its tile gives SIGNOFF PASS with 27 checks passed (setup +13.9 ps at SS, hold +12.0 ps at FF). Its top's ECO routed three times and left no pin over 305 ps (setup +51.2 ps, hold +9.4 ps in the flow's terms). With its views committed (commit 032a86e), the tile gives SIGNOFF PASS, also with `--release`; the top's `--release` run passes 29 checks, DRC, `rebuilt` and slew (296.2 ps at SS against 320 ps) among them, and fails only `record`, since its setup slack (+89.3 ps) and wire length (399,353 um) are better than the recorded figures by more than the check's tolerance; the top's normal run was still in DRC when this README was written. The own checks pass on its databases but one: flat timing reads the clock skew through both levels at 100.9 ps at SS against 100 ps (68.9 ps at FF), with column 6's write-data registers 41 ps before the top's mean, since the early-branch correction passed over a subtree under a clock gate. Commit b156842 corrects that step; a trial of the top's tree stage with it read 74.0 ps at the tree stage against 82.2 ps, and no routed build has run with it. Release 1.3 is therefore not signed off; the last layout that passed sign-off from a clean build is release 1.2's (commit 00ceb72), without the pairing fix.
+No clean build of release 1.3 has yet passed sign-off at both levels with every own check. The latest, top-route-15 (run record "The fifteenth clean build, release 1.3"), is one uninterrupted `make -k -j3 FLOW_THREADS=14 signoff` of commit 3502e0a from an empty folder, which built both levels to GDS and views in 5 hours 8 minutes. Its tile gives SIGNOFF PASS with 27 checks passed (setup +13.9 ps at SS, hold +12.0 ps at FF). Its top's ECO routed three times and left no pin over 305 ps (setup +51.2 ps, hold +9.4 ps in the flow's terms). With its views committed (commit 032a86e), the tile gives SIGNOFF PASS, also with `--release`; the top's `--release` run passes 29 checks, DRC, `rebuilt` and slew (296.2 ps at SS against 320 ps) among them, and fails only `record`, since its setup slack (+89.3 ps) and wire length (399,353 um) are better than the recorded figures by more than the check's tolerance; the top's normal run ends the same way. The top's slack and routing figures are now recorded from this build, and no top sign-off run has run since. The own checks pass on its databases but one: flat timing reads the clock skew through both levels at 100.9 ps at SS against 100 ps (68.9 ps at FF), with column 6's write-data registers 41 ps before the top's mean, since the early-branch correction passed over a subtree under a clock gate. Commit b156842 corrects that step; a trial of the top's tree stage with it read 74.0 ps at the tree stage against 82.2 ps, and no routed build has run with it. Release 1.3 is therefore not signed off; the last layout that passed sign-off from a clean build is release 1.2's (commit 00ceb72), without the pairing fix.
 
 RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
