@@ -96,7 +96,7 @@ Every signal pin lies on the die boundary, and the east edge has none. The pins 
      - M6
      - y 106.448 to 122.448
 
-The write data of tile k enters right above the SRAM pair that holds tile k's rows, and its pin buffers and data registers stand in the strip of rows under the pins, so each bit crosses the north tile in its column on M7 straight down to its SRAMs. The floorplan script gives each tile's 128 pins the 43.44 um span of its SRAM pair and the command pins 7 um either side of the die's centre (x = 255.744 um). The result group is placed within 20 um of the centre on the south edge, and the west group on the west end of the SRAM band. ``clk`` is a 0.064 x 0.4 um M7 pin on the south edge about 1 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
+The write data of tile k enters right above the SRAM pair that holds tile k's rows, and its pin buffers and data registers stand in the strip of rows under the pins, so each bit crosses the north tile in its column on M7 straight down to its SRAMs. The floorplan script gives each tile's 128 pins the 43.44 um span of its SRAM pair and the command pins 7 um either side of the die's centre (x = 255.744 um). The result group is placed within 20 um of the centre on the south edge, and the west group on the west end of the SRAM band. ``clk`` is a 0.032 x 0.4 um M7 pin, one track wide, on the south edge about 1 um from the southwest corner, and our floorplan check (``make check-floorplan``) holds it within 10 um of that corner.
 
 Clock
 -----

@@ -268,8 +268,10 @@ set west_pins [concat [port_names rst_n] [port_names scan_en] [port_names scan_i
 set_io_pin_constraint -group -order -pin_names $west_pins \
   -region [span left [expr {$band_bottom + 2}] [expr {$band_top - 2}]]
 
+# clk is one track wide, as the other M7 pins: the kit's M7.W.3 forbids an M7 width that is an
+# even multiple of the layer's minimum width (64 nm among them).
 place_pin -pin_name clk -layer $::env(CLOCK_PIN_LAYER) -location [list 1.0 0] \
-  -pin_size {0.064 0.4} -force_to_die_boundary
+  -pin_size [list $pin_width 0.4] -force_to_die_boundary
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
   -min_distance 0.128 -exclude right:*
 
