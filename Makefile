@@ -41,7 +41,7 @@ early-top: $(TOP)/1_synth.v $(TILE)/fre_tile_place.lef $(TILE)/fre_tile_place_ss
 	signoff run $(CI_OUT)/fre_top.toml -j $(SIGNOFF_THREADS) --early $< --out $(CI_OUT)/fre_top_early
 
 # CI: the function checks beside the flow, each with its own cores
-ci-function: model-check check-fourstate
+ci-function: model-check check-fourstate check-kit-rules-negative
 	$(MAKE) --no-print-directory function-tile
 	$(MAKE) --no-print-directory function-top
 
@@ -89,6 +89,7 @@ signoff-tile: $(SIGNOFF_RUN)/fre_tile/verdict
 signoff-top: $(SIGNOFF_RUN)/fre_top/verdict
 	test "$$(cat $<)" = 0
 
-own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-tree-skew check-cells check-floorplan check-contexts check-liberty
+own-checks: check-fourstate check-scan-tile check-scan-top check-flat check-tree-skew check-cells check-floorplan check-contexts check-liberty \
+  check-kit-rules
 
 signoff: views signoff-tile signoff-top own-checks checks-negative

@@ -9,8 +9,10 @@ SCAN_TOP_DB := build/fre_top/6_final.odb
 .PHONY: checks check-fourstate check-scan-tile check-scan-top check-cells check-flat check-contexts check-liberty
 .PHONY: checks-negative check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative
 .PHONY: check-contexts-negative check-liberty-negative check-tree-skew check-tree-skew-negative check-bench-negative
+.PHONY: check-kit-rules check-kit-rules-negative
 
-checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-tree-skew check-contexts check-liberty
+checks: check-fourstate check-scan-tile check-scan-top check-cells check-flat check-tree-skew check-contexts check-liberty \
+  check-kit-rules
 
 # Placed cells of every level against the plan, and the SLVT share of the routed levels
 check-cells: build/fre_tile/3_place.odb build/fre_top/3_place.odb build/fre_tile/6_final.odb build/fre_top/6_final.odb
@@ -67,10 +69,20 @@ LIBERTY_THREADS := 3
 check-liberty: $(LIBERTY_INPUTS)
 	python3 checks/liberty_compare.py --threads $(LIBERTY_THREADS) --out $(CHECKS_OUT)/liberty
 
+# The kit's width rules of M4 to M7 and the gaps at short edges of M1 to M3, M8 and M9, over the
+# whole die of each level (sign-off runs the same deck through decks.own, on one thread)
+KIT_RULES_THREADS := 4
+check-kit-rules: build/fre_tile/6_final.gds build/fre_top/6_final.gds
+	python3 checks/kit_rules.py --gds build/fre_tile/6_final.gds --top fre_tile --threads $(KIT_RULES_THREADS) \
+	  --out $(CHECKS_OUT)/kit_rules/fre_tile
+	python3 checks/kit_rules.py --gds build/fre_top/6_final.gds --top fre_top --threads $(KIT_RULES_THREADS) \
+	  --out $(CHECKS_OUT)/kit_rules/fre_top
+
 # Negative tests
 # Each runs a check on a broken copy in build/ and passes only when the check fails as expected.
 checks-negative: check-fourstate-negative check-scan-negative check-cells-negative check-flat-negative \
-  check-contexts-negative check-liberty-negative check-tree-skew-negative check-bench-negative
+  check-contexts-negative check-liberty-negative check-tree-skew-negative check-bench-negative \
+  check-kit-rules-negative
 
 # res_valid loses the reset of its output register.
 FOURSTATE_BAD := $(CHECKS_OUT)/fourstate_negative
@@ -212,3 +224,13 @@ check-liberty-negative: $(LIBERTY_INPUTS)
 	! python3 checks/liberty_compare.py --threads $(LIBERTY_THREADS) --liberty-ss $(LIBERTY_BAD)/fre_top_ss.lib \
 	  --out $(LIBERTY_BAD)/run > $(LIBERTY_BAD)/run.log 2>&1
 	grep -E 'LIBERTY FAIL hold SS: .* worst setup hold rise against clk: .*difference -([4-9][0-9]|[1-9][0-9]{2,})\.' $(LIBERTY_BAD)/run.log
+
+# The kit-rule deck on the drawn cases of tests/cases/kit_rules.txt: each planted fault is found in
+# its place and nothing in the clean cases, and the check fails on the cases' layout
+KIT_RULES_BAD := $(CHECKS_OUT)/kit_rules_negative
+check-kit-rules-negative:
+	rm -rf $(KIT_RULES_BAD)
+	python3 checks/kit_rules.py --cases tests/cases/kit_rules.txt --out $(KIT_RULES_BAD)
+	! python3 checks/kit_rules.py --gds $(KIT_RULES_BAD)/cases.gds --top CASES --out $(KIT_RULES_BAD)/run \
+	  > $(KIT_RULES_BAD)/run.log 2>&1
+	grep 'KIT RULES FAIL: [0-9]* markers in 12 rules' $(KIT_RULES_BAD)/run.log

@@ -7,6 +7,12 @@ synth = "build/fre_top/1_synth.v"
 odb = "build/fre_top/6_final.odb"
 gds = "build/fre_top/6_final.gds"
 
+# The kit's width rules of M4 to M7 and the gaps at short edges of M1 to M3, M8 and M9, measured
+# over the whole die (the kit's deck runs on windows of a large die, and passes some gaps at
+# short edges): checks/kit_rules.drc
+[decks]
+own = ["checks/kit_rules.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fre_top.sdc"]
