@@ -68,7 +68,7 @@ $(TILE)/2_2_floorplan.odb: $(TILE)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_tile_fl
 $(TILE)/2_3_tapcell.odb: $(TILE)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TILE_SETTINGS)
 	$(call flow_stage,fre_tile,tapcell)
 
-$(TILE)/2_4_pdn.odb: $(TILE)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_tile_pdn.tcl $(TILE_SETTINGS)
+$(TILE)/2_4_pdn.odb: $(TILE)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_tile_pdn.tcl $(FLOW_SCRIPTS)/supply_pads.tcl $(TILE_SETTINGS)
 	$(call flow_stage,fre_tile,fre_tile_pdn)
 
 $(TILE)/3_1_global_place.odb: $(TILE)/2_4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(TILE_TIMING)
@@ -171,7 +171,7 @@ $(TOP)/2_2_floorplan.odb: $(TOP)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_top_floor
 $(TOP)/2_3_tapcell.odb: $(TOP)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TOP_SETTINGS)
 	$(call flow_stage,fre_top,tapcell)
 
-$(TOP)/2_4_pdn.odb: $(TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(TOP_SETTINGS)
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(FLOW_SCRIPTS)/supply_pads.tcl $(TOP_SETTINGS)
 	$(call flow_stage,fre_top,fre_top_pdn)
 
 $(TOP)/3_1_global_place.odb: $(TOP)/2_4_pdn.odb $(FLOW_SCRIPTS)/fre_top_global_place.tcl $(TOP_TIMING)
@@ -349,7 +349,7 @@ $(CI_TOP)/2_2_floorplan.odb: $(CI_TOP)/2_1_scan_swap.odb $(FLOW_SCRIPTS)/fre_top
 $(CI_TOP)/2_3_tapcell.odb: $(CI_TOP)/2_2_floorplan.odb $(FLOW_SCRIPTS)/tapcell.tcl $(TOP_SETTINGS)
 	$(call ci_top_stage,tapcell)
 
-$(CI_TOP)/2_4_pdn.odb: $(CI_TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(TOP_SETTINGS)
+$(CI_TOP)/2_4_pdn.odb: $(CI_TOP)/2_3_tapcell.odb $(FLOW_SCRIPTS)/fre_top_pdn.tcl $(FLOW_SCRIPTS)/supply_pads.tcl $(TOP_SETTINGS)
 	$(call ci_top_stage,fre_top_pdn)
 
 $(CI_TOP)/3_1_global_place.odb: $(CI_TOP)/2_4_pdn.odb $(FLOW_SCRIPTS)/fre_top_global_place.tcl $(TOP_SETTINGS) \

@@ -1,6 +1,7 @@
 # fre_tile power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/supply_pads.tcl
 read_db $build/2_3_tapcell.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -17,5 +18,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
+# The via stacks' M3 pads, grown so that no side is a short edge of the kit's spacing table
+puts "[file tail [info script]]: [widen_supply_pads M3 0.037] supply pads on M3 grown to 37 nm or more"
 
 write_db $build/2_4_pdn.odb

@@ -1,6 +1,7 @@
 # fre_top power grid: M1 and M2 rails, M5 to M9 straps, via stacks to the tiles' M6 and the SRAMs' M4
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/supply_pads.tcl
 read_db $build/2_3_tapcell.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -55,5 +56,7 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+# The via stacks' M3 pads, grown so that no side is a short edge of the kit's spacing table
+puts "[file tail [info script]]: [widen_supply_pads M3 0.037] supply pads on M3 grown to 37 nm or more"
 
 write_db $build/2_4_pdn.odb
