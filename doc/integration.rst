@@ -228,7 +228,7 @@ The tile's views carry no derates, because the top's SDC derates the tile's arcs
 Power grid
 ----------
 
-The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. The figures below are the settings of the power grid script at commit 00ceb72, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstracts of top-route-8 to top-route-10).
+The engine's grid runs from M1 and M2 rails up to M8 and M9 straps, and its ``VDD`` and ``VSS`` pins are the M9 straps. Via stacks reach down from M7 to the tiles' M6 supply pins and from M5 to the SRAMs' M4 supply pins. Where an M5 strap crosses an M2 rail, the via stack's M3 pad is at least 37 nm on each side (90 x 37 nm), so that none of its sides is a short edge of the kit's spacing table (rule M3.S.2). The figures below are the settings of the power grid script at commit 00ceb72, and the M6 offset is the one that script derives on this die, which puts a pair in the middle of the north strip. Offsets are from the core's southwest corner at (1.08, 1.08) um to the centre of the first strap, and each pitch holds one ``VSS`` and one ``VDD`` strap, ``VSS`` first, one width and one spacing apart (as in the abstracts of top-route-8 to top-route-10).
 
 .. list-table:: Straps of the top
    :header-rows: 1

@@ -147,7 +147,7 @@ The FRE integration notes give the pins, the clock entry, the power grid, the po
 
 ## Tools
 
-The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for pictures only), Python 3.11 and the machine's `signoff` command, which is the project's sign-off.
+The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout (`klayout`, for our deck of kit rules over the whole die, and its Python module for the deck's drawn cases and, through `$PYTHON_EXE`, for pictures), Python 3.11 and the machine's `signoff` command, which is the project's sign-off.
 
 ## Building
 
@@ -156,7 +156,8 @@ The project needs the installed OpenROAD-flow-scripts with its ASAP7 platform (`
     make top-final-report  # the same for the top, against the routed tile's views, with the ECO stage after routing
     make views             # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode, both levels, in build/views
     make -k -j3 signoff    # both levels from a clean checkout to GDS, signoff at each level, and our own checks
-    make checks            # four-state, scan shift, flat timing, cell count and Liberty checks
+    make checks            # four-state, scan shift, flat timing, cell count, Liberty and kit-rule checks
+    make check-kit-rules   # the kit's width rules of M4-M7 and gaps at short edges over the whole die of each level
     make checks-negative   # the same checks on planted faults, which must fail
     make pictures          # layout pictures of the placed levels under doc/, spare groups in red
     make picture-routed    # the routed top's picture under doc/
@@ -167,4 +168,4 @@ Build outputs go to `build/`.
 
     bash .ci/run
 
-runs `make ci`: the model's own test and the check of its generated cases, the four-state check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, `signoff run --early` on the tile's placed database and the top's synthesized netlist, and the top from its netlist through floorplan, macro placement and placement against the placed tile's views, held to the floorplan check (die area, utilization, keep-outs, channels, pin sides, macro orientation, scan chains, layers) with a turned tile, a die goal under the die and a 2 um halo on the north tiles' north edge planted to fail it.
+runs `make ci`: the model's own test and the check of its generated cases, the four-state check, the kit-rule deck on its 23 drawn cases (`make check-kit-rules-negative`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through global placement and scan stitching with its constraint and floorplan checks, `signoff run --early` on the tile's placed database and the top's synthesized netlist, and the top from its netlist through floorplan, macro placement and placement against the placed tile's views, held to the floorplan check (die area, utilization, keep-outs, channels, pin sides, macro orientation, scan chains, layers) with a turned tile, a die goal under the die and a 2 um halo on the north tiles' north edge planted to fail it.
