@@ -318,8 +318,20 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - tile 34,305 placed (sign-off count)
      - tile 4,748 (sign-off's cell area, spares in)
      - The fifteenth clean build, release 1.3
+   * - top-route-16
+     - ebba44c
+     - fre_tile and fre_top, clean clone, 14 threads a stage
+     - tile GDS and views, tile SIGNOFF PASS with our kit-rule deck over the whole die; top stopped at global route with overflow 86 (80 with 100 iterations in trial top-groute-16)
+     - tile 14.4 (sign-off)
+     - 0
+     - tile 10.8 (sign-off)
+     - top 86
+     - tile 0, and no marker of our deck over the whole die
+     - 
+     - tile 4,748 (sign-off's cell area, spares in)
+     - The kit's rules over the whole die, and the sixteenth clean build
 
-The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree", and the routed trial top-leaf-reach in the record "Leaves beside their registers"; none has a row here. The trials of the outline at 54% (top-abut-1, which failed in its global route, and the routed top-abut-2 to top-abut-4) and the clean build of commit 8b277ba that was killed for memory are in the record "The top's outline at 54%"; the trials top-fix-1 to top-fix-4 after top-route-8 are in the record "The eighth clean build, and what it showed", top-fix-5 to top-fix-7 in the record "Column drivers, a second hold repair, and the ninth clean build", and top-fix-8 and top-fix-9, with the clean build of commit 1b3e2f7 that was stopped when top-fix-8 had shown its miss, in the record "Early branches, split leaves, and the tenth clean build". None has a row here.
+The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree", and the routed trial top-leaf-reach in the record "Leaves beside their registers"; none has a row here. The trials of the outline at 54% (top-abut-1, which failed in its global route, and the routed top-abut-2 to top-abut-4) and the clean build of commit 8b277ba that was killed for memory are in the record "The top's outline at 54%"; the trials top-fix-1 to top-fix-4 after top-route-8 are in the record "The eighth clean build, and what it showed", top-fix-5 to top-fix-7 in the record "Column drivers, a second hold repair, and the ninth clean build", and top-fix-8 and top-fix-9, with the clean build of commit 1b3e2f7 that was stopped when top-fix-8 had shown its miss, in the record "Early branches, split leaves, and the tenth clean build". The build of commit a916ba4, stopped in the tile's global route for the pad change, and the stock gcd builds are in the record "The kit's rules over the whole die, and the sixteenth clean build". None has a row here.
 
 Sign-off figures recorded by ``signoff run --record`` are in ``signoff.csv`` beside this page: those of the placement and slack checks of fre_top from top-route-5 (``--record --only placement,slack``, after its record check failed on better figures), the rest from the sign-off runs of top-route-3, within 2% of which top-route-4 and top-route-5 lay; top-route-6 and top-route-7 lay within 2% of every recorded figure. The top's placement, routing, power and slack figures were then renewed from trial top-abut-2 for the outline at 54% (``signoff run --record --only placement,routing,power,slack``, with the tile's sign-off run of top-route-7 beside it); trial top-abut-3's figures were recorded too and set back with the revert of its flow change. In top-route-8 every recorded figure but one lay within 2%: the top's setup slack, +48.2 ps against +86.6 ps from top-abut-2, failed the record check. The top's slack figures were renewed from trial top-fix-5 (``signoff run --record --only slack``), whose flow up to the ECO's first route top-route-9 repeated exactly, and top-route-9 and top-route-10 lay within 2% of every recorded figure. In top-route-15 the top's setup slack and wire length lay outside it on the better side, and the top's slack and routing figures were renewed from that build (``--record --only slack,routing``).
 

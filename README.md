@@ -4,9 +4,9 @@ FRE sums one FP32 vector of up to 8,192 elements and a seed under an element mas
 
 ![fre_top after routing and fill (top-route-10): four tiles north and four south of the SRAM band, abutted, the north strip of write-port registers along the top edge, and the write data crossing the north tiles on M7](doc/fre_top_routed.png)
 
-**Release 1.2 (clean build top-route-10, commit 00ceb72) is the signed-off release: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels. Its feeder has the old pairing count, so it keeps the pairing fault that release 1.3 mends (run record "RTL changes after the freeze").**
+**Release 1.2 (clean build top-route-10, commit 00ceb72) passed sign-off: both levels give SIGNOFF PASS there, every own check passes, and `signoff run --release` passes at both levels. Its layout breaks two of the kit's design rules that sign-off did not show: its `clk` pin is 0.064 um wide on M7, against rule M7.W.3, and its supply via stacks leave 90 x 34 nm pads on M3, beside whose short sides the same flow's tile route of top-route-16 had 1,063 signal wires closer than the 25 nm of rule M3.S.2 (not counted on release 1.2's own layout, whose build is not kept; run record "The kit's rules over the whole die, and the sixteenth clean build"). It is therefore not fit for hand-off as it stands (`signoff/pending`, row `release12_layout`). Its feeder also has the old pairing count, so it keeps the pairing fault that release 1.3 mends (run record "RTL changes after the freeze").**
 
-**Release 1.3, the RTL and flow of this commit, is not signed off: no clean build of it has yet passed sign-off at both levels.** Its layout built in run top-pairing-1 gives SIGNOFF PASS at both levels, but that run is not one uninterrupted clean build of one commit. The items open are in `signoff/pending` (see Status). The first table gives release 1.2's figures, the second release 1.3's layout in top-pairing-1.
+**Release 1.3, the RTL and flow of this commit, is not signed off: no clean build of it has yet passed sign-off at both levels, and the latest stopped at the top's global route.** Its layout built in run top-pairing-1 gives SIGNOFF PASS at both levels, but that run is not one uninterrupted clean build of one commit. The items open are in `signoff/pending` (see Status). The first table gives release 1.2's figures, the second release 1.3's layout in top-pairing-1; neither layout has the pin and pad changes of this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,7 +63,11 @@ This commit holds release 1.3's RTL and flow. Release 1.3 adds to release 1.2 th
 
 Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release.
 
-No clean build of release 1.3 has yet passed sign-off at both levels with every own check. The latest, top-route-15 (run record "The fifteenth clean build, release 1.3"), is one uninterrupted `make -k -j3 FLOW_THREADS=14 signoff` of commit 3502e0a from an empty folder, which built both levels to GDS and views in 5 hours 8 minutes. Its tile gives SIGNOFF PASS with 27 checks passed (setup +13.9 ps at SS, hold +12.0 ps at FF). Its top's ECO routed three times and left no pin over 305 ps (setup +51.2 ps, hold +9.4 ps in the flow's terms). With its views committed (commit 032a86e), the tile gives SIGNOFF PASS, also with `--release`; the top's `--release` run passes 29 checks, DRC, `rebuilt` and slew (296.2 ps at SS against 320 ps) among them, and fails only `record`, since its setup slack (+89.3 ps) and wire length (399,353 um) are better than the recorded figures by more than the check's tolerance; the top's normal run ends the same way. The top's slack and routing figures are now recorded from this build, and no top sign-off run has run since. The own checks pass on its databases but one: flat timing reads the clock skew through both levels at 100.9 ps at SS against 100 ps (68.9 ps at FF), with column 6's write-data registers 41 ps before the top's mean, since the early-branch correction passed over a subtree under a clock gate. Commit b156842 corrects that step; a trial of the top's tree stage with it read 74.0 ps at the tree stage against 82.2 ps, and no routed build has run with it. Release 1.3 is therefore not signed off; the last layout that passed sign-off from a clean build is release 1.2's (commit 00ceb72), without the pairing fix.
+The kit's rules are now also measured over the whole die by our own deck (`checks/kit_rules.drc`), which sign-off runs at both levels through `decks.own`: the width rule of M4 to M7 (Mn.W.3), which sign-off's deck judges only on its windows of a large die, and the gaps at short edges of M1 to M3 and of M8 and M9 (tip to side and tip to tip), which the kit's deck passes unless both edges are short. This commit draws `clk` one M7 track wide (0.032 x 0.4 um) and grows each supply via stack's M3 pad to at least 37 nm on each side, so that the router's 18 nm beside it meets the kit's side-to-side rule.
+
+The clean build top-route-16 (run record "The kit's rules over the whole die, and the sixteenth clean build"), `make -k -j3 FLOW_THREADS=14 views` of commit ebba44c from an empty folder, built the tile, which gives SIGNOFF PASS with 27 checks passed (setup +14.4 ps at SS, hold +10.8 ps), our deck over its whole die finding no marker. The same tile route with the grown pads taken out has 1,063 M3.S.2 gaps. The top's tree-stage database, with the routed tile merged, has no marker of our deck either, but the top's global route ended with overflow 86 at the north strip's west end (80 after 100 congestion iterations in a trial), so the top of this commit has no routed layout, views or sign-off run (`signoff/pending`, row `top_groute`). The views in `views/` are still top-route-15's, with the old 0.064 um `clk` pin.
+
+The clean build before it, top-route-15 of commit 3502e0a (run record "The fifteenth clean build, release 1.3"), with the old pin and pads, built both levels to GDS and views in 5 hours 8 minutes; its tile gives SIGNOFF PASS and its top's sign-off runs failed only `record`, on figures better than the recorded ones, which are now recorded from it; its flat clock skew through both levels is 100.9 ps at SS against 100 ps, which commit b156842 addresses at the tree stage (no routed build has run with it). The last layout that passed sign-off from a clean build is release 1.2's, with the faults named above.
 
 RTL freeze is declared at commit b1ccfe4. Three RTL changes followed, each for a failing case (run record "RTL changes after the freeze"): the void re-read of design review row DR-11, one size parameter for every level, and the pairing limit. Coverage (100% of lines and branches at both levels, no exclusions) runs in CI with the bench and the mutants.
 
@@ -74,14 +78,16 @@ Closed:
 - reference model with its generated cases, and the self-checking top testbench with twelve runs, which also pass at one and three contexts (`model/`, `tests/cases/`, `tb/`, `make check-contexts`);
 - RTL of every unit at full size, `CONTEXTS` = 2, with the pairing fix (`rtl/`);
 - constraints by mode, our own flow stages from synthesis to GDS at both levels with the tile's route recheck and the top's ECO stage, and the hand-off views (`make views`);
-- release 1.2: SIGNOFF PASS and `--release` at both levels from the clean build top-route-10, every own check passing, the flat checks through both levels included;
-- the tile of release 1.3: SIGNOFF PASS from the clean builds top-route-11, top-route-12 and top-route-15, and `--release` on top-route-12's tile (run top-route-13);
+- release 1.2: SIGNOFF PASS and `--release` at both levels from the clean build top-route-10, every own check passing, the flat checks through both levels included (its layout breaks M7.W.3 at the `clk` pin and has the supply pads that M3.S.2 catches, neither checked then: open row `release12_layout`);
+- the tile of release 1.3: SIGNOFF PASS from the clean builds top-route-11, top-route-12 and top-route-15, `--release` on top-route-12's tile (run top-route-13), and SIGNOFF PASS with the pin and pad changes and our kit-rule deck from top-route-16;
 - release 1.3's layout in run top-pairing-1: SIGNOFF PASS at both levels with its views committed, and every own check on the same databases;
-- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells, spare groups and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, the tree-skew check, and the floorplan (which CI also runs on the top, placed against the tile's placed views).
+- own checks, each with a negative test in `make checks-negative`: four-state reset simulation, scan shift through every chain of the routed databases, flat timing with the tile's port budgets, placed cells, spare groups and the SLVT share, the bench at one and three contexts, the engine's Liberty against its routed timing, the tree-skew check, the floorplan (which CI also runs on the top, placed against the tile's placed views), and the kit's width rules and gaps at short edges over the whole die (`make check-kit-rules`, with 23 drawn cases that CI runs).
 
-Open, in `signoff/pending`: release 1.3's clean build (`clean_build`), the top's record check in that build (`top_record`), the clock skew through both levels in that build (`flat_skew`, 100.9 ps at SS against 100 ps in top-route-15), and with them the pairing limit's layout in a clean build and a release (`pairing_layout`).
+Open, in `signoff/pending`: release 1.3's clean build (`clean_build`), the top's global route in top-route-16 (`top_groute`, overflow 86), release 1.2's layout against the kit's rules M7.W.3 and M3.S.2 (`release12_layout`), the top's record check (`top_record`), the clock skew through both levels in that build (`flat_skew`, 100.9 ps at SS against 100 ps in top-route-15), and with them the pairing limit's layout in a clean build and a release (`pairing_layout`).
 
 Weak points that are not misses:
+- our kit-rule deck measures the rules named above and no others; the tip-to-tip and run-length rules of M4 to M7 (Mn.S.3 to Mn.S.5), which the technology LEF does not give the router and which sign-off counts as the kit's own, are measured by no check of ours, and sign-off judges the rest of the kit's deck only on its windows of a large die;
+- on M1 our deck judges only gaps that touch M1 drawn beyond the kit's cells and the vias onto their pins, as sign-off counts the cells' own markers as the kit's;
 - the top's hold at FF is +2.0 ps in release 1.2 and +12.1 ps in top-pairing-1: the ECO's first hold repair times the new clock nets on wire-load estimates, and it repairs hold again on a routed level only where the new route leaves less than 10 ps;
 - the skew through both levels is 92.6 ps at SS in top-pairing-1 and 100.9 ps in top-route-15 (pending) against 100 ps, with the tiles' drain registers latest: the tile's insertion and the top's tree leave little room, so a single early group of top registers decides it;
 - the ECO's hold repair times its new cells on wire-load estimates and its setup step then mends setup on the new route only by SLVT swaps, so a miss that a swap cannot mend would remain for sign-off to find;
@@ -108,9 +114,9 @@ Release 1.2 is the build of run top-route-10 from commit 00ceb72, which stays as
 | Level | Verdict | Open |
 |---|---|---|
 | `fre_tile` | SIGNOFF PASS, and with `--release` | none; 28 checks passed, 6 not applicable |
-| `fre_top` | SIGNOFF PASS, and with `--release` | none; 30 checks passed, 4 not applicable, and every own check passes |
+| `fre_top` | SIGNOFF PASS, and with `--release` | 30 checks passed, 4 not applicable, and every own check passes; the layout breaks the kit's rule M7.W.3 at the `clk` pin, and has the supply pads beside which the same flow's route breaks M3.S.2 (row `release12_layout`) |
 
-`signoff run --release` ran at each level on the databases of top-route-10 after the `make`, each with an output folder of its own. Nothing is open at either level, and every target in the table above is met, our own flat timing check included. SRAM-based figures remain estimates on the `fakeram_256x128` abstract.
+`signoff run --release` ran at each level on the databases of top-route-10 after the `make`, each with an output folder of its own. Sign-off left nothing open at either level, and every target in the table above is met, our own flat timing check included; the kit-rule faults above were found later, and our deck of kit rules did not exist then. SRAM-based figures remain estimates on the `fakeram_256x128` abstract.
 
 Release 1.1 is the build of run top-route-9 from commit 5b5990d, in the same outline with the same pins, grid and scan chains: SIGNOFF PASS and `--release` at both levels, with the clock skew through both levels at 116.8 ps at SS against 100 ps open (run record "Column drivers, a second hold repair, and the ninth clean build"). Release 1.0 is the build of run top-route-7 from commit 2cfd324, in the earlier outline of 517.644 x 218.16 um: SIGNOFF PASS and `--release` at both levels, with the top's utilization at 51.9% against 54% open (run record "Leaves beside their registers, and the seventh clean build"). The integration notes of each are those of its commit.
 
