@@ -58,4 +58,4 @@ The top
 
 The top's tree-stage database (``4_cts.odb``: pins, grid, placed cells and clock tree, with the routed tile's GDS merged, streamed by hand) gave no marker of our deck over the whole die, in 5 minutes on eight threads. Its ``clk`` pin is M7 at (0.960 to 0.992, 0 to 0.4) um.
 
-The top's global route ended with overflow after its 30 congestion iterations (GRT-0116): 86 in all, 70 on M6, 12 on M2 and 4 on M4, with no overflow on M3, where the pads grew. Every overflowing cell of the global router's grid lies at the north strip's west end (x = 11 to 17 um, the strip from the tiles' top edge at y = 211.14 um to the core's top edge at 213.84 um) or just under it over tile 0, where the tile leaves no horizontal track (capacity 0), and two more at the strip's east end. The nets there are column 0's write-data pin buffers, registers and hold buffers in the strip, and three nets from the SRAM band to pin buffers in the strip. A trial on the same tree-stage database with 100 congestion iterations (top-groute-16, eight threads, 3,211 s) left 80, so the router does not converge there. top-route-15's top, of the same flow but for the pin, the pads and the corrected early-branch step of commit b156842, routed globally with no overflow; which of these, or the run-to-run difference of the tile's views that the top's synthesis and placement read, crowded the strip's west end is not known. The top was not routed, so it has no GDS, views or sign-off run in this build.
+The top's global route ended with overflow after its 30 congestion iterations (GRT-0116): 86 in all, 70 on M6, 12 on M2 and 4 on M4, with no overflow on M3, where the pads grew. Every overflowing cell of the global router's grid lies at the north strip's west end (x = 11 to 17 um, the strip from the tiles' top edge at y = 211.14 um to the core's top edge at 213.84 um) or just under it over tile 0, where the tile leaves no horizontal track (capacity 0), and two more at the strip's east end. The nets there are column 0's write-data pin buffers, registers and hold buffers in the strip, and three nets from the SRAM band to pin buffers in the strip. A trial on the same tree-stage database with 100 congestion iterations (top-groute-16, eight threads, 3,211 s) left 80, so the router does not converge there. At the tree stage the strip's cells (fill and taps left out) cover 91 to 99% of its rows in each 10 um from x = 10 to 50 um, and as much at its east end (x = 420 to 500 um), where only two cells overflowed. top-route-15's top, of the same flow but for the pin, the pads and the corrected early-branch step of commit b156842, routed globally with no overflow; which of these, or the run-to-run difference of the tile's views that the top's synthesis and placement read, crowded the strip's west end is not known. The top was not routed, so it has no GDS, views or sign-off run in this build.
