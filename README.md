@@ -61,7 +61,7 @@ Release 1.3's layout, run top-pairing-1 (the tile as in the clean build top-rout
 
 This commit holds release 1.3's RTL and flow. Release 1.3 adds to release 1.2 the RTL fix of the pairing limit (a first row 1,024 vectors ahead of the writer is paired with no written vector, and the feeder's count and the bank pointer stay in step), spare cells at both levels, an engine Liberty that carries the engine's own derates, the engine's views committed under `views/` and judged by sign-off's `rebuilt` check, a top clock tree held to the skew through both levels at the tree stage, and a top ECO that gives the worst paths SLVT cells after its new route, grows the buffers that its slew repair puts on long nets, and routes again, up to three times, where hold or slew stays short.
 
-Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release.
+Release 1.3's layout has passed sign-off only in run top-pairing-1 (run record "The pairing limit laid out"): the tile built in a clean clone of commit adf2fc0, the top rebuilt from synthesis after the pairing fix and its ECO run again with the setup step of commit 24c5ada. With its views committed (commit a529d22), the tile gives SIGNOFF PASS with 28 checks passed and the top with 31, and every own check passes on the same databases. It is not one uninterrupted clean build of one commit, so it is not a release, and its layout has the old 0.064 um `clk` pin (rule M7.W.3) and the old supply pads on M3.
 
 The kit's rules are now also measured over the whole die by our own deck (`checks/kit_rules.drc`), which sign-off runs at both levels through `decks.own`: the width rule of M4 to M7 (Mn.W.3), which sign-off's deck judges only on its windows of a large die, and the gaps at short edges of M1 to M3 and of M8 and M9 (tip to side and tip to tip), which the kit's deck passes unless both edges are short. This commit draws `clk` one M7 track wide (0.032 x 0.4 um) and grows each supply via stack's M3 pad to at least 37 nm on each side, so that the router's 18 nm beside it meets the kit's side-to-side rule.
 
