@@ -118,6 +118,9 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 70
 export CLOCK_BALANCE_PS = 10
 export CLOCK_GATE_LIFT_PS = 25
+# A gate on the register branch's root whose registers arrive more than this after the
+# registers' mean at the tree stage takes its clock from above the root (fre_top_clock.tcl).
+export CLOCK_GATE_ROOT_LATE_PS = 25
 # Column 3's write gate takes its enable from wr_valid, 530 ps into the cycle. Left low, its
 # 128 registers arrive 130 ps late, and hold repair on the write port then breaks setup at SS,
 # so its enable is allowed to read negative until the repair after global route.

@@ -51,6 +51,9 @@ if {[info exists ::env(CLOCK_PLAN)]} {
   if {[info exists ::env(CLOCK_TREE_EARLY_PS)]} {
     source [file dirname [info script]]/clock_corrections.tcl
     estimate_parasitics -placement
+    lift_gates_above_root $::env(CLOCK_GATE_ROOT_LATE_PS)
+    legalize
+    estimate_parasitics -placement
     delay_early_branches $::env(CLOCK_TREE_EARLY_PS) $::env(ECO_EARLY_BRANCH_BUFFER) \
       $::env(ECO_EARLY_BRANCH_MAX) clk_tree_early
     legalize

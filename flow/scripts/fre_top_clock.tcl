@@ -190,7 +190,17 @@ proc balance_branches {tile_insertion} {
     set dbu [$block getDbUnitsPerMicron]
     set delay [clock_buffer clk_delay_[expr {$first + $added}] $::env(CLOCK_TRUNK_BUFFER) \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $input]
-    move_pins [lmap driver $drivers {$driver findITerm A}] $delay
+    set pins [lmap driver $drivers {$driver findITerm A}]
+    # Gates above the register branch's root stay behind its delays (lift_gates_above_root).
+    if {$gap > 0} {
+      foreach name [dict keys $::gates_above_root] {
+        set pin [above_root_pin $name]
+        if {[$pin getNet] eq $input} {
+          lappend pins $pin
+        }
+      }
+    }
+    move_pins $pins $delay
     incr added
   }
   error "fre_top_clock: branches not balanced after $added delay buffers"
@@ -407,6 +417,86 @@ proc lift_clock_gates {} {
       break
     }
   }
+}
+
+# Gates above the register branch's root
+# A gate that the lifts bring to the root can still end late once the SRAMs, the late leaves and
+# the branch balance are in. In top-route-16, column 0's write gate, at the die's west end, 280 um
+# from the root, ended 38 ps after the registers' mean at SS, the only group of registers more
+# than 21 ps from it, and the write port's hold repair then gave each of its 128 inputs about four
+# hold buffers in the north strip, which filled its rows there to 96% and left the top's global
+# route with overflow. A gate on the root whose registers arrive more than CLOCK_GATE_ROOT_LATE_PS
+# after the mean takes its clock from the root's input instead, ahead of the root buffer, and
+# keeps that place behind the balance's delay buffers (balance_branches). The early-branch step
+# that follows delays the gate's subtrees where that overshoots.
+set ::gates_above_root {}
+# The pin on the root's input net through which a gate above the root takes its clock
+proc above_root_pin {name} {
+  set key "$name/CLK"
+  if {[dict exists $::clock_reach $key]} {
+    return [[lindex [dict get $::clock_reach $key] 1 0] findITerm A]
+  }
+  return [[[ord::get_db_block] findInst $name] findITerm CLK]
+}
+proc lift_gates_above_root {limit} {
+  set block [ord::get_db_block]
+  set root [$block findInst clk_registers]
+  set root_net [[$root findITerm Y] getNet]
+  set above [[$root findITerm A] getNet]
+  lassign [::clock_arrival::measure clk] name pins means
+  set corner ""
+  dict for {c m} $means {
+    if {$corner eq "" || $m > [dict get $means $corner]} {
+      set corner $c
+    }
+  }
+  set mean [dict get $means $corner]
+  set offsets {}
+  dict for {pin corners} $pins {
+    dict set offsets [string map {\\ {}} [get_full_name $pin]] [expr {([dict get $corners $corner] - $mean) * 1e12}]
+  }
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [tree_net [$inst findITerm CLK]] ne $root_net} {
+      continue
+    }
+    set times {}
+    foreach pin [gated_registers $inst] {
+      set pin [string map {\\ {}} $pin]
+      if {[dict exists $offsets $pin]} {
+        lappend times [dict get $offsets $pin]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$late > $limit} {
+      attach_clock_pin [$inst findITerm CLK] $above
+      dict set ::gates_above_root [$inst getName] $late
+      incr lifted
+      puts [format "fre_top_clock: %s %.1f ps late at %s on the root, clock from %s above it" \
+        [$inst getName] $late $corner [$above getName]]
+    }
+  }
+  # As with the lifts, a gate whose enable is left with less than CLOCK_GATE_ENABLE_PS of setup
+  # slack goes back.
+  if {$lifted > 0} {
+    estimate_parasitics -placement
+    foreach name [dict keys $::gates_above_root] {
+      set gate [$block findInst $name]
+      set slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+      if {$slack < $::env(CLOCK_GATE_ENABLE_PS)} {
+        attach_clock_pin [$gate findITerm CLK] $root_net
+        dict unset ::gates_above_root $name
+        incr lifted -1
+        puts [format "fre_top_clock: %s back on the root, enable slack %.1f ps" $name $slack]
+      } else {
+        puts [format "fre_top_clock: %s above the root, enable slack %.1f ps" $name $slack]
+      }
+    }
+  }
+  puts "fre_top_clock: $lifted gates above the root"
 }
 
 # SRAMs ahead of the registers
