@@ -44,6 +44,9 @@ The top of top-route-16 from its placed database (``3_place.odb``, the same tile
    * - Write-data register groups against the mean, SS
      - -29.9 to +40.2 ps
      - -31.2 to +14.9 ps
+   * - Clock skew through both levels at the tree stage (``flat_timing.py --clock-only``, the routed tile linked in)
+     - 70.2 ps at SS, 65.7 ps at FF; latest column 0's write-data registers
+     - 64.9 ps at SS, 42.3 ps at FF; latest tile 5's drain registers
    * - Worst hold before the repair after the tree, SS and FF
      - -134.4 ps, TNS -91,555 ps
      - -69.8 ps, TNS -48,871 ps
