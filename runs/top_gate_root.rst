@@ -66,4 +66,19 @@ The top of top-route-16 from its placed database (``3_place.odb``, the same tile
      - 
      - +5.87 ps, +5.20 ps
 
-The trial's global route is the test of this change: the same database had overflow 86 without it. The trial then went on to detailed routing, the ECO and the final database, on six threads beside the clean build that follows.
+The trial's global route is the test of this change: the same database had overflow 86 without it. Its detailed route was started on six threads beside the clean build that follows and stopped after its first pass, since that build routes the same flow.
+
+In the clean build top-route-17
+-------------------------------
+
+The clean build top-route-17 of commit 1ff9d8f (run record "The seventeenth clean build") placed its top against its own tile, whose tree differs from top-route-16's. There no gate ended on the root late, and the step moved none (``0 gates above the root``). Five write gates ended below the root 25 to 43 ps after the registers' mean at SS (columns 4, 0, 3, 7 and 1, on its tree-stage database), the worst hold before the repair was -95.2 ps (TNS -71,177 ps), and the strip's fill was 46%, 91% and 66% in the bins from x = 0 to 60 um and 96% and 94% from x = 460 to 500 um. Its global route converged after 2 extra iterations with no overflow (443,751 um), setup +7.60 ps and hold +12.87 ps after its repair in the flow's terms.
+
+Trial top-root-2: every late gate lifted again
+----------------------------------------------
+
+To reach the gates late below the root as well, a trial lifted every gate still more than 25 ps late after the first balance one level per round (four rounds), up to the root's input, on top-route-17's placed top and tile (eight threads). It made ten lifts and put no gate above the root; column 0's gate read 37.3 ps late, then 47.0 ps one level higher, since the reach chain to a higher net is longer. The write-data groups ended within -12.5 to +23.6 ps (-11.3 to +43.4 ps in top-route-17), but the worst hold before the repair was -90.3 ps with TNS -78,157 ps (worse than the build's), the strip's fill stayed within two points of the build's in every bin (46%, 91%, 70% at the west end, 96% and 94% at the east end), and the global route needed 6 extra iterations (453,747 um) where the build needed 2. The change was not taken into the flow.
+
+What remains
+------------
+
+Each write-data input needs about 65 ps of hold at SS even where its register arrives at the mean: the on-chip variation of the whole clock path counts in full between an input timed from the register nearest the mean and the capturing register, with the 8 ps uncertainty on top. That takes two to three ``HB4xp67`` cells on every one of the 1,024 inputs, in the strip beside the register, and with the pin buffers, the registers and the buffers that carry each register's output across the tile, the strip's rows stand at 85 to 96% over most columns in every build read here. A late write gate adds about one cell per input for each 30 ps. The strip therefore has little room left wherever a column's registers end late, and the global route's extra iterations (2 to 6 in these runs) show how close it runs.
