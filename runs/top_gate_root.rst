@@ -76,7 +76,7 @@ The clean build top-route-17 of commit 1ff9d8f (run record "The seventeenth clea
 Trial top-root-2: every late gate lifted again
 ----------------------------------------------
 
-To reach the gates late below the root as well, a trial lifted every gate still more than 25 ps late after the first balance one level per round (four rounds), up to the root's input, on top-route-17's placed top and tile (eight threads). It made ten lifts and put no gate above the root; column 0's gate read 37.3 ps late, then 47.0 ps one level higher, since the reach chain to a higher net is longer. The write-data groups ended within -12.5 to +23.6 ps (-11.3 to +43.4 ps in top-route-17), but the worst hold before the repair was -90.3 ps with TNS -78,157 ps (worse than the build's), the strip's fill stayed within two points of the build's in every bin (46%, 91%, 70% at the west end, 96% and 94% at the east end), and the global route needed 6 extra iterations (453,747 um) where the build needed 2. The change was not taken into the flow.
+To reach the gates late below the root as well, a trial lifted every gate still more than 25 ps late after the first balance one level per round (four rounds), up to the root's input, on top-route-17's placed top and tile (eight threads). It made ten lifts and put no gate above the root; column 0's gate read 37.3 ps late, then 47.0 ps one level higher, since the reach chain to a higher net is longer. The write-data groups ended within -12.5 to +23.6 ps (-11.3 to +43.4 ps in top-route-17), but the worst hold before the repair was -90.3 ps with TNS -78,157 ps (worse than the build's), the strip's fill stayed within two points of the build's in every bin (46%, 91%, 70% at the west end, 96% and 94% at the east end), and the global route needed 6 extra iterations (454,747 um) where the build needed 2. The change was not taken into the flow.
 
 What remains
 ------------
