@@ -354,6 +354,18 @@ One line for each run of the flow that decided something. Slack is setup at the 
      - 
      - 
      - The north strip's overflow, and a write gate above the register root
+   * - top-route-17
+     - 1ff9d8f
+     - fre_tile and fre_top, clean clone, 14 threads a stage
+     - both levels to GDS and views in 3 h 50 min; SIGNOFF PASS at both levels (the top at 38fcd73 with its views), every own check passes
+     - tile 10.5, top 66.1 (sign-off); flat 13.5
+     - 0
+     - tile 10.7, top 12.9 (sign-off); flat 10.6
+     - 0 (2 extra iterations)
+     - 0, and no marker of our deck over either die
+     - tile 29,734, top 18,650 placed
+     - tile 4,746.8, top 3,317.2 (sign-off's cell area, spares in)
+     - The seventeenth clean build
 
 The flow scripts of the placement runs above are those committed in 3afbf20, except the trial global route, whose script came in the commit that added its record. The routed runs name their own commits. Slack of a routed run is from extracted parasitics with the clock tree built. The top's clock tree trials are in the record "Top clock tree" and have no rows here. The ECO trial on top-route-5's routed top is in the record "Port registers on a timely leaf", the tree and global route trial top-cts-late in the record "Late leaves of the top's register tree", and the routed trial top-leaf-reach in the record "Leaves beside their registers"; none has a row here. The trials of the outline at 54% (top-abut-1, which failed in its global route, and the routed top-abut-2 to top-abut-4) and the clean build of commit 8b277ba that was killed for memory are in the record "The top's outline at 54%"; the trials top-fix-1 to top-fix-4 after top-route-8 are in the record "The eighth clean build, and what it showed", top-fix-5 to top-fix-7 in the record "Column drivers, a second hold repair, and the ninth clean build", and top-fix-8 and top-fix-9, with the clean build of commit 1b3e2f7 that was stopped when top-fix-8 had shown its miss, in the record "Early branches, split leaves, and the tenth clean build". The build of commit a916ba4, stopped in the tile's global route for the pad change, and the stock gcd builds are in the record "The kit's rules over the whole die, and the sixteenth clean build". None has a row here.
 

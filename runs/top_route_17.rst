@@ -93,4 +93,4 @@ Own checks
 Against the earlier builds
 --------------------------
 
-The top's ECO routed once here, where top-route-15's routed three times, and the build took 3 hours 50 minutes against 5 hours 8 minutes. The clock skew through both levels is 71.8 ps at SS against 100.9 ps in top-route-15: column 6's write-data registers, 41 ps early there, are 11 to 13 ps early here at the tree stage after the early-branch correction of commit b156842. The top's setup slack at sign-off is +66.1 ps (+89.3 ps in top-route-15) and its wire length 403,090 um (399,353 um), both within the record check's tolerance of the figures recorded from top-route-15.
+The top's ECO routed once here, where top-route-15's routed three times, and the build took 3 hours 50 minutes against 5 hours 8 minutes. The clock skew through both levels is 71.8 ps at SS against 100.9 ps in top-route-15: column 6's write-data registers, 41 ps early there, are 10 to 13 ps early here at the tree stage after the early-branch correction of commit b156842. The top's setup slack at sign-off is +66.1 ps (+89.3 ps in top-route-15) and its wire length 403,090 um (399,353 um), both within the record check's tolerance of the figures recorded from top-route-15.
