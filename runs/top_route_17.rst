@@ -90,6 +90,10 @@ Own checks
    * - flat timing through both levels
      - pass; setup +13.5 ps at SS, hold +10.6 ps at FF, shift mode +628.4 ps and +10.6 ps; all 32 lanes (setup 260.6 to 535.0 ps, hold 53.0 to 152.9 ps); clock insertion 449.4 to 521.2 ps and skew 71.8 ps at SS, 51.4 ps at FF; every tile port budget (row data 519.1 ps against 650 ps, commands 403.9 ps against 600 ps, partials 727.9 ps against 760 ps)
 
+The own checks' negative tests (``make checks-negative``) were started on the same databases after them. By the end of this record the four-state, scan shift, cells and spares, flat timing and context-count checks had each failed on their planted faults as they must; the Liberty, tree-skew, bench and kit-rule negatives had not finished, and are not counted here (the kit-rule deck's drawn cases run in CI).
+
+Not run on this build: ``signoff run --release`` at either level, and the top's drc check with another draw of windows (``--only drc --seed 12``), which was started and stopped before its windows ran.
+
 Against the earlier builds
 --------------------------
 
